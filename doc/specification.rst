@@ -1,0 +1,856 @@
+Bobbinet-DMC specification
+==========================
+
+Bobbinet-DMC drives a 128-actuator piezoelectric deformable mirror. It takes a frame of
+128 mirror commands from the wavefront controller, multiplies it by the 128x128 inverse
+influence matrix, inverts the hysteresis and creep of each actuator and streams 128
+clamped drive codes to the amplifier DACs. It is one chip in IHP SG13G2 with its own
+72-pad ring, built flat as a single sign-off level named ``bobbinet``. The top module
+``bobbinet`` holds the pads and the core ``bobbinet_core``.
+
+Everything seen at the pins and registers, including the number formats and the outcome of
+colliding requests, is specified in the interface specification. Here we describe how the
+chip is built and derive its sizes and margins.
+
+Function
+--------
+
+Every frame goes through four steps.
+
+1. The coupling product. Row ``r`` of the matrix gives ``acc_r``, the sum over ``j`` of
+   ``C[r][j] * cmd[j]``, accumulated exactly in 40 bits and then scaled to a 16-bit row
+   result ``x_r``.
+2. The hysteresis inverter. It applies sixteen play operators per actuator, a
+   Prandtl-Ishlinskii inverse. The thresholds are shared by all actuators, while every
+   actuator has its own sixteen weights and sixteen operator states.
+3. The creep compensator. Two first-order states per actuator correct the slow drift of
+   the piezo.
+4. The output stage. It adds an offset, clamps the result into an unsigned 16-bit drive
+   code and streams the 128 codes to the DACs.
+
+``LANES`` is the one sizing parameter. At plan it is 8, and trial synthesis may set it to 4.
+A frame takes ``P = 16384 / LANES`` core cycles (2,048 at plan), which we call the frame
+period. The latency limit for every delivered frame is ``P + 250`` core cycles (2,298 at
+plan), measured as defined in the interface specification.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+     west pads                     clk_core                                 east pads
+   +-----------+    +-----------+    +-----------------+    +------------------+
+   | rx_clk    |--->| link_     |--->| u_rx_buffer     |--->| frame_sequencer  |
+   | rx_valid  |    | receiver  |    | 2P 256x16       |    | hand-over, sweep,|
+   | rx_sof    |    | (clk_rx)  |<-->| port A clk_rx   |    | clear, stream    |
+   | rx_data   |    +-----------+    | port B clk_core |    | start            |
+   +-----------+     toggles, sync   +-----------------+    +------------------+
+                                                             |            |
+                                      command word and bank  |            | stream_start
+                                      read bundle            v            |
+            +-------------------------+     +-------------------------+   |
+            | command_channel (N)     |     | command_channel (S)     |   |
+            | mac_lane 0..3           |     | mac_lane 4..7           |   |
+            | u_coef_bank_0..3        |     | u_coef_bank_4..7        |   |
+            +-------------------------+     +-------------------------+   |
+                         |      row results, 8 x 40 bits    |             |
+                         v                                  v             |
+            +-----------------------------------------------------+      |
+            | hysteresis_inverter                                 |      |
+            | u_hyst_weights (1P 512x64), u_hyst_state_0/1 (2P)   |      |
+            +-----------------------------------------------------+      |
+                         | v                                              |
+            +-----------------------------+    +-------------------------------+
+            | creep_compensator           |--->| output_stage                  |--> tx_clk
+            | u_creep_memory (1P 256x48)  |  y | u_out_buffer (2P 256x16)      |--> tx_valid
+            +-----------------------------+    | offset, clamp, tx at core/2   |--> tx_sof
+                                               +-------------------------------+--> tx_data
+
+   north pads: spi_* -> spi_target (clk_spi) <-> register_file (clk_core)
+               -> configuration and one memory access port per memory owner
+   south pads: tck, tms, tdi, tdo -> tap_controller (clk_tck) -> mbist_controller
+               -> BIST collar in each of the 14 memory wrappers
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 44 30
+
+   * - Unit (module)
+     - Clock
+     - Job
+     - Memory (macro, instance)
+   * - ``link_receiver``
+     - rx
+     - Writes the 128 words of a frame into a free half of the receive buffer, drops a
+       frame that finds no free half and reports frames, drops and link errors as toggles.
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_rx_buffer``)
+   * - ``frame_sequencer``
+     - core
+     - Frame hand-over and overrun rule, the sweep, the clear and the start of the output
+       stream.
+     -
+   * - ``command_channel`` x 2
+     - core
+     - One register stage for the command word and the bank read bundle at the mouth of
+       each lane channel (north and south).
+     -
+   * - ``mac_lane`` x ``LANES``
+     - core
+     - Two-stage 16x16 signed multiply and a 40-bit accumulate that closes in one cycle.
+       Serves SPI and clear accesses to its bank in the cycles without a bank read.
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` x 8 (``u_coef_bank_0`` to ``u_coef_bank_7``)
+   * - ``hysteresis_inverter``
+     - core
+     - Row-result scaling and 16 play operators per actuator, 4 operators a cycle.
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (``u_hyst_weights``),
+       ``RM_IHPSG13_2P_512x32_c2_bm_bist`` x 2 (``u_hyst_state_0``, ``u_hyst_state_1``)
+   * - ``creep_compensator``
+     - core
+     - Two first-order creep states per actuator.
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (``u_creep_memory``)
+   * - ``output_stage``
+     - core
+     - Offset and clamp, double-buffered drive codes, the ``tx_clk`` divider and the burst
+       to the DACs.
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_out_buffer``)
+   * - ``spi_target``
+     - spi
+     - SPI framing, request toggle and holding register.
+     -
+   * - ``register_file``
+     - core
+     - Every register, and the memory access requests from SPI.
+     -
+   * - ``mbist_controller``
+     - core
+     - March C- in three phases over all 14 macros.
+     -
+   * - ``tap_controller``
+     - tck
+     - IEEE 1149.1 state machine with IDCODE, BYPASS, SCAN and BIST registers, no boundary
+       scan.
+     -
+   * - ``reset_control``
+     - core
+     - Synchronous reset assertion with the memory block, and the release.
+     -
+   * - ``test_control``
+     -
+     - Pin sharing in test mode, scan enable, reset bypass, scan-out multiplexing.
+     -
+
+Each macro sits inside a wrapper (``sram_1p_512x64``, ``sram_2p_512x32``, ``sram_1p_256x48``,
+``sram_2p_256x16``) that also holds its BIST collar. The wrapper instance names above are
+fixed, because the floorplan script finds the macros by them, and the macro inside each
+wrapper is ``u_macro``. Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) and two-flop
+synchronizers (``sync_bit``, instance names ending in ``_sync``) are also behind wrappers.
+Every wrapper ties ``A_DLY`` and ``B_DLY`` to 1 as the datasheets recommend.
+
+Memory contents and word layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Instance
+     - Word
+     - Users
+   * - ``u_coef_bank_L``
+     - Word ``p*32 + j/4`` holds ``C[r][4m..4m+3]`` of row ``r = L + LANES*p``, column
+       ``4m+q`` in bits ``[16q+15:16q]``. At 4 lanes lane ``L`` uses bank ``L`` for passes
+       0 to 15 and bank ``L+4`` for passes 16 to 31, at word ``(p%16)*32 + j/4``.
+     - Sweep read every fourth cycle, SPI and clear in the other cycles. Writes use the bit
+       mask, so they change one 16-bit field.
+   * - ``u_hyst_weights``
+     - Word ``a*4 + g`` holds ``W[a][4g..4g+3]``, ``W[a][4g]`` in ``[15:0]``.
+     - Hysteresis read, SPI and clear.
+   * - ``u_hyst_state_0``
+     - Word ``a*4 + g`` holds ``{y[a][4g+1], y[a][4g]}``.
+     - Read on port B, written back on port A every frame. Clear on port A.
+   * - ``u_hyst_state_1``
+     - Word ``a*4 + g`` holds ``{y[a][4g+3], y[a][4g+2]}``.
+     - As ``u_hyst_state_0``.
+   * - ``u_creep_memory``
+     - Word ``2a + k - 1`` holds ``S_k`` in ``[15:0]``, ``ALPHA_k`` in ``[31:16]`` and
+       ``BETA_k`` in ``[47:32]``.
+     - Creep reads both words and rewrites only the state fields (bit mask). SPI writes only
+       coefficient fields.
+   * - ``u_rx_buffer``
+     - Word ``{h, k}`` holds command word ``k`` of the frame in half ``h``.
+     - Port A written by the receiver on ``clk_rx``, port B read by the sweep.
+   * - ``u_out_buffer``
+     - Word ``{h, a}`` holds the drive code of actuator ``a``.
+     - Port A written by the output stage, port B read by the stream.
+
+Every macro output goes straight into a flop. The 512x64 needs 6.4 to 6.6 ns from clock to
+data at the slow corner (Liberty), which leaves about 1.5 ns of the 8.333 ns period for the
+route to that flop, its setup and the 3% uncertainty.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Use
+   * - ``clk_core``
+     - pad ``clk``, south side, first pad east of the southwest corner
+     - 8.333
+     - Data path, sequencer, register file, MBIST
+   * - ``clk_rx``
+     - pad ``rx_clk``, west, forwarded with the link words, free-running
+     - 16.667
+     - Link receiver and port A of the receive buffer
+   * - ``clk_spi``
+     - pad ``spi_sclk``, north, runs only during transfers
+     - 40
+     - SPI framing
+   * - ``clk_tck``
+     - pad ``tck``, south, test modes only
+     - 50
+     - TAP
+   * - ``clk_tx``
+     - generated, ``clk_core`` divided by 2 in ``output_stage``, defined on port ``tx_clk``
+     - 16.666
+     - Forwarded with the drive words
+
+The four source clocks are mutually asynchronous. Setup uncertainty is 3% of each period and
+hold uncertainty is 50 ps. Every crossing is either a toggle or a level through a
+``sync_bit``, or a held register that is read only after a synchronized toggle says it is
+stable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 30 25 32
+
+   * - Mode
+     - Pins held
+     - Clocks (ns)
+     - What it times
+   * - ``func``
+     - ``test_mode`` = 0
+     - core 8.333, rx 16.667, spi 40, tx 16.666 (tck 50 may be defined)
+     - Normal operation and every port budget
+   * - ``scan_shift``
+     - ``test_mode`` = 1, ``trst_n`` = 0. Scan enable (``rx_valid``) is not held. It is
+       an input with 0 to 16 ns against the scan clocks.
+     - core, rx and spi at 40 from their own pins, in phase (tx 80)
+     - Chains, scan-in and scan-out budgets, and both scan-enable transitions at every
+       scan flop and clock gate
+   * - ``scan_capture``
+     - ``test_mode`` = 1, ``trst_n`` = 0, scan enable = 0
+     - As ``scan_shift``, one clock pulsed per capture
+     - Stuck-at capture at the tester rate
+   * - ``mbist``
+     - ``test_mode`` = 0, BIST enable active
+     - core 8.333, tck 50
+     - BIST bus, collars and macro BIST pins at core speed
+   * - ``jtag``
+     - ``test_mode`` = 0
+     - core 8.333, tck 50
+     - TAP registers and the TAP-to-core crossings
+
+In the scan modes each functional domain is clocked from its own pin, driven in phase by the
+tester. No clock multiplexer sits in a functional clock path. The TAP is not scanned, so
+that scan cannot disturb the test controller, and its logic is covered by the ``jtag`` runs.
+
+Data path
+---------
+
+The sweep
+~~~~~~~~~
+
+The sweep runs ``P`` steps. Step ``s`` belongs to pass ``p = s / 128`` and column
+``j = s % 128``, and in that step lane ``L`` works on row ``r = L + LANES*p``. Every lane
+multiplies the same command word ``cmd[j]`` by its own coefficient, so all lanes finish a
+row together every 128 cycles. A bank word holds four coefficients of a row, so each bank
+is read only when ``j % 4 = 0`` and the other three cycles are free for SPI and the clear.
+
+The sequencer broadcasts the command word once, and the command word is registered again at
+the mouth of each lane channel, because one net to eight lanes spread over two channels
+would not close at 120 MHz.
+
+The pipeline of step ``s`` is fixed by the cycle ``t_s`` in which the sequencer issues it
+(``E_s`` is the clock edge that starts ``t_s``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle or edge
+     - Action
+   * - ``t_s``
+     - Sequencer drives the receive buffer read ``{half, j}`` on port B and the bank read
+       bundle (``bank_rd`` when ``j % 4 = 0``, bank address, bank select at 4 lanes).
+   * - ``t_{s+1}``
+     - Bank bundle at the lanes after the command channel. Receive buffer data out.
+   * - ``t_{s+2}``
+     - Sequencer registers the command word with its tags (``op_first``, ``op_last``,
+       ``op_sel``, ``op_pass``, ``op_half``). Bank data out.
+   * - ``t_{s+3}``
+     - Command word at the lanes after the command channel. ``coef_word`` holds the bank
+       word from ``E_{s+3}`` to the end of ``t_{s+6}``.
+   * - ``E_{s+4}``
+     - M0: ``mul_a`` takes the command word and ``mul_b`` the coefficient field ``op_sel``.
+   * - ``E_{s+5}``, ``E_{s+6}``
+     - M1 and M2, the product is registered at ``E_{s+6}``.
+   * - ``E_{s+7}``
+     - ACC: the 40-bit accumulator loads the product on ``op_first`` and adds it otherwise.
+   * - ``t_{s+8}``
+     - For ``j = 127``, the result register holds ``acc`` and ``result_valid`` pulses
+       with ``result_pass`` and ``result_half``.
+
+Lane 0's ``result_valid`` is the strobe for the hysteresis inverter, and all lane results
+stay stable for 128 cycles after it. Each lane's pipeline flops sit behind a clock gate that
+is open while a sweep runs or drains, while its bank has an access or clear pending, or when
+the TAP's clock-gate override is set. The override comes from the ``clk_tck`` domain, so it
+passes through a ``sync_bit`` on ``clk_core`` before it reaches the gates, to avoid a
+metastable enable inside a gate latch.
+
+Hysteresis, creep and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``result_valid`` the hysteresis inverter takes the ``LANES`` results, scales each to
+``x_r`` and processes actuators ``a = p*LANES + L`` for ``L = 0`` to ``LANES-1`` in order,
+four cycles each, with operator group ``g`` (operators ``4g`` to ``4g+3``) in cycle ``g``.
+A group of 8 actuators takes 32 cycles, well inside the 128 before the next group. The
+states are read on port B of the two state memories and the new states are written back on
+port A, while the weights come from the single port of ``u_hyst_weights``, which is busy for
+the 32 cycles of a group.
+
+The creep compensator takes one actuator every four cycles at most. It reads the two words
+of the actuator, computes ``y`` and the new states and writes back only the state fields
+with the bit mask, so it never undoes an SPI write to a coefficient field of the same word.
+The creep port is fully used for the 32 cycles of a group.
+
+The output stage adds the offset, clamps, and writes the code into the half of the out
+buffer that belongs to the frame. At ``stream_start`` it reads the 128 codes of that half,
+one every two core cycles, and launches each word on the ``clk_core`` edge that raises
+``tx_clk``. An RTL assertion checks that no word is read before it was written in the same
+frame.
+
+The depths of these three units are not fixed by the lane pipeline. The latency budget
+below allows them the following, and each unit must stay within its share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Depth
+     - Budget (core cycles)
+   * - ``D_h``, from ``result_valid`` to ``v_valid`` of the group's first actuator
+     - at most 12 (scale, read, play operator, multiply, sum, round)
+   * - ``D_c``, from ``v_valid`` to ``y_valid``
+     - at most 8
+   * - ``D_o``, from ``y_valid`` to the edge that writes the out buffer
+     - at most 2
+   * - ``D_s``, from that write edge to the launch of the same word
+     - at most 3 (the read one edge after the write, the output register one edge later,
+       and at most one edge to meet the ``tx_clk`` phase)
+
+Frame hand-over and overrun
+---------------------------
+
+The receive buffer has two halves. The receiver fills a free half, flips ``frame_toggle``
+when word 127 is written and moves to the next half. The sequencer sees the toggle edge
+through a ``sync_bit`` (the ready event) and queues the frame. The sweep of the head frame
+starts in the first cycle in which the lanes are free (no sweep, or the previous sweep has
+issued its last step) and no clear or BIST is running. Halves alternate on both sides, and
+free halves after reset number two.
+
+A half goes back to the receiver when the sweep issues step ``(PASSES-1)*128``, the first
+step of the last pass (1,920 at 8 lanes, 3,968 at 4 lanes), rather than at the end of the
+sweep. From then on the receiver cannot overtake the reads. At 8 lanes word ``k`` of the
+half is read at ``E_{1921+k}``. The release toggle flips at ``E_1921``, the receiver needs two or three
+``rx_clk`` edges to see it, and a new frame then needs one ``rx_clk`` cycle per word, so
+word ``k`` cannot be written again before about ``E_{1926+2k}``.
+
+A frame whose sweep has not started within ``START_MARGIN`` cycles of its ready event is
+dropped. Its half is released at once and the overrun counter is incremented. This bounds
+the latency of every delivered frame, since a host that runs slightly fast would otherwise
+make every frame wait a little longer than the one before. ``START_MARGIN`` is derived from
+the latency budget in the next section. A frame whose start of frame finds no free half, or
+finds the core not ready, is dropped whole by the receiver and also counted as an overrun.
+
+The sequencer keeps the hand-over state consistent through a clear. While the clear runs,
+the receiver is held in reset and its toggles fall to zero, so the sequencer tracks the
+synchronized toggles without acting on their edges for the whole clear, empties the frame
+queue and returns its release toggle to zero. When the clear ends both sides agree that no
+frame is waiting and both halves are free.
+
+Latency and throughput budget
+-----------------------------
+
+We count core cycles from the rising ``rx_clk`` edge that samples word 127 at the pins to
+the ``clk_core`` edge that launches drive word 127 (a rising ``tx_clk``). One ``rx_clk``
+cycle is two core cycles. The column for 8 lanes uses the depth budgets above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 18 20
+
+   * - Step
+     - 8 lanes
+     - General
+   * - Receiver input register, then buffer write with the toggle flip (2 ``rx_clk`` cycles)
+     - 4
+     - 4
+   * - Toggle synchronizer, up to one cycle of arrival phase plus one edge for a
+       metastable first stage
+     - 3
+     - 3
+   * - Sweep start decision
+     - 1
+     - 1
+   * - **Link in to sweep start, no wait** (``T_in``)
+     - **8**
+     - **8**
+   * - Sweep, ``P`` steps
+     - 2,048
+     - ``P``
+   * - Lane pipeline after the last step (data register, command channel, M0, M1, M2, ACC,
+       result)
+     - 7
+     - 7
+   * - Hysteresis, first actuator of the last group (``D_h``)
+     - 12
+     - 12
+   * - Hysteresis, the other actuators of the group, 4 cycles each
+     - 28
+     - ``4*(LANES-1)``
+   * - Creep (``D_c``)
+     - 8
+     - 8
+   * - Offset, clamp and out buffer write (``D_o``)
+     - 2
+     - 2
+   * - Out buffer read and launch of word 127 (``D_s``)
+     - 3
+     - 3
+   * - **Sweep start to last drive code** (``T_tail``)
+     - **2,108**
+     - ``P + 32 + 4*(LANES-1)``
+   * - **Latency with no wait**
+     - **2,116**
+     - ``P + 40 + 4*(LANES-1)``
+   * - Limit
+     - 2,298
+     - ``P + 250``
+
+A waiting frame adds its wait to this figure, so the largest wait that still meets the limit
+is the difference:
+
+``START_MARGIN = 250 - 40 - 4*(LANES-1)``, which is 182 at 8 lanes and 198 at 4 lanes.
+
+The wait is counted from the cycle of the ready event. With no wait the sweep starts one
+cycle later, and that cycle is already the decision line of ``T_in``, so the bound keeps one
+cycle in hand. The RTL computes ``START_MARGIN`` from its real depths with the same sum. A
+shallower pipeline gives a larger margin, never a smaller one.
+
+The stream must start late enough that no word is read before it is written, and early
+enough that the last word follows its write closely. Actuator ``a = p*LANES + L`` is written
+``128*p + 4*L`` cycles after the first actuator of the frame, while the stream reads word
+``a`` ``2*a`` cycles after word 0. The difference grows with ``p`` and with ``L``, so word
+127 is always the binding one. If ``stream_start`` is pulsed in ``t_STREAM_STEP`` and the
+output stage's first read reaches the macro ``d`` edges later (``d`` = 2 with a registered
+``stream_start``), the rule is
+
+``STREAM_STEP + d + 254 >= w_127 + 1``, where
+``w_127 = P + 7 + D_h + 4*(LANES-1) + D_c + D_o`` is the write edge of code 127.
+
+With the budgeted depths at 8 lanes ``w_127 = 2,105`` and ``STREAM_STEP = 1,850`` (in pass
+14). The value in the RTL comes from its real depths. The ``tx_clk`` phase can delay the
+first read by one more cycle, which is why the last word is sent one to four cycles after
+it is written.
+
+Throughput follows from the sweep. Back-to-back sweeps start ``P`` cycles apart, so with the
+host at the rate limit the output delivers one frame every ``P`` core cycles and
+``frame_cycles * LANES = 16,384``. The stream of one frame (256 core cycles) overlaps the
+sweep of the next, and the two halves of the out buffer keep them apart.
+
+At the rate limit the wait stays within two cycles of zero, because the ready events of
+consecutive frames are at least ``P`` apart and the synchronizer adds at most one cycle of
+jitter to each. A host that is fast by ``delta`` cycles per frame makes frame ``k`` after a
+drop wait ``k*delta``. For example, at ``delta`` = 20 frames 0 to 9 wait up to 180 cycles
+and are delivered, frame 10 would wait 200 and is dropped, and frame 11 finds the lanes free
+again. So one frame in eleven is lost and none is late.
+
+Reset and clear
+---------------
+
+``rst_n`` is asynchronous at the pin, but its assertion reaches the core synchronously, so
+that no memory sees its address, data or enables change around a clock edge. In
+``reset_control`` two flops without asynchronous reset sample ``rst_n`` on ``clk_core``. The
+next flop, ``mem_block``, forces every functional ``MEN`` and every ``BIST_MEN`` of the
+core-clocked ports low. One cycle later ``core_rst_n`` falls and resets every core flop
+asynchronously. Release runs the other way, with ``core_rst_n`` rising one cycle after
+``mem_block`` falls. A write in flight at the assertion therefore either completes before
+``mem_block`` or does not happen. It never lands at a wrong address, and ``BIST_EN`` never
+changes while a ``MEN`` or ``BIST_MEN`` is high.
+
+The other domains follow from ``core_rst_n``:
+
+* ``clk_rx``: ``rx_hold`` is a core flop that resets to 1 and stays 1 through reset, clear
+  and BIST. It asserts the receiver's reset asynchronously and is released through two
+  ``rx_clk`` flops inside the receiver, so a stopped ``rx_clk`` cannot block a reset.
+* ``clk_spi``: ``rst_n`` reaches the SPI domain directly. The framing logic is reset by
+  ``spi_csn`` high or by a clear ``armed`` flag. ``armed`` is cleared by ``rst_n`` low and set
+  by ``spi_csn`` high while ``rst_n`` is high, both asynchronously, so after a reset SPI
+  starts again only with a new CSn assertion. The request toggle and holding register are
+  reset by ``rst_n`` only. The holding register resets to a read of address 0, so the toggle
+  edge that the reset itself can cause is a harmless read that ``mem_block`` then blocks.
+* ``clk_tck``: the TAP is reset by ``trst_n`` or ``rst_n``, so a board that leaves ``trst_n``
+  high still starts with the TAP idle. The BIST start toggle is the exception and is reset by
+  ``rst_n`` only, because a ``trst_n`` pulse that flipped it would start a BIST run on its
+  own.
+
+Every release of ``core_rst_n`` starts the clear. A write of 1 to ``CONTROL.clear`` and the
+end of a BIST run start the same clear. For ``CLEAR_CYCLES`` = 512 cycles it holds the
+receiver in reset, keeps ``sts_ready`` low, aborts the sweep, resets the hand-over, stops the
+stream, flushes the pipelines and writes zeros at ``clear_addr`` = 0 to 511 into every
+memory in parallel:
+
+* ``u_hyst_state_0`` and ``u_hyst_state_1``, all 512 words,
+* the state fields of ``u_creep_memory`` (bit mask ``0x0000_0000_FFFF``, words 0 to 255),
+* ``u_out_buffer``, all 256 words,
+* with ``CONTROL.clear_all`` also the eight banks, ``u_hyst_weights`` and whole creep words.
+
+The clear exists for two reasons. The hysteresis and creep states are read before anything
+writes them after power-up, so in four-state simulation their X would never clear. It also
+lets the testbench start from known contents without loading all 16,384 coefficients.
+Registers keep their values through a clear and through BIST.
+
+In test mode ``core_rst_n``, the receiver reset and the SPI framing reset all follow
+``rst_n`` directly, ``mem_block`` is held at 1 and the ``armed`` set is disabled, so the
+tester controls every asynchronous reset of the scanned logic.
+
+Memory test
+-----------
+
+The ``mbist_controller`` broadcasts one operation a cycle (address, read or write, data
+polarity, port swap and a select bit per wrapper) on a registered bus. The collar in each
+wrapper registers it, drives the macro's ``*_BIST_*`` pins with ``*_BIST_CLK`` on
+``clk_core``, registers the read data one cycle after the read, compares it with the expected
+background the cycle after and keeps a sticky fail bit.
+
+March C- is ``up(w0)``, ``up(r0,w1)``, ``up(r1,w0)``, ``down(r0,w1)``, ``down(r1,w0)``,
+``up(r0)``, ten operations a word, so one pass over 512 addresses takes 5,120 cycles. The
+256-word macros ignore operations with ``addr[8]`` = 1. Two-port macros get pass A (write
+port A, read port B) and pass B (write port B, read port A).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Phase
+     - Macros
+     - SRAM power, estimate
+   * - 1
+     - ``u_coef_bank_0`` to ``_2``, ``u_creep_memory``, pass A of ``u_rx_buffer``,
+       ``u_out_buffer``, ``u_hyst_state_0`` and ``u_hyst_state_1``
+     - 50 mW, 1.5 times functional
+   * - 2
+     - ``u_coef_bank_3`` to ``_5``, pass B of ``u_rx_buffer``, ``u_out_buffer``,
+       ``u_hyst_state_0`` and ``u_hyst_state_1``
+     - 47 mW, 1.4 times functional
+   * - 3
+     - ``u_coef_bank_6``, ``u_coef_bank_7``, ``u_hyst_weights``
+     - 33 mW, 1.0 times functional
+
+The power column uses the typical power figures of the macro datasheets, so it is an
+estimate. On the same basis the functional SRAM power at 8 lanes is about 33 mW (banks,
+weights and creep accessed every fourth cycle, both state ports every fourth cycle), and all
+14 macros at once would draw about 122 mW, 3.7 times as much. That is why the test runs in
+phases. During BIST the lanes, the hysteresis and creep logic are halted, so the logic power
+falls while the SRAM power rises. The IR script checks the MBIST case against the same 2%
+limit rather than relying on this estimate.
+
+Three phases of 5,120 cycles take 15,360 cycles. Entry, exit and the bus and compare
+pipeline add at most 40, so a run takes at most 15,400 core cycles from the start reaching
+the core to ``done``, against 20,000 allowed. The clear that follows adds 512 cycles before
+``sts_ready`` rises, and it is not part of that count.
+
+The macro datasheets forbid any read or write one cycle before and one cycle after
+``*_BIST_EN`` changes, and the macro switches its internal clock on that pin (port A of the
+receive buffer moves from ``clk_rx`` to ``clk_core``). Entry therefore runs in this order:
+
+1. ``bist_active`` rises, the sequencer halts the sweep and the units behind it and holds
+   the receiver in reset (asserted asynchronously, so a stopped ``rx_clk`` cannot block
+   entry).
+2. Every ``*_MEN`` and ``*_BIST_MEN`` stays low for at least one cycle.
+3. ``*_BIST_EN`` rises, followed by one idle cycle.
+4. The three phases run.
+
+Exit is the reverse. One cycle with no operation follows the last compare, then
+``*_BIST_EN`` falls and one idle cycle follows with every ``MEN`` low. Then ``bist_active``
+falls and starts the clear. The clear also resets the sequencer and both sides of the hand-over, so a sweep
+halted at entry is never resumed on memories that BIST has overwritten, and a frame toggle
+that the receiver's reset flipped is never taken for a new frame. After a run every memory
+holds zeros. Every wrapper asserts the datasheet rule on both ports in simulation.
+
+Scan
+----
+
+Every flop outside the TAP becomes a mux-D scan flop. A project script stitches them into 8
+chains after global placement, ordered by location, with lengths within 1% of each other
+(the script aims for one flop). Chain ``k`` enters on ``rx_data[k]`` on the west side and
+leaves on ``tx_data[k]`` on the east side, so each chain sweeps one horizontal band of the
+core from west to east, and the bands follow the order of those pins along the two sides.
+Scan enable is ``rx_valid``. Scan nets must stay under 5% of the signal wirelength.
+
+Wherever a chain passes from one clock domain to another, the script inserts an
+``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the
+data moves on half a tester period after the launching edge. No chain ends on the first
+stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` with the scan enable on ``SCE``.
+
+Lockup latches protect only the shift path. Functional paths between domains (the frame
+toggle into the core synchronizer, the SPI holding register into the register file, and so
+on) would race if two domains captured at once, because the small ``clk_rx`` and
+``clk_spi`` trees clock their flops about 2 ns before the ``clk_core`` flops at the end of a
+3.5 ns tree. The rule is therefore:
+
+**In each capture cycle the tester pulses exactly one of** ``clk_core``, ``clk_rx`` **and**
+``clk_spi``, **and the other two stay low.**
+
+A path between domains is then launched by the last shift edge and captured one tester
+period later, never on an edge at which its launching domain also pulses. The scan
+constraints keep the setup check of these paths at 40 ns and drop their same-edge hold check
+with this rule as the written reason. The test note for the tester states the rule and the
+three capture procedures.
+
+Scan enable is timed in ``scan_shift`` rather than held, so that both transitions are
+checked with extracted parasitics at both corners. It falls after the last shift edge and
+must not reach a flop before that flop's own late clock edge, and it must settle before the
+capture edge. In the functional constraints the scan inputs and scan enable are ``clk_rx``
+inputs, so the flow's functional hold repair never sees their paths into ``clk_core`` flops,
+which miss hold by about 0.7 to 1.2 ns at the fast corner. After that repair the flow reads
+the ``scan_shift`` constraints and repairs hold again at the fast corner, with delay on the
+scan-in branches and at the scan-enable root.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is square, at 54% starting utilization of the area that the macros with their
+20 um halos and the core ring leave free. The macro sizes come from the kit's datasheets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 10 36
+
+   * - Macro
+     - Width x height (um)
+     - Count
+     - Area with halos (um2)
+   * - 1P 512x64
+     - 784.48 x 191.34
+     - 9
+     - 9 x 190,735 = 1,716,617
+   * - 2P 512x32
+     - 685.49 x 219.77
+     - 2
+     - 2 x 188,461 = 376,921
+   * - 1P 256x48
+     - 596.48 x 118.78
+     - 1
+     - 101,060
+   * - 2P 256x16
+     - 419.95 x 136.97
+     - 2
+     - 2 x 81,397 = 162,795
+   * - Total
+     -
+     - 14
+     - 2,357,393
+
+The cell area is taken as 680,000 um2 until synthesis gives the real figure (estimate).
+At 54% it needs 680,000 / 0.54 = 1,259,259 um2 of free rows, so the core side is the
+square root of 2,357,393 + 1,259,259 um2, about 1,902 um. The core ring lies outside this
+square.
+
+Macro stack
+~~~~~~~~~~~
+
+Data flows from the west pads to the east pads. The macros form three groups of two rows,
+and each pair of rows faces a logic channel with its pin edge. The macro pins lie on the
+bottom edge in R0, so the upper row of a group is placed R0 and the lower row MX.
+
+.. code-block:: text
+
+    north pads: SPI, status
+    +-------------------------------------------------------------+
+    | u_coef_bank_0 (R0)             | u_coef_bank_1 (R0)         |
+    |==== lane channel N: lanes 0..3, command channel ============|
+    | u_coef_bank_2 (MX)             | u_coef_bank_3 (MX)         |
+    |                                                             |
+    | u_rx_buffer | sequencer, SPI, registers, MBIST | u_out_buffer |
+    |                                                             |
+    |   u_hyst_state_0 (R0)          | u_hyst_state_1 (R0)        |
+    |==== hysteresis and creep channel ===========================|
+    |   u_hyst_weights (MX)          | u_creep_memory (MX)        |
+    |                                                             |
+    | u_coef_bank_4 (R0)             | u_coef_bank_5 (R0)         |
+    |==== lane channel S: lanes 4..7, command channel ============|
+    | u_coef_bank_6 (MX)             | u_coef_bank_7 (MX)         |
+    +-------------------------------------------------------------+
+    south pads: clk at the southwest corner, reset, test mode, TAP
+
+A lane channel is sized by the four lanes that it holds, about 92,000 um2 with their BIST
+collars (estimate). With 100 um of rows the channel holds 160,900 um2 over the 1,609 um span
+of its two banks, so the lanes start at 57%, or at 48% over the full core width. Adding the
+two 20 um halos gives 140 um between macro edges, about 26 rows. The hysteresis and creep
+channel uses the same 140 um, which leaves room to spare for that logic and its four
+collars. Between groups the macro edges are 40 um apart, which is the two halos.
+
+From north to south the stack is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Height (um)
+   * - North bank group (191.34 + 140 + 191.34)
+     - 522.68
+   * - Gap
+     - 40
+   * - Buffer strip (2P 256x16)
+     - 136.97
+   * - Gap
+     - 40
+   * - Hysteresis group (219.77 + 140 + 191.34)
+     - 551.11
+   * - Gap
+     - 40
+   * - South bank group
+     - 522.68
+   * - **Stack**
+     - **1,853.44**
+   * - Stack with the outer halos
+     - 1,893.44
+
+The stack fits the 1,902 um core with about 8 um to spare. That margin is small, and it sets
+a floor on the cell area. Below about 663,000 um2 the 54% rule gives a core shorter than the
+stack, and the groups would have to be rearranged. The figures are recomputed from the
+synthesized area before the die is fixed.
+
+A bank row is 2 x 784.48 + 40 + 40 = 1,649 um wide with its halos, and the hysteresis rows
+are 1,451 um (two state memories) and 1,461 um (weights and creep memory). That leaves
+columns of logic at both ends of every group. The receive buffer sits at the west end of the
+buffer strip next to the link-in pads, the out buffer at the east end next to the link-out
+pads, and the sequencer, SPI, registers and MBIST controller fill the 982 um between them.
+The command word is registered at the sequencer and again at the mouth of each lane channel.
+Macros keep R0 or MX and are placed by a script that finds them by instance name.
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+The ring has 72 pads: 52 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS. The pad cells are
+80 um wide and 180 um deep, and the corners are 180 um square. Outside the pad cells the
+platform places 70 um bond pads and keeps a 70 um seal-ring offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Pitch over 2,010 um between corners
+   * - West (link in)
+     - 19
+     - 4
+     - 87.4 um
+   * - East (link out)
+     - 19
+     - 4
+     - 87.4 um
+   * - North (SPI, status)
+     - 6
+     - 6
+     - 167.5 um
+   * - South (test, reset, clock)
+     - 8
+     - 6
+     - 143.6 um
+
+The die is about 2.65 mm square. That leaves 374 um on each side of the core: 140 um for
+the seal-ring offset and bond pads, 180 um of pad cells, about 24 um of core ring and about
+30 um between ring and pads for the pad connections. The west and east sides alone would
+need a die of 23 x 80 + 2 x 180 + 2 x 140 = 2,480 um, so the core sets the die, and those
+two sides keep 170 um of filler each.
+
+Clock tree
+----------
+
+The core clock enters at the southwest corner, far from most of its loads, because the old
+board fixes the pad. From the ``clk`` pad to the die centre is about 1.9 mm (Manhattan). A
+buffered trunk with a double-width, double-spacing rule runs there and splits north and
+south, about 670 um each way to the two lane channels, with taps for the buffer strip and the
+hysteresis channel in between. The tree is built below those taps, and a leaf at the far end
+of a lane channel is up to 0.95 mm further. The die centre is used rather than the nearest
+load because the taps must see equal trunk delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target (slow corner)
+     - Value
+   * - Insertion delay from the ``clk`` pad to any ``clk_core`` sink
+     - at most 3.5 ns
+   * - Skew between ``clk_core`` sinks, SRAM clock pins included
+     - at most 0.6 ns
+   * - Hold buffer area
+     - under 10% of cell area
+
+The input pad alone takes 0.13 to 0.37 ns for a rising edge at the slow corner (Liberty).
+The SRAM clock pins lie on their pin edges facing the channels, so the channel leaves are
+balanced with them. Hold in ``scan_shift`` at the fast corner is fixed by the second hold
+repair described under Scan. ``clk_rx`` and ``clk_spi`` have small local trees near their
+pads, and ``tx_clk`` leaves from a flop in the output stage next to the east pads.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed by the 6 VDD and 6 VSS pads (one pair each on
+the west and east sides and two pairs each on the north and south sides). Straps run on
+TopMetal1 (vertical) and TopMetal2 (horizontal), as the technology LEF orients them, and
+Metal1 follows the rows. Horizontal Metal5 straps cross each macro's vertical Metal4 supply
+pins (``VDD``, ``VDDARRAY``, ``VSS``), since the macros use metal up to Metal4. Signals use
+Metal1 to Metal5.
+
+Static drop must stay within 2% of the supply on each rail at 1.25 times the sustained
+full-frame power. Static drop scales with current, so at the workload's own power the limit
+is 2.0 / 1.25 = 1.6%. The design is one flat level, so the whole budget belongs to it. We
+share it out when sizing the grid as follows, at the workload's power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the path
+     - Share of the supply
+   * - Pad cells and core ring (bond wires excluded)
+     - 0.4%
+   * - TopMetal1 and TopMetal2 straps
+     - 0.4%
+   * - Vias down to Metal1, Metal5 straps over the macros, Metal1 rails
+     - 0.8%
+   * - Total
+     - 1.6%
+
+The IR script also holds the drop within 2% in scan shift and in MBIST. The sustained
+workload run gives the activity. It loads a dense random coefficient matrix, the hysteresis
+weights and the creep coefficients over SPI bursts (about 10.5 ms of simulated time for the
+matrix) and then sends back-to-back frames, and its power window starts after loading, so
+the activity is that of full frames rather than of a cleared matrix.
