@@ -2,7 +2,8 @@
 // Each input reads both state words (S, ALPHA, BETA) in two cycles, runs the four products
 // ALPHA_1*e_1, ALPHA_2*e_2, BETA_1*e_1, BETA_2*e_2 through one multiplier, writes both new
 // states back under the state-field mask and saturates v plus the BETA correction to y.
-// The port schedule is fixed relative to v_valid: reads on offsets 0 and 1, writes on 6 and 7.
+// The port schedule is fixed relative to v_valid (reads on offsets 0 and 1, writes on 6 and 7),
+// so inputs must come exactly 4 or at least 8 cycles apart, as the hysteresis inverter sends them.
 
 module creep_compensator (
     input  logic        clk,
@@ -103,7 +104,6 @@ module creep_compensator (
     logic        pipeline_write_first;
     logic        pipeline_write_second;
     logic        pipeline_request;
-    logic        clear_request;
     logic        acc_blocked;
     logic        acc_accept;
     logic [15:0] port_field_data;
@@ -246,7 +246,6 @@ module creep_compensator (
     assign pipeline_write_first  = step[WRITE_FIRST];
     assign pipeline_write_second = step[WRITE_SECOND];
     assign pipeline_request      = pipeline_read_first | pipeline_read_second | pipeline_write_first | pipeline_write_second;
-    assign clear_request         = clear_active;
     assign acc_blocked           = (|acc_read_stage) | creep_acc_done;
     assign acc_accept            = creep_acc_valid & ~acc_blocked & ~flush & ~pipeline_request;
 
@@ -254,7 +253,7 @@ module creep_compensator (
         if (!rst_n) begin
             creep_men <= 1'b0;
             creep_wen <= 1'b0;
-        end else if (clear_request) begin
+        end else if (clear_active) begin
             creep_men <= ~clear_addr[8];
             creep_wen <= 1'b1;
         end else if (pipeline_request) begin
@@ -267,7 +266,7 @@ module creep_compensator (
     end
 
     always_ff @(posedge gated_clk) begin
-        if (clear_request) begin
+        if (clear_active) begin
             creep_addr      <= clear_addr[7:0];
             port_field_data <= '0;
             port_state_data <= '0;

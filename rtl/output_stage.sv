@@ -236,8 +236,21 @@ module output_stage (
         end
     end
 
+    // Link-out word as sent one cycle earlier, for the check below
+    logic [17:0] tx_word_previous;
+
+    always_ff @(posedge clk) begin
+        tx_word_previous <= {tx_valid, tx_sof, tx_data};
+    end
+
     // Checks
+    // The link-out multicycle path to clk_tx rests on the second check: the word may change
+    // only on the edge that raises tx_clk.
     always @(posedge clk) begin
+        if (rst_n && !tx_clk) begin
+            assert ({tx_valid, tx_sof, tx_data} == tx_word_previous)
+                else $error("output_stage: link-out word changed on an edge that lowered tx_clk");
+        end
         if (rst_n && !flush && offset_valid) begin
             assert ({1'b0, offset_index} == written_count[offset_half])
                 else $error("output_stage: code %0d of half %0d written out of order or over an unsent frame", offset_index, offset_half);

@@ -1,0 +1,17 @@
+# Flow constraints: functional clocks with the test pins left free
+
+set here [file dirname [info script]]
+source [file join $here board.sdc]
+source [file join $here full_speed.sdc]
+
+# Scan pins
+# test_mode and the scan enable carry no case analysis here, so placement and
+# repair see the scan-enable tree and every shift path. In test mode rx_valid
+# and rx_data[7:0] are tester pins that reach flops of all three domains, so we
+# give them a zero minimum delay against clk_core and clk_spi as well, which puts
+# those branches under hold repair. Their setup into those domains is dropped
+# here because it only matters at the tester rate, where the scan modes check it.
+set scan_inputs [get_ports {rx_valid rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]}]
+set_input_delay -clock clk_core -min 0 -add_delay $scan_inputs
+set_input_delay -clock clk_spi -min 0 -add_delay $scan_inputs
+set_false_path -setup -from $scan_inputs -to [get_clocks {clk_core clk_spi}]
