@@ -3,4 +3,5 @@ Bobbinet-DMC documents
 
 * `Specification <specification.html>`_, the design with its clocking, budgets and floorplan
 * `Interface specification <interface.html>`_, pins, registers and behaviour at the ports
-* `Design review <design_review.html>`_, findings on the plan and their fixes
+* `Design review <design_review.html>`_, findings on the plan, their fixes and the runs
+  that cover them

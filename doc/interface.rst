@@ -8,11 +8,11 @@ memories over SPI on the north side. A test controller reaches the memory BIST t
 IEEE 1149.1 TAP on the south side, where the core clock, the reset and the test-mode pin
 also enter.
 
-Throughout this document ``LANES`` is the value read from the ``LANES`` register (8 at
-plan, 4 allowed), ``P = 16384 / LANES`` is the frame period in core cycles (2,048 at plan)
-and a core cycle is one period of ``clk`` (8.333 ns at 120 MHz). ``START_MARGIN`` (182 at
-8 lanes, 198 at 4 lanes) is derived in the specification under Latency and throughput
-budget.
+Throughout this document ``LANES`` is the value read from the ``LANES`` register, which is
+4 in this chip (the RTL also builds with 8). ``P = 16384 / LANES`` is the frame period in
+core cycles, 4,096 at 4 lanes, and a core cycle is one period of ``clk`` (8.333 ns at
+120 MHz). ``START_MARGIN`` is ``250 - 47 - 4*LANES`` core cycles, 187 at 4 lanes, and the
+specification derives it under Latency and throughput budget.
 
 Pins
 ----
@@ -192,13 +192,20 @@ The receiver treats irregular input as follows:
 * A frame whose ``rx_sof`` finds no free buffer half, or finds the core not ready, is
   dropped whole and counts one overrun. Its words 1 to 127 are consumed without further
   counts, and the two rules above still apply inside it.
-* While the receiver is held in reset (during ``rst_n``, the clear and BIST) nothing is
-  sampled. Words of a frame that began in that time and arrive after the release count as
-  link errors.
+* The receiver is held in reset during ``rst_n``, the clear and BIST, and nothing is
+  sampled then. A frame sent wholly inside that time leaves no trace and counts nothing.
+  Each word that arrives after the release without its start of frame counts one link
+  error, as above.
 
-The receiver accepts a frame whose ``rx_sof`` is sampled on or after the fourth rising
-``rx_clk`` edge after ``sts_ready`` rises. The receiver leaves reset through two ``rx_clk``
-flops, so earlier edges may still find it held.
+The receiver is released when the clear ends. It first passes its reset synchronizer and
+then the synchronizer of the core's ready level, so it accepts a start of frame from the
+fifth rising ``rx_clk`` edge after the release at the latest. A start of frame on an
+earlier edge is either not sampled or drops its frame as an overrun. ``sts_ready`` rises
+12 core cycles (100 ns) after the release. With ``rx_clk`` at 60 MHz the fifth edge comes
+within 83 ns, so a host that waits for ``sts_ready`` before it starts a frame never loses
+one. For example, if a
+clear ends while a frame is on the link, that frame is not received, and each of its
+remaining words that the released receiver samples counts one link error.
 
 Timing
 ~~~~~~
@@ -219,11 +226,11 @@ Rate
 ~~~~
 
 The host must start at most one frame per frame period. Two consecutive ``rx_sof`` words
-must be at least ``P`` core cycles apart (17.07 us at plan with a 120 MHz core clock). With
-exact 60 MHz and 120 MHz clocks that is one frame every 1,024 ``rx_clk`` cycles. Since the
-two clocks come from different crystals, a host at that nominal rate is sometimes slightly
-fast. It then loses an occasional frame by the start-margin rule below and never receives a
-late one.
+must be at least ``P`` core cycles apart (34.13 us at 4 lanes with a 120 MHz core clock).
+With exact 60 MHz and 120 MHz clocks that is one frame every 2,048 ``rx_clk`` cycles. Since
+the two clocks come from different crystals, a host at that nominal rate is sometimes
+slightly fast. It then loses an occasional frame by the start-margin rule below and never
+receives a late one.
 
 Link out
 --------
@@ -235,7 +242,7 @@ Each delivered frame is sent as one burst of 128 words, the drive codes of actua
 127 in order, one word per ``tx_clk`` period without gaps. ``tx_valid`` is 1 for each of the
 128 words and ``tx_sof`` is 1 with word 0 only. Between bursts ``tx_valid``, ``tx_sof`` and
 ``tx_data`` are 0. Bursts of consecutive frames start at least ``P`` core cycles apart, so
-at 8 lanes a burst of 256 core cycles is followed by at least 1,792 idle core cycles.
+at 4 lanes a burst of 256 core cycles is followed by at least 3,840 idle core cycles.
 
 A clear, a BIST start or ``rst_n`` ends a burst in progress. The words already sent are
 correct, and the rest of that frame is never sent. The receiving side must discard a burst
@@ -267,24 +274,26 @@ Latency and overrun
 The latency of a frame runs from the rising ``rx_clk`` edge that samples its word 127 to
 the rising ``tx_clk`` edge with which drive code 127 of the same frame is launched, counted
 in core cycles. Every delivered frame has a latency of at most ``P + 250`` core cycles
-(2,298 at plan). The wait for a free MAC sweep is part of it, and a frame is dropped rather
-than delivered late.
+(4,346 at 4 lanes). The wait for a free MAC sweep is part of it, and a frame is dropped
+rather than delivered late.
 
 A frame is lost as an overrun in two ways. Each adds one to ``OVERRUN_COUNT`` and sets
 ``IRQ_STATUS.overrun``, and neither affects the frames before or after it.
 
 1. No free half at the start of frame. The receiver has two buffer halves, one for the frame
-   being swept and one for the next. A third frame that starts before the sweep has reached
-   its last pass is dropped at its ``rx_sof``.
+   being swept and one for the next. A third frame that starts before the swept frame has
+   freed its half, at the start of its last pass, is dropped at its ``rx_sof``.
 2. Start margin exceeded. A complete frame whose sweep has not started within
    ``START_MARGIN`` core cycles of the moment the core saw it complete is dropped and its
-   half is freed.
+   half is freed. Halves are freed in the order in which frames claimed them, so while
+   another frame is being swept, the dropped frame's half comes free only after the swept
+   frame has freed its own at the start of its last pass.
 
 A host within the rate limit never meets the first kind and meets the second only when it
-runs fast. For example, at 8 lanes a host that is 20 core cycles per frame fast delivers ten
-frames with waits growing from 0 to 180 cycles, loses the eleventh, and starts again from
-zero. The wait of a frame is known only to within two core cycles, because the frame passes
-a synchronizer, so a testbench that predicts drops allows that much.
+runs fast. For example, a host that is 20 core cycles per frame fast delivers ten frames
+with waits growing from 0 to 180 cycles, loses the eleventh, and starts again from zero.
+The wait of a frame is known only to within two core cycles, because the frame passes a
+synchronizer, so a testbench that predicts drops allows that much.
 
 A dropped frame sends no burst and does not update the hysteresis or creep states, so the
 next delivered frame is computed as if the dropped one had never arrived.
@@ -316,15 +325,17 @@ host samples each MISO bit on the rising edge after the one that launched it.
        ``A+n`` is requested.
    * - Read: 24
      - The read of ``A`` is requested.
-   * - Read: 25 to 32
-     - Dummy byte, MOSI ignored
-   * - Read: ``32+16n`` to ``47+16n``
-     - At edge ``32+16n`` the data of ``A+n`` is loaded and the read of ``A+n+1`` is
-       requested. Bit ``b`` of word ``n`` is launched on edge ``32+16n+(15-b)`` and sampled
-       by the host on edge ``33+16n+(15-b)``.
+   * - Read: 25 to 40
+     - Dummy word of 16 bits, MOSI ignored
+   * - Read: ``40+16n``
+     - The data of ``A+n`` is loaded into the output register, or 0x0000 if the core has not
+       answered yet, and the read of ``A+n+1`` is requested.
+   * - Read: ``40+16n`` to ``55+16n``
+     - Bit ``b`` of word ``n`` is launched on edge ``40+16n+(15-b)`` and sampled by the host
+       on edge ``41+16n+(15-b)``.
 
 A write of ``N`` words takes ``24 + 16N`` rising edges and a read of ``N`` words
-``32 + 16N``. Word ``n`` of a burst goes to address ``A+n`` modulo 2^16, so a burst can cross
+``40 + 16N``. Word ``n`` of a burst goes to address ``A+n`` modulo 2^16, so a burst can cross
 from one region of the map into the next. MISO is 0 outside read data. Reads have no side
 effects, so the read that a burst requests ahead of the last word does no harm.
 
@@ -332,8 +343,8 @@ CSn high ends a transfer at any time. A partial word has no effect, while every 
 completed before (edge ``40+16n`` reached) is written.
 
 For example, writing 14 to ``ROW_SHIFT`` sends 0x02, 0x80, 0x08, 0x00, 0x0E on MOSI over 40
-rising edges. Reading ``STATUS`` sends 0x03, 0x80, 0x02 and a dummy byte, and the host then
-samples the 16 bits of ``STATUS`` on edges 33 to 48.
+rising edges. Reading ``STATUS`` sends 0x03, 0x80, 0x02 and a dummy word of 16 bits, and the
+host then samples the 16 bits of ``STATUS``, MSB first, on edges 41 to 56.
 
 Timing
 ~~~~~~
@@ -363,15 +374,18 @@ Access time
 
 Each request crosses into the core, where the register file performs it in the next free
 cycle of the memory or register concerned. A write is performed within 64 core cycles of the
-edge that completes its word. A read must be answered within six SCLK periods of its request,
-because the answer has to pass a two-flop synchronizer before the load edge.
+edge that completes its word.
 
-Registers and the coefficient banks always meet that. The weight memory and the creep memory
-are busy for 32 consecutive core cycles in every 128 at 8 lanes while frames are processed,
-which is longer than six periods at 25 MHz allow. At 8 lanes the host must therefore read
-addresses 0x4000 to 0x49FF either while the link is idle (no frame in the last 20 us and none
-during the transfer) or with ``spi_sclk`` at 16 MHz or below. A read that breaks this rule
-returns an undefined value. Writes to those addresses have no such restriction.
+A read is requested 16 SCLK periods before its data is loaded, at edge 24 for the first word
+and at edge ``40+16n`` for word ``n+1``. The answer comes back as an acknowledge toggle
+through a two-flop synchronizer on SCLK, which must hold it by the load edge, so the core
+has 14 SCLK periods to answer. At 25 MHz that is 560 ns or 67 core cycles. The slowest
+answer comes from the weight and creep memories, which frames keep busy for 16 and 20
+consecutive core cycles in every 128. With the request synchronizer and the access itself, a
+read is answered within about 30 core cycles (about 46 if the RTL is built with 8 lanes), so
+every address can be read at the full SCLK rate during traffic. The dummy word is there for
+this deadline. With a dummy byte the first word would have only six periods, which the
+weight and creep memories could miss.
 
 Address map
 -----------
@@ -494,8 +508,8 @@ that are not listed behave like unmapped addresses.
    * - 0x800D
      - ``LANES``
      - RO
-     - 8 or 4
-     - Number of MAC lanes
+     - 4
+     - Number of MAC lanes (8 when the RTL is built so)
    * - 0x8010
      - ``THRESHOLD_0``
      - RO
@@ -644,9 +658,15 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 without boundary scan. The instruction register has 4 bits,
-captures 0b0001, and holds ``IDCODE`` after reset. TMS and TDI are sampled on the rising
-edge of ``tck``. TDO changes on the falling edge, shows bit 0 of the selected register in
-Shift-IR and Shift-DR and is 0 in every other state. It is never high impedance.
+captures 0b0001, and holds ``IDCODE`` after reset and in Test-Logic-Reset. TMS and TDI are
+sampled on the rising edge of ``tck``. TDO changes on the falling edge, shows bit 0 of the
+selected register in Shift-IR and Shift-DR and is 0 in every other state. It is never high
+impedance.
+
+The instruction register and the ``SCAN`` and ``BIST`` registers update on the rising
+``tck`` edge that leaves Update-IR or Update-DR, half a period later than the falling edge
+that the standard names. Nothing at the pins shows the difference, because the next use of
+the new value comes at a later rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +685,8 @@ Shift-IR and Shift-DR and is 0 in every other state. It is never high impedance.
      - ``SCAN``
      - 1
      - Captures the clock-gate override. Update sets it, and 1 holds every functional clock
-       gate open.
+       gate open. The override reaches the gates without a synchronizer, so it is set
+       before a test and held while the gated logic runs.
    * - 0b1000
      - ``BIST``
      - 17
@@ -693,8 +714,10 @@ Shift-IR and Shift-DR and is 0 in every other state. It is never high impedance.
        ``u_hyst_weights``, 9 ``u_hyst_state_0``, 10 ``u_hyst_state_1``, 11
        ``u_creep_memory``, 12 ``u_rx_buffer``, 13 ``u_out_buffer``
 
-Pass and the fail bits read 0 unless done is 1. A capture in the first four ``tck`` cycles
-after the Update-DR that starts a run can still show the previous run's result.
+Pass and the fail bits read 0 unless done is 1. From the Update-DR that starts a run, busy
+reads 1 until the run ends, so no capture after a start shows the previous run's result.
+Busy and done cross from the core through separate synchronizers, so one capture at the end
+of a run can show both at 0. The tester polls until done is 1.
 
 .. list-table::
    :header-rows: 1
@@ -717,10 +740,11 @@ Memory BIST
 ~~~~~~~~~~~
 
 A run is started by loading ``BIST`` into the instruction register and shifting a 1 into bit
-0 of the data register. The core sees the start within three core cycles of Update-DR and
-then runs March C- on all 14 macros in three phases at core speed. ``done`` rises at most
-15,400 core cycles after the start reaches the core and takes two more ``tck`` cycles to
-reach the TAP. A clear of 512 core cycles follows, and ``sts_ready`` rises at its end.
+0 of the data register. The core starts within four core cycles of the rising ``tck`` edge
+that leaves Update-DR and then runs March C- on all 14 macros in three phases at core speed.
+``done`` rises 15,369 core cycles after the start and takes two or three ``tck`` cycles to
+reach the TAP. A clear of 512 core cycles follows, and ``sts_ready`` rises 12 core cycles
+after its end.
 
 While a run and its clear last, ``sts_ready`` is low, the link receiver is held in reset, no
 burst is sent, SPI memory writes are lost and SPI memory reads return 0. Registers remain
@@ -763,8 +787,8 @@ of two. ``rx_clk`` and ``spi_sclk`` need not run.
 
 After ``rst_n`` rises:
 
-* The core leaves reset within four core cycles and runs the clear. ``sts_ready`` rises about
-  516 core cycles after ``rst_n`` rises.
+* The core leaves reset four or five core cycles later and runs the clear. ``sts_ready``
+  rises about 528 core cycles (4.4 us) after ``rst_n`` rises.
 * A transfer is accepted if CSn falls at least 20 ns after ``rst_n`` rises while CSn is high.
   If CSn is low when ``rst_n`` rises, the rest of that transfer is ignored and SPI starts
   again with the next CSn fall.
@@ -774,8 +798,9 @@ After ``rst_n`` rises:
 
 The clear is started by a write of 1 to ``CONTROL.clear``, by the release of ``rst_n`` and by
 the end of a BIST run. The written clear starts within 64 core cycles of the SPI edge that
-completes the word. It lasts 512 core cycles, during which ``sts_ready`` is low,
-``STATUS`` bit 1 is 1 and the receiver is held in reset. It discards every frame in the chip,
+completes the word. It lasts 512 core cycles, during which ``STATUS`` bit 1 is 1 and the
+receiver is held in reset. ``sts_ready`` is low from the start of the clear until 12 core
+cycles after its end. It discards every frame in the chip,
 ends a burst in progress, sets every hysteresis and creep state to 0 and zeroes the out
 buffer. With ``clear_all`` it also zeroes the coefficients, weights and creep coefficients.
 At its end it sets ``IRQ_STATUS.clear_done``. Discarded frames count neither as overruns nor
@@ -832,8 +857,8 @@ means that either order can happen and both results are correct.
    * - BIST start while busy
      - Ignored.
    * - BIST start during a clear
-     - Order free. The run starts at once or when the clear ends. Either way every memory
-       is zero afterwards and a clear follows the run.
+     - The run starts at once and the clear stops. Every memory is zero afterwards and a
+       full clear follows the run.
    * - ``CONTROL.clear`` during a clear
      - The clear restarts at address 0. ``clear_all`` applies if either request set it.
    * - ``CONTROL.clear`` during BIST

@@ -6,11 +6,9 @@ Bobbinet-DMC drives a 128-actuator piezoelectric deformable mirror. It takes a f
 influence matrix, inverts the hysteresis and creep of each actuator and streams 128
 clamped drive codes to the amplifier DACs. It is one chip in IHP SG13G2 with its own
 72-pad ring, built flat as a single sign-off level named ``bobbinet``. The top module
-``bobbinet`` holds the pads and the core ``bobbinet_core``.
-
-Everything seen at the pins and registers, including the number formats and the outcome of
-colliding requests, is specified in the interface specification. Here we describe how the
-chip is built and derive its sizes and margins.
+``bobbinet`` holds the pads and the core ``bobbinet_core``. Everything seen at the pins and
+registers, including the number formats and the outcome of colliding requests, is specified
+in the interface specification.
 
 Function
 --------
@@ -28,10 +26,17 @@ Every frame goes through four steps.
 4. The output stage. It adds an offset, clamps the result into an unsigned 16-bit drive
    code and streams the 128 codes to the DACs.
 
-``LANES`` is the one sizing parameter. At plan it is 8, and trial synthesis may set it to 4.
-A frame takes ``P = 16384 / LANES`` core cycles (2,048 at plan), which we call the frame
-period. The latency limit for every delivered frame is ``P + 250`` core cycles (2,298 at
-plan), measured as defined in the interface specification.
+The coupling product runs on ``LANES`` MAC lanes, and ``LANES`` is the one sizing parameter.
+A frame takes ``P = 16384 / LANES`` core cycles, which we call the frame period, and every
+delivered frame must meet a latency of ``P + 250`` core cycles, measured as defined in the
+interface specification.
+
+The requirements allow 4 to 8 lanes, and we take the count that brings the chip nearest the
+planned 32,000 cells. The first full synthesis gave 44,350 cells at 8 lanes and 34,326 at 4
+(buffers and ties not counted, see the run record of the first synthesis), so the design is
+built with ``LANES = 4``. The frame period is then
+4,096 core cycles and the latency limit 4,346. The RTL still builds with ``LANES = 8``, and
+the figures for 8 lanes appear below only where they explain a rule.
 
 Block diagram
 -------------
@@ -50,10 +55,10 @@ Block diagram
                                       read bundle            v            |
             +-------------------------+     +-------------------------+   |
             | command_channel (N)     |     | command_channel (S)     |   |
-            | mac_lane 0..3           |     | mac_lane 4..7           |   |
-            | u_coef_bank_0..3        |     | u_coef_bank_4..7        |   |
+            | mac_lane 0, 1           |     | mac_lane 2, 3           |   |
+            | u_coef_bank_0 to 3      |     | u_coef_bank_4 to 7      |   |
             +-------------------------+     +-------------------------+   |
-                         |      row results, 8 x 40 bits    |             |
+                         |      row results, 4 x 40 bits    |             |
                          v                                  v             |
             +-----------------------------------------------------+      |
             | hysteresis_inverter                                 |      |
@@ -100,7 +105,7 @@ Units and memories
    * - ``mac_lane`` x ``LANES``
      - core
      - Two-stage 16x16 signed multiply and a 40-bit accumulate that closes in one cycle.
-       Serves SPI and clear accesses to its bank in the cycles without a bank read.
+       Serves SPI and clear accesses to its banks in the cycles without a bank read.
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` x 8 (``u_coef_bank_0`` to ``u_coef_bank_7``)
    * - ``hysteresis_inverter``
      - core
@@ -158,10 +163,10 @@ Memory contents and word layout:
    * - Instance
      - Word
      - Users
-   * - ``u_coef_bank_L``
-     - Word ``p*32 + j/4`` holds ``C[r][4m..4m+3]`` of row ``r = L + LANES*p``, column
-       ``4m+q`` in bits ``[16q+15:16q]``. At 4 lanes lane ``L`` uses bank ``L`` for passes
-       0 to 15 and bank ``L+4`` for passes 16 to 31, at word ``(p%16)*32 + j/4``.
+   * - ``u_coef_bank_0`` to ``_7``
+     - Word ``(p % 16)*32 + j/4`` holds ``C[r][4m..4m+3]`` of a row ``r = L + 4p`` of
+       lane ``L``, column ``4m+q`` in bits ``[16q+15:16q]``. The bank is given in the
+       next table.
      - Sweep read every fourth cycle, SPI and clear in the other cycles. Writes use the bit
        mask, so they change one 16-bit field.
    * - ``u_hyst_weights``
@@ -184,6 +189,41 @@ Memory contents and word layout:
    * - ``u_out_buffer``
      - Word ``{h, a}`` holds the drive code of actuator ``a``.
      - Port A written by the output stage, port B read by the stream.
+
+Each lane owns two banks, one above and one below its lane channel in the same column, so
+no lane reads a bank on the far side of the die. The first bank holds passes 0 to 15 and the
+second passes 16 to 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Lane
+     - Channel
+     - Passes 0 to 15 (rows ``L`` to ``L + 60``)
+     - Passes 16 to 31 (rows ``L + 64`` to ``L + 124``)
+   * - 0
+     - north
+     - ``u_coef_bank_0``
+     - ``u_coef_bank_2``
+   * - 1
+     - north
+     - ``u_coef_bank_1``
+     - ``u_coef_bank_3``
+   * - 2
+     - south
+     - ``u_coef_bank_4``
+     - ``u_coef_bank_6``
+   * - 3
+     - south
+     - ``u_coef_bank_5``
+     - ``u_coef_bank_7``
+
+For example, ``C[37][90]`` (SPI address 0x12DA) belongs to lane 1 in pass 9, so it sits in
+``u_coef_bank_1`` at word ``9*32 + 22 = 310``, field 2. ``C[70][5]`` belongs to lane 2 in
+pass 17 and sits in ``u_coef_bank_6`` at word 33, field 1. When the RTL is built with 8
+lanes, lane ``L`` owns bank ``L`` alone at word ``p*32 + j/4``, with lanes 0 to 3 in the
+north channel.
 
 Every macro output goes straight into a flop. The 512x64 needs 6.4 to 6.6 ns from clock to
 data at the slow corner (Liberty), which leaves about 1.5 ns of the 8.333 ns period for the
@@ -224,42 +264,50 @@ Clocks and modes
 The four source clocks are mutually asynchronous. Setup uncertainty is 3% of each period and
 hold uncertainty is 50 ps. Every crossing is either a toggle or a level through a
 ``sync_bit``, or a held register that is read only after a synchronized toggle says it is
-stable.
+stable. The one exception is the TAP's clock-gate override, a static test setting that is
+described with the sweep.
+
+Sign-off times six modes. The requirements name five, and ``scan_transition`` is added
+because a pin held by case analysis has no timed paths, as explained under Scan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 30 25 32
+   :widths: 16 30 24 30
 
    * - Mode
      - Pins held
      - Clocks (ns)
      - What it times
    * - ``func``
-     - ``test_mode`` = 0
-     - core 8.333, rx 16.667, spi 40, tx 16.666 (tck 50 may be defined)
+     - ``test_mode`` = 0, clock-gate override 0
+     - core 8.333, rx 16.667, spi 40, tck 50, tx 16.666
      - Normal operation and every port budget
    * - ``scan_shift``
-     - ``test_mode`` = 1, ``trst_n`` = 0. Scan enable (``rx_valid``) is not held. It is
-       an input with 0 to 16 ns against the scan clocks.
-     - core, rx and spi at 40 from their own pins, in phase (tx 80)
-     - Chains, scan-in and scan-out budgets, and both scan-enable transitions at every
-       scan flop and clock gate
+     - ``test_mode`` = 1, ``trst_n`` = 0, scan enable (``rx_valid``) = 1
+     - core, rx and spi at 40 from their own pins, in phase, and tck 50
+     - Chains, scan-in and scan-out budgets
    * - ``scan_capture``
      - ``test_mode`` = 1, ``trst_n`` = 0, scan enable = 0
-     - As ``scan_shift``, one clock pulsed per capture
+     - As ``scan_shift``, one functional clock pulsed per capture
      - Stuck-at capture at the tester rate
+   * - ``scan_transition``
+     - ``test_mode`` = 1, ``trst_n`` = 0. Scan enable is free, with 0 to 16 ns of input
+       delay against the scan clocks.
+     - As ``scan_shift``
+     - Both scan-enable transitions at every scan flop and clock gate
    * - ``mbist``
-     - ``test_mode`` = 0, BIST enable active
-     - core 8.333, tck 50
+     - ``test_mode`` = 0, ``bist_active`` = 1
+     - As ``func``
      - BIST bus, collars and macro BIST pins at core speed
    * - ``jtag``
      - ``test_mode`` = 0
-     - core 8.333, tck 50
-     - TAP registers and the TAP-to-core crossings
+     - As ``func``
+     - TAP registers, the clock-gate override and the TAP-to-core crossings
 
 In the scan modes each functional domain is clocked from its own pin, driven in phase by the
 tester. No clock multiplexer sits in a functional clock path. The TAP is not scanned, so
-that scan cannot disturb the test controller, and its logic is covered by the ``jtag`` runs.
+that scan cannot disturb the test controller, and its logic is covered by the ``jtag`` mode
+and the JTAG bench run.
 
 Data path
 ---------
@@ -270,11 +318,13 @@ The sweep
 The sweep runs ``P`` steps. Step ``s`` belongs to pass ``p = s / 128`` and column
 ``j = s % 128``, and in that step lane ``L`` works on row ``r = L + LANES*p``. Every lane
 multiplies the same command word ``cmd[j]`` by its own coefficient, so all lanes finish a
-row together every 128 cycles. A bank word holds four coefficients of a row, so each bank
-is read only when ``j % 4 = 0`` and the other three cycles are free for SPI and the clear.
+row together every 128 cycles. A bank word holds four coefficients of a row, so a lane reads
+one of its banks only when ``j % 4 = 0``, and the other three cycles are free for SPI and the
+clear. The bank address of step ``s`` is simply ``s[10:2]``, and at 4 lanes ``s[11]`` selects
+the lane's second bank.
 
 The sequencer broadcasts the command word once, and the command word is registered again at
-the mouth of each lane channel, because one net to eight lanes spread over two channels
+the mouth of each lane channel, because one net from the sequencer to lanes in two channels
 would not close at 120 MHz.
 
 The pipeline of step ``s`` is fixed by the cycle ``t_s`` in which the sequencer issues it
@@ -308,11 +358,16 @@ The pipeline of step ``s`` is fixed by the cycle ``t_s`` in which the sequencer 
        with ``result_pass`` and ``result_half``.
 
 Lane 0's ``result_valid`` is the strobe for the hysteresis inverter, and all lane results
-stay stable for 128 cycles after it. Each lane's pipeline flops sit behind a clock gate that
-is open while a sweep runs or drains, while its bank has an access or clear pending, or when
-the TAP's clock-gate override is set. The override comes from the ``clk_tck`` domain, so it
-passes through a ``sync_bit`` on ``clk_core`` before it reaches the gates, to avoid a
-metastable enable inside a gate latch.
+stay stable for 128 cycles after it. Each lane's MAC pipeline sits behind a clock gate that
+is open while a sweep runs and for 8 cycles after it (``lane_enable``), or while the TAP's
+clock-gate override is set. The bank port logic of the lane runs on the free clock, so
+SPI and clear accesses do not need the gate.
+
+The override is a ``clk_tck`` flop that reaches the gate enables in every unit without a
+synchronizer. It is therefore a static setting, which the tester sets over JTAG before a
+test and holds while the gated logic runs, so it never changes near a ``clk_core`` edge in
+use. It is
+reset by ``trst_n`` and ``rst_n``.
 
 Hysteresis, creep and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,40 +375,22 @@ Hysteresis, creep and output
 On ``result_valid`` the hysteresis inverter takes the ``LANES`` results, scales each to
 ``x_r`` and processes actuators ``a = p*LANES + L`` for ``L = 0`` to ``LANES-1`` in order,
 four cycles each, with operator group ``g`` (operators ``4g`` to ``4g+3``) in cycle ``g``.
-A group of 8 actuators takes 32 cycles, well inside the 128 before the next group. The
-states are read on port B of the two state memories and the new states are written back on
-port A, while the weights come from the single port of ``u_hyst_weights``, which is busy for
-the 32 cycles of a group.
+A pass of 4 actuators takes 16 cycles, well inside the 128 before the next pass. The states
+are read on port B of the two state memories and the new states are written back on port A,
+while the weights come from the single port of ``u_hyst_weights``, which is busy for the 16
+cycles of a pass.
 
-The creep compensator takes one actuator every four cycles at most. It reads the two words
-of the actuator, computes ``y`` and the new states and writes back only the state fields
-with the bit mask, so it never undoes an SPI write to a coefficient field of the same word.
-The creep port is fully used for the 32 cycles of a group.
+The creep compensator takes the actuators of a pass exactly four cycles apart. It reads the
+two words of an actuator in the first two cycles, computes ``y`` and the new states and
+writes back only the state fields with the bit mask in cycles 6 and 7, so it never undoes
+an SPI write to a coefficient field of the same word. The creep port is therefore busy for
+20 cycles of each pass.
 
 The output stage adds the offset, clamps, and writes the code into the half of the out
 buffer that belongs to the frame. At ``stream_start`` it reads the 128 codes of that half,
-one every two core cycles, and launches each word on the ``clk_core`` edge that raises
-``tx_clk``. An RTL assertion checks that no word is read before it was written in the same
-frame.
-
-The depths of these three units are not fixed by the lane pipeline. The latency budget
-below allows them the following, and each unit must stay within its share:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
-
-   * - Depth
-     - Budget (core cycles)
-   * - ``D_h``, from ``result_valid`` to ``v_valid`` of the group's first actuator
-     - at most 12 (scale, read, play operator, multiply, sum, round)
-   * - ``D_c``, from ``v_valid`` to ``y_valid``
-     - at most 8
-   * - ``D_o``, from ``y_valid`` to the edge that writes the out buffer
-     - at most 2
-   * - ``D_s``, from that write edge to the launch of the same word
-     - at most 3 (the read one edge after the write, the output register one edge later,
-       and at most one edge to meet the ``tx_clk`` phase)
+one on each edge that lowers ``tx_clk``, and launches each word on the ``clk_core`` edge
+that raises ``tx_clk``, three edges after its read was issued. An RTL assertion checks that
+no word is read before it was written in the same frame.
 
 Frame hand-over and overrun
 ---------------------------
@@ -362,22 +399,31 @@ The receive buffer has two halves. The receiver fills a free half, flips ``frame
 when word 127 is written and moves to the next half. The sequencer sees the toggle edge
 through a ``sync_bit`` (the ready event) and queues the frame. The sweep of the head frame
 starts in the first cycle in which the lanes are free (no sweep, or the previous sweep has
-issued its last step) and no clear or BIST is running. Halves alternate on both sides, and
-free halves after reset number two.
+issued its last step) and no clear or BIST is running. The receiver uses the halves
+alternately, and after reset both are free.
 
 A half goes back to the receiver when the sweep issues step ``(PASSES-1)*128``, the first
-step of the last pass (1,920 at 8 lanes, 3,968 at 4 lanes), rather than at the end of the
-sweep. From then on the receiver cannot overtake the reads. At 8 lanes word ``k`` of the
-half is read at ``E_{1921+k}``. The release toggle flips at ``E_1921``, the receiver needs two or three
-``rx_clk`` edges to see it, and a new frame then needs one ``rx_clk`` cycle per word, so
-word ``k`` cannot be written again before about ``E_{1926+2k}``.
+step of the last pass (3,968 at 4 lanes), rather than at the end of the sweep. From then on
+the receiver cannot overtake the reads. Word ``k`` of the half is read at ``E_{3969+k}``.
+The release toggle flips at ``E_{3970}`` at the earliest, the receiver needs two or three
+``rx_clk`` edges to see it and one more to count the free half, and a new frame then needs
+one ``rx_clk`` cycle per word, so word ``k`` cannot be written again before about
+``E_{3978+2k}``.
 
 A frame whose sweep has not started within ``START_MARGIN`` cycles of its ready event is
-dropped. Its half is released at once and the overrun counter is incremented. This bounds
-the latency of every delivered frame, since a host that runs slightly fast would otherwise
-make every frame wait a little longer than the one before. ``START_MARGIN`` is derived from
-the latency budget in the next section. A frame whose start of frame finds no free half, or
-finds the core not ready, is dropped whole by the receiver and also counted as an overrun.
+dropped and the overrun counter is incremented. This bounds the latency of every delivered
+frame, since a host that runs slightly fast would otherwise make every frame wait a little
+longer than the one before. ``START_MARGIN`` is derived from the latency budget in the next
+section. A frame whose start of frame finds no free half, or finds the core not ready, is
+dropped whole by the receiver and also counted as an overrun.
+
+Halves go back to the receiver in the order in which they were claimed, because the
+receiver only counts free halves and always writes the next one in turn. A frame dropped on
+the margin while the frame ahead of it is still being swept therefore keeps its half until
+the swept frame has released its own. Otherwise the receiver would see one free half and
+write the next frame into the half under the sweep. Release toggles are also spaced at least
+8 core cycles apart, so that the receiver, which samples them at half our rate, sees each
+one.
 
 The sequencer keeps the hand-over state consistent through a clear. While the clear runs,
 the receiver is held in reset and its toggles fall to zero, so the sequencer tracks the
@@ -390,90 +436,90 @@ Latency and throughput budget
 
 We count core cycles from the rising ``rx_clk`` edge that samples word 127 at the pins to
 the ``clk_core`` edge that launches drive word 127 (a rising ``tx_clk``). One ``rx_clk``
-cycle is two core cycles. The column for 8 lanes uses the depth budgets above.
+cycle is two core cycles. The ``frame_sequencer`` holds this chain as localparams, and the
+table uses their names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 18 20
+   :widths: 58 14 14 14
 
    * - Step
-     - 8 lanes
+     - Name
+     - 4 lanes
      - General
-   * - Receiver input register, then buffer write with the toggle flip (2 ``rx_clk`` cycles)
-     - 4
-     - 4
-   * - Toggle synchronizer, up to one cycle of arrival phase plus one edge for a
-       metastable first stage
-     - 3
-     - 3
-   * - Sweep start decision
-     - 1
-     - 1
-   * - **Link in to sweep start, no wait** (``T_in``)
-     - **8**
-     - **8**
-   * - Sweep, ``P`` steps
-     - 2,048
-     - ``P``
-   * - Lane pipeline after the last step (data register, command channel, M0, M1, M2, ACC,
-       result)
-     - 7
-     - 7
-   * - Hysteresis, first actuator of the last group (``D_h``)
-     - 12
-     - 12
-   * - Hysteresis, the other actuators of the group, 4 cycles each
-     - 28
-     - ``4*(LANES-1)``
-   * - Creep (``D_c``)
-     - 8
-     - 8
-   * - Offset, clamp and out buffer write (``D_o``)
+   * - Word 127 sampled to the ready event (input register, buffer write, toggle and its
+       synchronizer, worst phase)
+     - ``READY_CYCLES``
+     - 9
+     - 9
+   * - Ready event to the first sweep step, with no wait
+     - ``START_CYCLES``
      - 2
      - 2
-   * - Out buffer read and launch of word 127 (``D_s``)
-     - 3
-     - 3
-   * - **Sweep start to last drive code** (``T_tail``)
-     - **2,108**
-     - ``P + 32 + 4*(LANES-1)``
-   * - **Latency with no wait**
-     - **2,116**
-     - ``P + 40 + 4*(LANES-1)``
+   * - First to last sweep step
+     -
+     - 4,095
+     - ``P - 1``
+   * - Last step to lane ``result_valid`` (command channel, lane pipeline, result)
+     - ``LANE_CYCLES``
+     - 8
+     - 8
+   * - ``result_valid`` to the last ``v_valid`` of the pass
+     - ``HYST_CYCLES``
+     - 26
+     - ``4*LANES + 10``
+   * - Last ``v_valid`` to the last ``y_valid``
+     - ``CREEP_CYCLES``
+     - 12
+     - 12
+   * - ``y_valid`` to the first cycle in which its code may be read
+     - ``WRITE_CYCLES``
+     - 2
+     - 2
+   * - Read of code 127 to its launch (three edges and one of ``tx_clk`` phase)
+     - ``SEND_CYCLES``
+     - 5
+     - 5
+   * - **Latency with no wait, at most**
+     -
+     - **4,159**
+     - ``P + 47 + 4*LANES``
    * - Limit
-     - 2,298
+     -
+     - 4,346
      - ``P + 250``
+
+The hysteresis, creep and output figures are budgets that those units must meet. The sum is
+a bound with every phase at its worst. The workload run, with frames at the full rate,
+measured 4,155 core cycles (``P + 59``) for its worst delivered frame.
 
 A waiting frame adds its wait to this figure, so the largest wait that still meets the limit
 is the difference:
 
-``START_MARGIN = 250 - 40 - 4*(LANES-1)``, which is 182 at 8 lanes and 198 at 4 lanes.
+``START_MARGIN = 250 - 47 - 4*LANES``, which is 187 at 4 lanes (171 at 8).
 
-The wait is counted from the cycle of the ready event. With no wait the sweep starts one
-cycle later, and that cycle is already the decision line of ``T_in``, so the bound keeps one
-cycle in hand. The RTL computes ``START_MARGIN`` from its real depths with the same sum. A
-shallower pipeline gives a larger margin, never a smaller one.
+The wait is the age of the frame in the queue, counted from its ready event, and the RTL
+asserts that no sweep starts at an age above ``START_MARGIN``.
 
 The stream must start late enough that no word is read before it is written, and early
 enough that the last word follows its write closely. Actuator ``a = p*LANES + L`` is written
 ``128*p + 4*L`` cycles after the first actuator of the frame, while the stream reads word
 ``a`` ``2*a`` cycles after word 0. The difference grows with ``p`` and with ``L``, so word
-127 is always the binding one. If ``stream_start`` is pulsed in ``t_STREAM_STEP`` and the
-output stage's first read reaches the macro ``d`` edges later (``d`` = 2 with a registered
-``stream_start``), the rule is
+127 is always the binding one. The stream reads word 127 ``2*127 = 254`` cycles after
+``stream_start``, and it may read it ``LANE_CYCLES + HYST_CYCLES + CREEP_CYCLES +
+WRITE_CYCLES`` cycles after the last step. The sequencer therefore pulses ``stream_start``
+at step
 
-``STREAM_STEP + d + 254 >= w_127 + 1``, where
-``w_127 = P + 7 + D_h + 4*(LANES-1) + D_c + D_o`` is the write edge of code 127.
+``STREAM_STEP = P - 1 + 8 + (4*LANES + 10) + 12 + 2 - 254 = P + 4*LANES - 223``,
 
-With the budgeted depths at 8 lanes ``w_127 = 2,105`` and ``STREAM_STEP = 1,850`` (in pass
-14). The value in the RTL comes from its real depths. The ``tx_clk`` phase can delay the
-first read by one more cycle, which is why the last word is sent one to four cycles after
-it is written.
+which is 3,889 at 4 lanes (pass 30, column 49). The ``tx_clk`` phase can delay the first
+read by one cycle, which is why ``SEND_CYCLES`` keeps one cycle for it.
 
 Throughput follows from the sweep. Back-to-back sweeps start ``P`` cycles apart, so with the
 host at the rate limit the output delivers one frame every ``P`` core cycles and
-``frame_cycles * LANES = 16,384``. The stream of one frame (256 core cycles) overlaps the
-sweep of the next, and the two halves of the out buffer keep them apart.
+``frame_cycles * LANES = 16,384``. The workload run measured 4,096 core cycles per frame.
+The stream of one frame (256 core cycles) overlaps the sweep of the next, and the two
+halves of the out buffer keep them apart.
 
 At the rate limit the wait stays within two cycles of zero, because the ready events of
 consecutive frames are at least ``P`` apart and the synchronizer adds at most one cycle of
@@ -495,7 +541,7 @@ asynchronously. Release runs the other way, with ``core_rst_n`` rising one cycle
 ``mem_block`` or does not happen. It never lands at a wrong address, and ``BIST_EN`` never
 changes while a ``MEN`` or ``BIST_MEN`` is high.
 
-The other domains follow from ``core_rst_n``:
+The other domains follow:
 
 * ``clk_rx``: ``rx_hold`` is a core flop that resets to 1 and stays 1 through reset, clear
   and BIST. It asserts the receiver's reset asynchronously and is released through two
@@ -522,6 +568,13 @@ memory in parallel:
 * ``u_out_buffer``, all 256 words,
 * with ``CONTROL.clear_all`` also the eight banks, ``u_hyst_weights`` and whole creep words.
 
+When the clear ends the receiver is released, and ``sts_ready`` follows 12 core cycles later
+(``READY_DELAY``). The receiver needs its reset synchronizer and then the synchronizer of
+the core's ready level before it accepts a start of frame, at most five ``rx_clk`` edges or
+10 core cycles at 60 MHz, so a host that waits for ``sts_ready`` never loses a frame. After
+``rst_n`` rises the core leaves reset four or five cycles later, and ``sts_ready`` rises
+about 528 core cycles after the pin.
+
 The clear exists for two reasons. The hysteresis and creep states are read before anything
 writes them after power-up, so in four-state simulation their X would never clear. It also
 lets the testbench start from known contents without loading all 16,384 coefficients.
@@ -547,35 +600,43 @@ port A, read port B) and pass B (write port B, read port A).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 54 18 18
 
    * - Phase
      - Macros
-     - SRAM power, estimate
+     - SRAM power (estimate)
+     - Times a frame's SRAM power
    * - 1
      - ``u_coef_bank_0`` to ``_2``, ``u_creep_memory``, pass A of ``u_rx_buffer``,
        ``u_out_buffer``, ``u_hyst_state_0`` and ``u_hyst_state_1``
-     - 50 mW, 1.5 times functional
+     - 50 mW
+     - 2.7
    * - 2
      - ``u_coef_bank_3`` to ``_5``, pass B of ``u_rx_buffer``, ``u_out_buffer``,
        ``u_hyst_state_0`` and ``u_hyst_state_1``
-     - 47 mW, 1.4 times functional
+     - 47 mW
+     - 2.5
    * - 3
      - ``u_coef_bank_6``, ``u_coef_bank_7``, ``u_hyst_weights``
-     - 33 mW, 1.0 times functional
+     - 33 mW
+     - 1.8
 
-The power column uses the typical power figures of the macro datasheets, so it is an
-estimate. On the same basis the functional SRAM power at 8 lanes is about 33 mW (banks,
-weights and creep accessed every fourth cycle, both state ports every fourth cycle), and all
-14 macros at once would draw about 122 mW, 3.7 times as much. That is why the test runs in
-phases. During BIST the lanes, the hysteresis and creep logic are halted, so the logic power
-falls while the SRAM power rises. The IR script checks the MBIST case against the same 2%
-limit rather than relying on this estimate.
+Every power figure here is an estimate from the typical energy per access in the macro
+datasheets, with no SRAM power model behind it. A frame at 4 lanes makes 4,096 bank reads,
+4,224 receive buffer accesses, 2,048 state accesses, 512 weight reads, 512 creep accesses
+and 256 out buffer accesses, about 638 nJ in 4,096 cycles, so the functional SRAM power is
+about 19 mW (35 mW at 8 lanes, where a frame makes the same bank reads in half the time).
+All 14 macros at once would draw about 122 mW, 6.5 times as much, which is why the test runs
+in phases. During BIST the lanes and the hysteresis and creep logic are halted, so the logic
+power falls while the SRAM power rises. Whether the whole chip stays inside the functional
+1.25 times case cannot be read from these figures, and the IR script checks the MBIST case
+against the same 2% limit.
 
-Three phases of 5,120 cycles take 15,360 cycles. Entry, exit and the bus and compare
-pipeline add at most 40, so a run takes at most 15,400 core cycles from the start reaching
-the core to ``done``, against 20,000 allowed. The clear that follows adds 512 cycles before
-``sts_ready`` rises, and it is not part of that count.
+Three phases of 5,120 cycles take 15,360 cycles. Entry (3 cycles), the drain of the collar
+pipeline (4) and exit (2) bring a run to 15,369 core cycles from the start event in the core
+to ``done``. The BIST bench run measured 15,423 core cycles from the TAP update that starts
+the run to the TAP capture that shows ``done``, against 20,000 allowed. The clear that
+follows adds 512 cycles before ``sts_ready`` rises, and it is not part of that count.
 
 The macro datasheets forbid any read or write one cycle before and one cycle after
 ``*_BIST_EN`` changes, and the macro switches its internal clock on that pin (port A of the
@@ -585,25 +646,27 @@ receive buffer moves from ``clk_rx`` to ``clk_core``). Entry therefore runs in t
    the receiver in reset (asserted asynchronously, so a stopped ``rx_clk`` cannot block
    entry).
 2. Every ``*_MEN`` and ``*_BIST_MEN`` stays low for at least one cycle.
-3. ``*_BIST_EN`` rises, followed by one idle cycle.
+3. ``*_BIST_EN`` rises three cycles after ``bist_active``, followed by one idle cycle.
 4. The three phases run.
 
-Exit is the reverse. One cycle with no operation follows the last compare, then
+Exit is the reverse. The collar pipeline drains after the last operation, then
 ``*_BIST_EN`` falls and one idle cycle follows with every ``MEN`` low. Then ``bist_active``
-falls and starts the clear. The clear also resets the sequencer and both sides of the hand-over, so a sweep
-halted at entry is never resumed on memories that BIST has overwritten, and a frame toggle
-that the receiver's reset flipped is never taken for a new frame. After a run every memory
-holds zeros. Every wrapper asserts the datasheet rule on both ports in simulation.
+falls and starts the clear. The clear also resets the sequencer, the data path and both
+sides of the hand-over, so a sweep halted at entry is never resumed on memories that BIST
+has overwritten, and a frame toggle that the receiver's reset flipped is never taken for a
+new frame. After a run every memory holds zeros. Every wrapper asserts the datasheet rule on
+both ports in simulation.
 
 Scan
 ----
 
-Every flop outside the TAP becomes a mux-D scan flop. A project script stitches them into 8
-chains after global placement, ordered by location, with lengths within 1% of each other
-(the script aims for one flop). Chain ``k`` enters on ``rx_data[k]`` on the west side and
-leaves on ``tx_data[k]`` on the east side, so each chain sweeps one horizontal band of the
-core from west to east, and the bands follow the order of those pins along the two sides.
-Scan enable is ``rx_valid``. Scan nets must stay under 5% of the signal wirelength.
+Every flop outside the TAP becomes a mux-D scan flop, 4,586 in all, while the 64 TAP flops
+stay plain. A project script stitches them into 8 chains after global placement, ordered by
+location, with lengths within 1% of each other (the script aims for one flop). Chain ``k``
+enters on ``rx_data[k]`` on the west side and leaves on ``tx_data[k]`` on the east side. The
+pad ring puts ``rx_data[k]`` and ``tx_data[k]`` at the same height, so each chain sweeps one
+horizontal band of the core from west to east. Scan enable is ``rx_valid``. Scan nets must
+stay under 5% of the signal wirelength.
 
 Wherever a chain passes from one clock domain to another, the script inserts an
 ``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the
@@ -619,20 +682,27 @@ on) would race if two domains captured at once, because the small ``clk_rx`` and
 **In each capture cycle the tester pulses exactly one of** ``clk_core``, ``clk_rx`` **and**
 ``clk_spi``, **and the other two stay low.**
 
-A path between domains is then launched by the last shift edge and captured one tester
-period later, never on an edge at which its launching domain also pulses. The scan
-constraints keep the setup check of these paths at 40 ns and drop their same-edge hold check
-with this rule as the written reason. The test note for the tester states the rule and the
-three capture procedures.
+A path from one domain into the D pin of another is then launched by the last shift edge and
+captured one tester period later, never on an edge at which its launching domain also
+pulses. The scan constraints bound these paths to one tester period (40 ns) and drop their
+hold check, with this rule as the written reason. Paths into the scan inputs, the lockup
+latches among them, stay timed as synchronous. The test note for the tester states the rule
+and the three capture procedures.
 
-Scan enable is timed in ``scan_shift`` rather than held, so that both transitions are
-checked with extracted parasitics at both corners. It falls after the last shift edge and
-must not reach a flop before that flop's own late clock edge, and it must settle before the
-capture edge. In the functional constraints the scan inputs and scan enable are ``clk_rx``
-inputs, so the flow's functional hold repair never sees their paths into ``clk_core`` flops,
-which miss hold by about 0.7 to 1.2 ns at the fast corner. After that repair the flow reads
-the ``scan_shift`` constraints and repairs hold again at the fast corner, with delay on the
-scan-in branches and at the scan-enable root.
+Scan enable is held at 1 in ``scan_shift`` and at 0 in ``scan_capture``, as the tester holds
+it. A pin held by case analysis has no timed paths, so neither mode checks its transitions.
+The ``scan_transition`` mode leaves scan enable free, with its 0 to 16 ns input delay against
+the scan clocks, and times both transitions into every scan flop and clock gate at both
+corners. Scan enable falls after the last shift edge and must not reach a flop before that
+flop's own late clock edge, and it must settle before the capture edge.
+
+In the functional constraints the scan inputs and scan enable are ``clk_rx`` inputs, so a
+hold repair that read only those would never see their paths into ``clk_core`` flops, which
+we expect to miss hold by about 0.7 to 1.2 ns at the fast corner. The flow's own
+constraints therefore leave ``test_mode`` and scan enable free and give these pins a zero
+minimum delay against ``clk_core`` and ``clk_spi`` as well, so hold repair puts delay on the
+scan-in branches and at the scan-enable root. Their setup into those domains matters only at
+the tester rate, where the scan modes check it.
 
 Floorplan
 ---------
@@ -640,8 +710,33 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core is square, at 54% starting utilization of the area that the macros with their
-20 um halos and the core ring leave free. The macro sizes come from the kit's datasheets:
+The core is square, at 54% starting utilization of the area that the macros and their
+20 um halos leave free in it. The cell area is the one that placement starts with, after tie
+cells and scan flops have come in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 18 22
+
+   * - Step
+     - Cells
+     - Area (um2)
+   * - Synthesis, without buffers and ties
+     - 34,339
+     - 509,110
+   * - Tie cells, one for each tied pin
+     - 2,680
+     - 19,450
+   * - Scan flops in place of 4,586 plain flops
+     -
+     - 66,567
+   * - **Cells to place**
+     - **37,019**
+     - **595,127**
+
+Synthesis leaves one tie cell per constant, so the flow gives every tied pin its own before
+it counts the area. At 54% the cells need 595,127 / 0.54 = 1,102,087 um2 of free rows. The
+macros with their halos take 2,357,393 um2:
 
 .. list-table::
    :header-rows: 1
@@ -672,10 +767,14 @@ The core is square, at 54% starting utilization of the area that the macros with
      - 14
      - 2,357,393
 
-The cell area is taken as 680,000 um2 until synthesis gives the real figure (estimate).
-At 54% it needs 680,000 / 0.54 = 1,259,259 um2 of free rows, so the core side is the
-square root of 2,357,393 + 1,259,259 um2, about 1,902 um. The core ring lies outside this
-square.
+The macro stack described below fills the core from its north edge to its south edge, so the
+outer halos of the top and bottom bank rows, 4 x 824.48 x 20 = 65,958 um2, lie outside the
+core where nothing is placed anyway. That leaves 2,291,435 um2 of macros and halos inside,
+and the core side is the square root of 2,291,435 + 1,102,087 um2, which is 1,842.2 um. The
+flow rounds the width up to the 0.48 um site and the height up to whole 3.78 um rows, so the
+core is 1,842.24 x 1,844.64 um at 53.8% starting utilization. The floorplan check measures
+54.2% on the placed design, and placement repair brings it to 59.1%. The core ring lies
+outside this square.
 
 Macro stack
 ~~~~~~~~~~~
@@ -689,7 +788,7 @@ bottom edge in R0, so the upper row of a group is placed R0 and the lower row MX
     north pads: SPI, status
     +-------------------------------------------------------------+
     | u_coef_bank_0 (R0)             | u_coef_bank_1 (R0)         |
-    |==== lane channel N: lanes 0..3, command channel ============|
+    |==== lane channel N: lanes 0, 1, command channel ============|
     | u_coef_bank_2 (MX)             | u_coef_bank_3 (MX)         |
     |                                                             |
     | u_rx_buffer | sequencer, SPI, registers, MBIST | u_out_buffer |
@@ -699,17 +798,22 @@ bottom edge in R0, so the upper row of a group is placed R0 and the lower row MX
     |   u_hyst_weights (MX)          | u_creep_memory (MX)        |
     |                                                             |
     | u_coef_bank_4 (R0)             | u_coef_bank_5 (R0)         |
-    |==== lane channel S: lanes 4..7, command channel ============|
+    |==== lane channel S: lanes 2, 3, command channel ============|
     | u_coef_bank_6 (MX)             | u_coef_bank_7 (MX)         |
     +-------------------------------------------------------------+
     south pads: clk at the southwest corner, reset, test mode, TAP
 
-A lane channel is sized by the four lanes that it holds, about 92,000 um2 with their BIST
-collars (estimate). With 100 um of rows the channel holds 160,900 um2 over the 1,609 um span
-of its two banks, so the lanes start at 57%, or at 48% over the full core width. Adding the
-two 20 um halos gives 140 um between macro edges, about 26 rows. The hysteresis and creep
-channel uses the same 140 um, which leaves room to spare for that logic and its four
-collars. Between groups the macro edges are 40 um apart, which is the two halos.
+The macro rows and the 40 um gaps between the groups take a fixed
+5 x 191.34 + 136.97 + 219.77 + 3 x 40 = 1,433.44 um of the height. Each channel also needs
+its two 20 um halos, and the 76 whole rows that remain of the 1,842 um side are shared among
+the three channels in proportion to the logic that each carries. A lane channel carries two
+lanes, their command channel and the collars of its four banks, 110,235 um2 each, and the
+hysteresis and creep channel carries 231,820 um2. The flow counts a gate without a name of
+its own (ABC's gates) with the first register or macro that it feeds. The lane channels get
+18 rows each and the hysteresis channel the other 40, so the channels are 108.0 um and
+191.2 um between macro edges. Held in its channel alone, the logic would fill it to 98%
+(lanes) and 105% (hysteresis), so part of it continues into the logic columns at the ends of
+each channel, which carry on its rows.
 
 From north to south the stack is:
 
@@ -719,44 +823,48 @@ From north to south the stack is:
 
    * - Part
      - Height (um)
-   * - North bank group (191.34 + 140 + 191.34)
-     - 522.68
+   * - North bank group (191.34 + 108.04 + 191.34)
+     - 490.72
    * - Gap
      - 40
    * - Buffer strip (2P 256x16)
      - 136.97
    * - Gap
      - 40
-   * - Hysteresis group (219.77 + 140 + 191.34)
-     - 551.11
+   * - Hysteresis group (219.77 + 191.20 + 191.34)
+     - 602.31
    * - Gap
      - 40
    * - South bank group
-     - 522.68
+     - 490.72
    * - **Stack**
-     - **1,853.44**
-   * - Stack with the outer halos
-     - 1,893.44
+     - **1,840.72**
 
-The stack fits the 1,902 um core with about 8 um to spare. That margin is small, and it sets
-a floor on the cell area. Below about 663,000 um2 the 54% rule gives a core shorter than the
-stack, and the groups would have to be rearranged. The figures are recomputed from the
-synthesized area before the die is fixed.
+That leaves about 2 um above and below the stack in the 1,844.64 um core. The flow stops
+with an error if the 54% core were ever narrower than a row of two banks with their halos
+(1,649 um) or left fewer than 24 rows for the three channels.
 
-A bank row is 2 x 784.48 + 40 + 40 = 1,649 um wide with its halos, and the hysteresis rows
-are 1,451 um (two state memories) and 1,461 um (weights and creep memory). That leaves
-columns of logic at both ends of every group. The receive buffer sits at the west end of the
-buffer strip next to the link-in pads, the out buffer at the east end next to the link-out
-pads, and the sequencer, SPI, registers and MBIST controller fill the 982 um between them.
-The command word is registered at the sequencer and again at the mouth of each lane channel.
-Macros keep R0 or MX and are placed by a script that finds them by instance name.
+A bank row is 1,609 um wide without its outer halos, which leaves a column of about 117 um
+at each end of the core. The hysteresis rows are 1,411 um (two state memories) and 1,421 um
+(weights and creep memory), centred in the core. The receive buffer sits at the west end of
+the buffer strip next to the link-in pads and the out buffer at the east end next to the
+link-out pads, both R0 with their pins facing south. The sequencer, SPI target, register file
+and MBIST controller fill the 920 um between them. Macros keep R0 or MX and are placed by a
+script that finds them by instance name.
 
 Die and pad ring
 ~~~~~~~~~~~~~~~~
 
 The ring has 72 pads: 52 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS. The pad cells are
 80 um wide and 180 um deep, and the corners are 180 um square. Outside the pad cells the
-platform places 70 um bond pads and keeps a 70 um seal-ring offset.
+platform places 70 um bond pads and keeps a 70 um seal-ring offset, so the pads stand 140 um
+in from the die edge.
+
+Around the core we need 140 um for the bond pads and seal-ring offset, 180 um of pad cells
+and 60 um between the pads and the core, of which the core ring takes 23.5 um. That gives
+1,842.24 + 2 x 380 = 2,602 um, which the flow rounds up to a die of 2,610 um square. The
+west and east sides, with 23 pads each and a filler of at least 2 um between neighbours,
+would need only 23 x 80 + 24 x 2 + 2 x 320 = 2,528 um, so the core sets the die.
 
 .. list-table::
    :header-rows: 1
@@ -765,39 +873,36 @@ platform places 70 um bond pads and keeps a 70 um seal-ring offset.
    * - Side
      - Signal pads
      - Supply pads
-     - Pitch over 2,010 um between corners
+     - Pitch over 1,970 um between corners
    * - West (link in)
      - 19
      - 4
-     - 87.4 um
+     - 85 um
    * - East (link out)
      - 19
      - 4
-     - 87.4 um
+     - 85 um
    * - North (SPI, status)
      - 6
      - 6
-     - 167.5 um
+     - 157 um
    * - South (test, reset, clock)
      - 8
      - 6
-     - 143.6 um
+     - 136 um
 
-The die is about 2.65 mm square. That leaves 374 um on each side of the core: 140 um for
-the seal-ring offset and bond pads, 180 um of pad cells, about 24 um of core ring and about
-30 um between ring and pads for the pad connections. The west and east sides alone would
-need a die of 23 x 80 + 2 x 180 + 2 x 140 = 2,480 um, so the core sets the die, and those
-two sides keep 170 um of filler each.
+On the link sides ``rx_clk`` and ``tx_clk`` sit in the middle of their buses, between the
+low and the high data byte, and ``clk`` is the first pad east of the southwest corner.
 
 Clock tree
 ----------
 
 The core clock enters at the southwest corner, far from most of its loads, because the old
-board fixes the pad. From the ``clk`` pad to the die centre is about 1.9 mm (Manhattan). A
+board fixes the pad. From the ``clk`` pad to the die centre is about 2.0 mm (Manhattan). A
 buffered trunk with a double-width, double-spacing rule runs there and splits north and
-south, about 670 um each way to the two lane channels, with taps for the buffer strip and the
+south, about 675 um each way to the two lane channels, with taps for the buffer strip and the
 hysteresis channel in between. The tree is built below those taps, and a leaf at the far end
-of a lane channel is up to 0.95 mm further. The die centre is used rather than the nearest
+of a lane channel is up to 0.8 mm further. The die centre is used rather than the nearest
 load because the taps must see equal trunk delay.
 
 .. list-table::
@@ -815,19 +920,49 @@ load because the taps must see equal trunk delay.
 
 The input pad alone takes 0.13 to 0.37 ns for a rising edge at the slow corner (Liberty).
 The SRAM clock pins lie on their pin edges facing the channels, so the channel leaves are
-balanced with them. Hold in ``scan_shift`` at the fast corner is fixed by the second hold
-repair described under Scan. ``clk_rx`` and ``clk_spi`` have small local trees near their
-pads, and ``tx_clk`` leaves from a flop in the output stage next to the east pads.
+balanced with them. Hold in ``scan_shift`` at the fast corner is fixed by the hold repair
+with the flow's own constraints, described under Scan. ``clk_rx`` and ``clk_spi`` have
+small local trees near their pads, and ``tx_clk`` leaves from a flop in the output stage next
+to the east pads.
 
 Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 is fed by the 6 VDD and 6 VSS pads (one pair each on
-the west and east sides and two pairs each on the north and south sides). Straps run on
-TopMetal1 (vertical) and TopMetal2 (horizontal), as the technology LEF orients them, and
-Metal1 follows the rows. Horizontal Metal5 straps cross each macro's vertical Metal4 supply
-pins (``VDD``, ``VDDARRAY``, ``VSS``), since the macros use metal up to Metal4. Signals use
-Metal1 to Metal5.
+the west and east sides and two pairs each on the north and south sides). The ring joins the
+supply rails of the pad ring, and it is linked to them on TopMetal2 at the west and east
+pads, because a TopMetal1 link to a north or south pad would cross that pad's VSS rail. The
+north and south pads feed the core through the pad ring rails. Straps run on TopMetal1
+(vertical) and TopMetal2 (horizontal), as the technology LEF orients them, and Metal1 follows
+the rows. Horizontal Metal5 straps cross each macro's vertical Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), since the macros use metal up to Metal4. Signals use Metal1 to
+Metal5. The ring is a pair of 8 um wide rings with 3 um between them, 4.5 um outside the
+core, and the straps are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Width (um)
+     - Pitch (um)
+     - Direction
+   * - TopMetal1 straps
+     - 4
+     - 75.6
+     - vertical
+   * - TopMetal2 straps
+     - 4
+     - 75.6
+     - horizontal
+   * - Metal5 straps over the macros
+     - 2
+     - 12
+     - horizontal
+   * - Metal1 rails
+     - 0.44
+     - 3.78
+     - horizontal
 
 Static drop must stay within 2% of the supply on each rail at 1.25 times the sustained
 full-frame power. Static drop scales with current, so at the workload's own power the limit
@@ -840,7 +975,7 @@ share it out when sizing the grid as follows, at the workload's power:
 
    * - Part of the path
      - Share of the supply
-   * - Pad cells and core ring (bond wires excluded)
+   * - Pad cells, pad ring rails and core ring (bond wires excluded)
      - 0.4%
    * - TopMetal1 and TopMetal2 straps
      - 0.4%

@@ -35,5 +35,7 @@ and 7), so no lane reads a bank on the far side of the die.
 An earlier synthesis of the same RTL gave only 13,947 cells. The post-lane units
 had an input (``pipeline_flush``) left unconnected in the core, which Yosys took
 as a constant, so it removed the hysteresis, creep and output pipelines and every
-lane but the first. The figures above are from after the fix. Verilator's
-``PINMISSING`` lint now runs on the whole chip to catch this kind of fault.
+lane but the first. The figures above are from after the fix. Synthesis now reads
+the RTL with slang's ``-Werror=unconnected-input-port``, and we saw it stop with
+"input port 'pipeline_flush' has no connection" on a copy of the core with that
+connection removed.
