@@ -15,3 +15,9 @@ set scan_inputs [get_ports {rx_valid rx_data[0] rx_data[1] rx_data[2] rx_data[3]
 set_input_delay -clock clk_core -min 0 -add_delay $scan_inputs
 set_input_delay -clock clk_spi -min 0 -add_delay $scan_inputs
 set_false_path -setup -from $scan_inputs -to [get_clocks {clk_core clk_spi}]
+
+# Repair target
+# The Liberty allows 2.5 ns of slew, so repair left 0.13 pF nets across the narrow
+# channels driven by single gates (1.7 ns of slew, 1.3 ns of delay). We ask the
+# flow for 0.75 ns so that it buffers them; sign-off keeps the Liberty limit.
+set_max_transition 0.75 [current_design]

@@ -29,7 +29,9 @@ set_output_delay -clock clk_tx -min 0 $link_out
 # output_stage loads tx_valid, tx_sof and tx_data only while tx_clk is low, so a
 # word leaves on the clk_core edge that raises tx_clk and has the whole tx_clk
 # period until the DAC samples it. The setup check moves off the clk_core edge in
-# between, and hold stays on the edge that launches both clock and word.
+# between, and hold stays on the edge that launches both clock and word. The
+# output stage asserts in simulation that the word never changes on an edge that
+# lowers tx_clk, and every bench run passes with that assertion on.
 set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to [get_clocks clk_tx]
 set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to [get_clocks clk_tx]
 

@@ -41,8 +41,10 @@ hierarchy -check -top $top
 # Generic synthesis, flattened
 # Registers and macros keep their instance path (u_core.u_coef_bank_0.u_macro),
 # which the floorplan and scan scripts rely on. ABC's gates come out as _N_.
-synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -run fine:
+# Booth recoding keeps the multipliers shallow, and the Kogge-Stone carry map has to
+# be given to the fine pass, where $lcu cells are mapped.
+synth -top $top -flatten -booth -run :fine
+synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 renames -wire
