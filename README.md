@@ -84,8 +84,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make test
 
-It runs the model's self-checks, `signoff run signoff/bobbinet.toml --only
-lock,design,bench,mutants`, the flow through global placement with its checks
+It runs the model's self-checks, a docutils check of the documents, `signoff run signoff/bobbinet.toml --only
+lock,design,bench,mutants,goals`, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, unconnected
 supplies), `signoff run --early` on the placed database, and the floorplan check
 (`scripts/check_floorplan.py`). `make place` builds the design through detailed
