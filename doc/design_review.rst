@@ -63,7 +63,7 @@ the routed database.
        modes.
      - Bench ``jtag`` (``trst_n`` held high for the whole run, ``IDCODE`` selected and no
        BIST status after ``rst_n`` alone). Four-state simulation with ``rst_n`` alone
-       (planned).
+       (``scripts/reset_xcheck.sh``).
    * - R5
      - The middle band held 1,801 um of macros and halos in a 1,902 um core, leaving no room
        for the control logic, and 100 um channels put four lanes at 81%.
@@ -120,7 +120,8 @@ the routed database.
        until it ends.
      - Bench ``clear`` (a frame wholly inside a clear counts nothing, a frame that runs out
        of a clear counts link errors). Bench ``resets`` (a frame sent straight after
-       ``rst_n`` is refused). Four-state simulation (planned).
+       ``rst_n`` is refused). Four-state simulation (``scripts/reset_xcheck.sh``, which
+       covers the pins; the states themselves are seen through the drive codes).
    * - R11
      - With a cleared matrix the sustained run multiplies zeros, so the power and IR checks
        see far less than full-frame power. Loading the SRAM models from the bench is not

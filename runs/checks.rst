@@ -36,3 +36,6 @@ Each check that the project writes was run once on a bad input and failed there.
    * - output stage assertion (no word sent before it is written)
      - the stream started one cycle before the earliest safe step
      - the assertion fired in the unit bench
+   * - ``scripts/reset_xcheck.sh`` (four-state Icarus run, no control output unknown after rst_n)
+     - a copy of tap_controller.sv whose TAP reset comes from ``trst_n`` only, with TCK idle
+     - "reset_xcheck: 799 unknown samples" (``tdo`` unknown), exit 1

@@ -36,6 +36,8 @@ run_check model bash -c "cd model && python3 -m unittest -q test_model"
 
 run_check documents bash -c 'for file in doc/*.rst runs/*.rst; do python3 -m docutils --report=2 --halt=2 "$file" /dev/null || exit 1; done'
 
+run_check reset_xcheck bash scripts/reset_xcheck.sh
+
 run_check function signoff_check build/test/function.log \
     run signoff/bobbinet.toml --only lock,design,bench,mutants,goals -j "$threads" --out build/signoff/ci_function
 

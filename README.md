@@ -51,8 +51,9 @@ Open (each stands in signoff/pending with its reason): scan stitching and lockup
 latches, the clock tree, hold repair in every mode, routing, fill, seal ring and
 GDS, the full `signoff run` in every mode and corner, gate-level simulation, IR
 drop, DRC and LVS, and the project's own scripts for clock insertion and skew,
-hold-buffer area, chain balance, scan wirelength, IR in scan shift and MBIST, and
-the four-state simulation. Four of the 30 general mutants and two of the 20 in
+hold-buffer area, chain balance, scan wirelength and IR in scan shift and MBIST.
+The four-state reset check passes (0 unknown samples on every control output
+after rst_n alone, with trst_n high). Four of the 30 general mutants and two of the 20 in
 control logic survive; runs/bench.rst lists them and the tests they still need. The
 locked limits have no entry for the sign-off mode `scan_transition`, which times
 the scan-enable transitions; signoff/bobbinet.toml adds its 40 ns clocks.
@@ -84,7 +85,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make test
 
-It runs the model's self-checks, a docutils check of the documents, `signoff run signoff/bobbinet.toml --only
+It runs the model's self-checks, a docutils check of the documents, the
+four-state reset check (`scripts/reset_xcheck.sh`), `signoff run signoff/bobbinet.toml --only
 lock,design,bench,mutants,goals`, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, unconnected
 supplies), `signoff run --early` on the placed database, and the floorplan check
