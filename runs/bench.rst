@@ -40,22 +40,25 @@ The figures printed: ``lanes`` 4, ``frame_cycles`` 4096, ``latency_cycles`` 4155
 ``bist_cycles`` 15423. The eight runs take 46 s in sign-off's build and about 19 s
 of simulation.
 
-Coverage reached 98.2% of lines and 95.4% of branches. Mutants: 26 of 30 caught in
-the general draw (86.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). The
-survivors, each of which still needs a better test:
+Coverage reached 98.2% of lines and 95.4% of branches. The first mutant run caught
+26 of 30 in the general draw (86.7%, bar 85%) and 18 of 20 in control logic (90%,
+bar 70%). Directed checks then went into the ``spi`` run: a 64-word read of row 11
+(lane 3's first bank) during checked traffic, and directed frames with
+``HYST_SHIFT`` 1 that put the hysteresis output just below saturation. The ``bist``
+run also runs a second BIST after the ``rst_n`` during BIST. The same draw then
+gave 27 of 30 (90%) and 19 of 20 (95%). The survivors and why no test at the pins
+catches them:
 
-- ``sram_1p_512x64``: the collar's ``check_issue`` flop without its reset. A BIST
-  run started right after a reset in mid-run would show it.
-- ``hysteresis_inverter``: bit 5 of the saturation constant in
-  ``v_shifted[15:0] == 16'h7fff``. Needs a weighted sum that lands exactly on that
-  pattern.
+- ``sram_1p_512x64``: the collar's ``check_issue`` flop without its reset. The core
+  reset acts on clock edges and lasts at least a cycle, and the first edge inside it
+  overwrites the stale value, so only a reset shorter than a clock period could show
+  it, which the interface does not allow.
+- ``mbist_controller``: ``start_event`` stuck at 1 in the fail logic. It only clears
+  ``fail`` while idle, which shows only after a BIST run that fails, and a macro
+  fault cannot be caused from the pins.
 - ``spi_target``: the clock of the ``armed`` flop inverted. Its D input is its own
-  output, so no test at the pins can see this change.
-- ``clock_gate``: a lane's test enable stuck at 1. This only keeps the clock
-  running, which no functional test can see.
-- ``mbist_controller``: ``start_event`` stuck at 1 in the fail logic. Needs a BIST
-  run with a failing macro, which the pins cannot cause.
-- ``mac_lane``: ``capture`` stuck at 1 for ``coef_word`` in lane 3. Needs an SPI
-  read of a lane 3 coefficient between two bank reads of a sweep.
+  output and only its asynchronous set and reset change it.
+- ``clock_gate``: a lane's test enable stuck at 1. This keeps the lane clock
+  running, which costs power and changes no result.
 
 Not run yet: gate-level simulation of the synthesized and final netlists.

@@ -653,6 +653,19 @@
                     fail($sformatf("address %h reads %h during traffic, written %h", base + n, spi_data[n], written[n]));
         end
 
+        // Lane 3 bank reads between the sweep's own. Row 11 shares the first bank of lane 3 with the
+        // tagged rows 3 and 7, and its words get a high field above 1, so a read that reached the
+        // products of those rows would change their codes. The 64 reads span more than a frame period.
+        for (int n = 0; n < 64; n++) begin
+            spi_data[n] = 16'($urandom_range(2, 16'h7FFF));
+            written[n] = spi_data[n];
+        end
+        spi_write_burst(16'(11 * 128), 64);
+        spi_read_burst(16'(11 * 128), 64);
+        for (int n = 0; n < 64; n++)
+            if (spi_data[n] !== written[n])
+                fail($sformatf("C[11][%0d] reads %h during traffic, written %h", n, spi_data[n], written[n]));
+
         // Registers during traffic. THRESHOLD_1 keeps its value, since the light set-up uses it.
         for (int n = 0; n < 15; n++) begin
             spi_data[n] = (n == 0) ? LIGHT_THRESHOLD : 16'($urandom_range(0, 16'h7FFF));
@@ -704,6 +717,30 @@
         spi_data[0] = 16'h0000;
         spi_data[1] = 16'h0000;
         spi_write_burst(ROW_SHIFT, 2);
+        spi_write(THRESHOLD + 16'd1, LIGHT_THRESHOLD);
+
+        // Sum scaling just below saturation. With HYST_SHIFT 1 and THRESHOLD_1 63, a command of 0 and
+        // then one of 0x7FFF leave actuators 1 and 121 with the sum 65471, so v must round up to
+        // 0x7FE0 rather than saturate.
+        hyst_shift = 5'd1;
+        threshold_1 = 15'd63;
+        spi_write(HYST_SHIFT, 16'(hyst_shift));
+        spi_write(THRESHOLD + 16'd1, 16'(threshold_1));
+        first = frames_sent;
+        for (int n = 0; n < 2; n++) begin
+            for (int i = 0; i < 128; i++)
+                directed_command[i] = 16'($urandom);
+            directed_command[1] = (n == 0) ? 16'h0000 : 16'h7FFF;
+            directed_command[121] = directed_command[1];
+            directed = 1'b1;
+            send_frames(1, 128, 1'b0);
+            directed = 1'b0;
+            drain();
+        end
+        check_delivery(first, first + 1);
+        hyst_shift = 5'd0;
+        threshold_1 = LIGHT_THRESHOLD[14:0];
+        spi_write(HYST_SHIFT, 16'h0000);
         spi_write(THRESHOLD + 16'd1, LIGHT_THRESHOLD);
 
         // Addresses outside the map: writes go nowhere, reads give 0
@@ -1199,6 +1236,17 @@
         bist_command(1'b0, status);
         if (status[1:0] !== 2'b00)
             fail($sformatf("BIST register %h after rst_n", status));
+
+        // A full run after the cut one finds every macro good
+        disrupt_begin();
+        tags_loaded = 1'b0;
+        bist_command(1'b1, status);
+        wait_ready_level(1'b0, 64, "BIST entry after rst_n");
+        fence();
+        bist_wait_done(status, done_time);
+        expect_bist_pass(status, "BIST after a run cut by rst_n");
+        wait_ready_level(1'b1, CLEAR_CYCLES + 200, "clear after BIST");
+        disrupt_end();
         load_light();
         first = frames_sent;
         send_frames(2, sweep_cycles / 2, 1'b0);

@@ -111,6 +111,10 @@ module bobbinet_tb;
     logic [31:0] rate_table        [0:69];
     localparam int WORKLOAD_FRAMES = 6;
 
+    // Commands of the next frames, in place of random words, while directed is set
+    bit          directed = 1'b0;
+    logic [15:0] directed_command [0:127];
+
     // Frames sent, and what became of them
     logic [15:0] frame_command [0:SLOTS-1][0:127];
     int          workload_frame[0:SLOTS-1];
@@ -304,7 +308,8 @@ module bobbinet_tb;
         end
         workload_frame[slot] = workload_mode ? workload_index : -1;
         for (int i = 0; i < 128; i++)
-            frame_command[slot][i] = workload_mode ? workload_commands[workload_index * 128 + i] : 16'($urandom);
+            frame_command[slot][i] = workload_mode ? workload_commands[workload_index * 128 + i]
+                                   : directed ? directed_command[i] : 16'($urandom);
         delivered[slot] = 1'b0;
         refused[slot] = 1'b0;
         frames_sent = slot + 1;

@@ -24,7 +24,7 @@ Figures name the run that made them. Bench and coverage figures come from
 | BIST start to done (core cycles) | 20,000 | 15,423 | bench run `bist` |
 | synthesized cells, without buffers and ties | plan 32,000, ceiling 64,000 | 35,221 (4 lanes) | `make synth`, runs/synth_lanes.rst |
 | RTL lines / branches covered | 90% / 90% | 98.2% / 95.4% | `signoff run --only coverage` |
-| mutants caught, all / control | 85% / 70% | 86.7% / 90% | `signoff run --only mutants` |
+| mutants caught, all / control | 85% / 70% | 90% / 95% | `signoff run --only mutants` |
 | starting utilization | 54% | 53.9% (core 1,844.16 x 1,844.64 um, die 2,610 um) | `make place`, `scripts/check_floorplan.py` |
 | placed clk_core slack, slow corner | -0.42 ns (5% of the period) | -0.163 ns | `make place`, placement parasitics, ideal clocks |
 | placed slack, other clocks | 5% of each period | met (worst +1.92 ns, clk_tx) | `make place` |
@@ -53,8 +53,8 @@ GDS, the full `signoff run` in every mode and corner, gate-level simulation, IR
 drop, DRC and LVS, and the project's own scripts for clock insertion and skew,
 hold-buffer area, chain balance, scan wirelength and IR in scan shift and MBIST.
 The four-state reset check passes (0 unknown samples on every control output
-after rst_n alone, with trst_n high). Four of the 30 general mutants and two of the 20 in
-control logic survive; runs/bench.rst lists them and the tests they still need. The
+after rst_n alone, with trst_n high). Three of the 30 general mutants and one of the 20 in
+control logic survive; runs/bench.rst lists them and why no test at the pins sees them. The
 locked limits have no entry for the sign-off mode `scan_transition`, which times
 the scan-enable transitions; signoff/bobbinet.toml adds its 40 ns clocks.
 
