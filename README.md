@@ -14,7 +14,7 @@ TAP and the test-mode pin.
 ## Targets and results
 
 Figures name the run that made them. Bench and coverage figures come from
-`signoff run` at commit c447b30 (RTL unchanged since), placement figures from
+`signoff run` at commit c447b30 (RTL unchanged since), mutant figures from 5c565e9, placement figures from
 `make place` at commit 3a407e3 (runs/placement.rst). Nothing here is signed off yet.
 
 | target | limit | measured | source |
