@@ -55,7 +55,7 @@ module bobbinet_core #(
         .core_rst_n (core_rst_n_sync)
     );
 
-    // The stitch script takes the scan inputs straight from the rx_data pads.
+    // The stitch script takes the chain heads from the scan_in gates.
     test_control u_test_control (
         .test_mode       (test_mode),
         .rst_n           (rst_n),

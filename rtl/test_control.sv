@@ -21,8 +21,20 @@ module test_control (
 );
 
     // Scan pins
+    // Each scan input passes an AND with test_mode, so in functional mode the
+    // rx_data pads reach no chain head and no clk_core scan path starts at a
+    // clk_rx pin. The gates are cells because nothing in the RTL reads their
+    // outputs before the stitch script connects the chain heads.
     assign scan_enable = test_mode & rx_valid_pin;
-    assign scan_in     = rx_data_pin;
+
+    (* keep *) sg13g2_and2_1 scan_in_gate_0 (.A(test_mode), .B(rx_data_pin[0]), .X(scan_in[0]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_1 (.A(test_mode), .B(rx_data_pin[1]), .X(scan_in[1]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_2 (.A(test_mode), .B(rx_data_pin[2]), .X(scan_in[2]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_3 (.A(test_mode), .B(rx_data_pin[3]), .X(scan_in[3]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_4 (.A(test_mode), .B(rx_data_pin[4]), .X(scan_in[4]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_5 (.A(test_mode), .B(rx_data_pin[5]), .X(scan_in[5]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_6 (.A(test_mode), .B(rx_data_pin[6]), .X(scan_in[6]));
+    (* keep *) sg13g2_and2_1 scan_in_gate_7 (.A(test_mode), .B(rx_data_pin[7]), .X(scan_in[7]));
 
     // Reset bypass
     assign core_rst_n = test_mode ? rst_n : core_rst_n_sync;
