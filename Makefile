@@ -24,14 +24,19 @@ STAGES := $(BUILD_DIR)/stages
 REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan scan pdn global-place place ci-flow check-floorplan clean-flow test FORCE
+.PHONY: synth floorplan scan pdn global-place place scan-stitch check-chains scan-sim cts hold-step route final gds signoff own-checks ci-flow check-floorplan clean-flow test FORCE
 
 synth: $(BUILD_DIR)/1_synth.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 global-place: $(BUILD_DIR)/5_global_place.odb
+scan-stitch: $(BUILD_DIR)/5_1_scan_stitch.odb
 place: $(BUILD_DIR)/6_detail_place.odb $(REPORTS)/timing_placed.txt $(REPORTS)/placed.png
+cts: $(BUILD_DIR)/7_hold.odb
+route: $(BUILD_DIR)/9_detail_route.odb
+final: $(BUILD_DIR)/10_final.odb
+gds: $(BUILD_DIR)/10_final.gds
 
 # Content stamps
 # A stamp is rewritten only when the sha256 of a stage's inputs changes, so a
@@ -67,8 +72,30 @@ $(STAGES)/pdn: FORCE
 $(STAGES)/global_place: FORCE
 	$(call stamp,$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
+$(STAGES)/scan_stitch: FORCE
+	$(call stamp,$(FLOW_DIR)/scan_stitch.tcl $(COMMON),)
+
 $(STAGES)/detail_place: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+
+$(STAGES)/cts: FORCE
+	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+
+# Hold repair, one session for each mode and corner
+HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:fast \
+	scan_capture:slow scan_transition:fast scan_transition:slow mbist:fast jtag:fast
+
+$(STAGES)/hold: FORCE
+	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(SDC_FILES),$(HOLD_STEPS))
+
+$(STAGES)/global_route: FORCE
+	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+
+$(STAGES)/detail_route: FORCE
+	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
+
+$(STAGES)/final: FORCE
+	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/report: FORCE
 	$(call stamp,$(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -94,8 +121,70 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_scan.odb $(STAGES)/pdn
 $(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_pdn.odb $(STAGES)/global_place
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/global_place.tcl,5_global_place)
 
-$(BUILD_DIR)/6_detail_place.odb: $(BUILD_DIR)/5_global_place.odb $(STAGES)/detail_place
+# Scan chains, with the scan-inserted netlist and the chain order file
+$(BUILD_DIR)/5_1_scan_stitch.odb: $(BUILD_DIR)/5_global_place.odb $(STAGES)/scan_stitch
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl,5_1_scan_stitch)
+	@grep "^chain" $(LOGS)/5_1_scan_stitch.log
+
+# Shift simulation through every chain, on the scan-inserted netlist by default
+SCAN_NETLIST ?= $(BUILD_DIR)/5_1_scan_stitch.v
+
+scan-sim: $(BUILD_DIR)/5_1_scan_stitch.odb
+	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift_sim
+
+check-chains: $(BUILD_DIR)/6_detail_place.odb
+	openroad -python -exit scripts/check_chains.py $(BUILD_DIR)/6_detail_place.odb $(BUILD_DIR)/scan_chains.txt
+
+$(BUILD_DIR)/6_detail_place.odb: $(BUILD_DIR)/5_1_scan_stitch.odb $(STAGES)/detail_place
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl,6_detail_place)
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_detail_place.odb $(STAGES)/cts
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
+
+$(BUILD_DIR)/7_hold.odb: $(BUILD_DIR)/7_cts.odb $(STAGES)/hold
+	@cp $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/7_hold_work.odb
+	@for step in $(HOLD_STEPS); do \
+		mode=$${step%:*}; corner=$${step#*:}; \
+		$(MAKE) --no-print-directory hold-step MODE=$$mode CORNER=$$corner || exit 1; \
+	done
+	@mv $(BUILD_DIR)/7_hold_work.odb $@
+
+hold-step:
+	$(call run_stage,MODE=$(MODE) CORNER=$(CORNER) $(OPENROAD) $(FLOW_DIR)/hold_mode.tcl,7_hold_$(MODE)_$(CORNER))
+	@grep -A1 "^after repair" $(LOGS)/7_hold_$(MODE)_$(CORNER).log | tail -1
+
+$(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_hold.odb $(STAGES)/global_route
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/global_route.tcl,8_global_route)
+	@awk '/Final congestion report/ {on = 1} on && /^Total/ {print "global route overflow " $$NF; found = 1; bad = ($$NF != 0)} \
+		END {exit !found || bad}' $(LOGS)/8_global_route.log || { mv $@ $(BUILD_DIR)/8_global_route_overflow.odb; exit 1; }
+
+$(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAGES)/detail_route
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl,9_detail_route)
+
+$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/final
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/final.tcl,10_final)
+
+$(STAGES)/gds: FORCE
+	$(call stamp,$(FLOW_DIR)/stream_out.py,)
+
+$(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb $(STAGES)/gds
+	$(call run_stage,klayout -zz -r $(FLOW_DIR)/stream_out.py -rd def=$(BUILD_DIR)/10_final.def -rd gds=$@,10_gds)
+
+# Sign-off
+# Rebuilds whatever is missing or out of date, then runs the sign-off command
+# on every check and the project's own scripts. Both always run; the target
+# fails when either does.
+SIGNOFF_OUT ?= build/signoff/bobbinet
+
+signoff: $(BUILD_DIR)/10_final.gds
+	@status=0; \
+	signoff run signoff/bobbinet.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	tail -1 $(LOGS)/signoff.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+own-checks: $(BUILD_DIR)/10_final.odb
+	bash scripts/own_checks.sh
 
 $(REPORTS)/timing_placed.txt: $(BUILD_DIR)/6_detail_place.odb $(STAGES)/report
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/report_timing.tcl,report_timing)
@@ -105,18 +194,22 @@ $(REPORTS)/placed.png: $(BUILD_DIR)/6_detail_place.odb $(STAGES)/picture
 	$(call run_stage,klayout -zz -r $(FLOW_DIR)/layout_picture.py,layout_picture)
 
 # CI
-# Runs through global placement and stops on an unconstrained endpoint, an
-# SDC object that matches nothing, an illegal macro or an unconnected supply.
-ci-flow: $(BUILD_DIR)/5_global_place.odb
+# Runs through global placement and scan stitching, and stops on an
+# unconstrained endpoint, an SDC object that matches nothing, an illegal macro,
+# an unconnected supply, a floorplan target or a broken or unbalanced chain.
+ci-flow: $(BUILD_DIR)/5_1_scan_stitch.odb
 	@mkdir -p $(LOGS)
 	@status=0; \
 	$(OPENROAD) $(FLOW_DIR)/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || status=1; \
 	grep -E "^ci-flow|^unconnected" $(LOGS)/ci_checks.log; \
 	if awk '/^ci-flow: reading the SDC/ {on = 1} /^ci-flow: SDC read/ {on = 0} on && /(WARNING|ERROR) STA/' \
 		$(LOGS)/ci_checks.log | grep .; then echo "ci-flow: FAIL the SDC names objects that do not exist"; status=1; fi; \
-	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/5_global_place.odb \
+	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/5_1_scan_stitch.odb \
 		> $(LOGS)/check_floorplan.log 2>&1 || status=1; \
 	grep -E "MISS|^floorplan check" $(LOGS)/check_floorplan.log; \
+	openroad -python -exit scripts/check_chains.py --structure-only $(BUILD_DIR)/5_1_scan_stitch.odb \
+		$(BUILD_DIR)/scan_chains.txt > $(LOGS)/check_chains.log 2>&1 || status=1; \
+	grep -E "^scan" $(LOGS)/check_chains.log; \
 	exit $$status
 
 check-floorplan: $(BUILD_DIR)/6_detail_place.odb

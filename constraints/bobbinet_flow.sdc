@@ -21,3 +21,19 @@ set_false_path -setup -from $scan_inputs -to [get_clocks {clk_core clk_spi}]
 # channels driven by single gates (1.7 ns of slew, 1.3 ns of delay). We ask the
 # flow for 0.75 ns so that it buffers them; sign-off keeps the Liberty limit.
 set_max_transition 0.75 [current_design]
+
+# Scan shift between domains
+# clk_rx and clk_spi share no functional path. Their flops meet only where a
+# scan chain passes from one domain to the other through a lockup latch, and
+# the scan modes time those links at the tester clock, so the flow drops both
+# directions here instead of timing them on the edges of two unrelated periods.
+set_false_path -from [get_clocks clk_rx] -to [get_clocks clk_spi]
+set_false_path -from [get_clocks clk_spi] -to [get_clocks clk_rx]
+
+# Reset bypass
+# With test_mode free, rst_n also reaches every core flop through the test
+# bypass, a path that exists only on the tester at 40 ns and that the scan
+# modes time. Its hold repair there puts delay at the rst_n root, so the flow
+# bounds rst_n by the tester period. The functional path is one wire into the
+# reset synchronizer, and the functional sign-off mode keeps its core-period bound.
+set_max_delay -ignore_clock_latency 40 -from [get_ports rst_n]

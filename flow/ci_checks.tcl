@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/5_global_place.odb
+read_db $build/5_1_scan_stitch.odb
 set block [ord::get_db_block]
 set failures {}
 

@@ -26,9 +26,16 @@ proc place_sram {wrapper x y orient} {
     puts [format "%-16s %-34s %9.2f %9.2f %s" $wrapper [[$inst getMaster] getName] $x $y $orient]
 }
 
+# Routing corridor
+# Every pair of macros stands apart by a corridor beyond the halos, so that
+# the nets between the channels and the middle band (command bundles, lane
+# results, BIST buses, clock branches, about 500 in all) can cross each row of
+# macros near the centre. Without it, global routing forced them straight over
+# the hysteresis states, where Metal2 and Metal4 have no tracks.
+set corridor 60.0
 set center_x [expr {($core_lx + $core_ux) / 2}]
-set bank_left [expr {$center_x - $halo - $bank_width}]
-set bank_right [expr {$center_x + $halo}]
+set bank_left [expr {$center_x - $halo - $corridor / 2 - $bank_width}]
+set bank_right [expr {$center_x + $halo + $corridor / 2}]
 
 # North bank group
 # Banks 0 and 1 face banks 2 and 3 across lane channel N.
@@ -49,13 +56,13 @@ place_sram u_out_buffer [expr {$core_ux - $halo - $buffer_width}] $y R0
 
 # Hysteresis and creep group
 set y [expr {$y - 2 * $halo - $state_height}]
-set left [expr {$center_x - $state_width - $halo}]
+set left [expr {$center_x - $corridor / 2 - $state_width - $halo}]
 place_sram u_hyst_state_0 $left $y R0
-place_sram u_hyst_state_1 [expr {$center_x + $halo}] $y R0
+place_sram u_hyst_state_1 [expr {$center_x + $halo + $corridor / 2}] $y R0
 set channel_edge [expr {$y - $channel_width(hyst)}]
-set left [expr {$center_x - ($bank_width + 2 * $halo + $creep_width) / 2}]
+set left [expr {$center_x - ($bank_width + 2 * $halo + $corridor + $creep_width) / 2}]
 place_sram u_hyst_weights $left [expr {$channel_edge - $bank_height}] MX
-place_sram u_creep_memory [expr {$left + $bank_width + 2 * $halo}] [expr {$channel_edge - $creep_height}] MX
+place_sram u_creep_memory [expr {$left + $bank_width + 2 * $halo + $corridor}] [expr {$channel_edge - $creep_height}] MX
 
 # South bank group
 set y [expr {$channel_edge - $bank_height - 2 * $halo - $bank_height}]

@@ -133,6 +133,7 @@ figure("core (um)", f"{core_width:.2f} x {core_height:.2f}", abs(core_width - co
 figure("starting utilization (%)", f"{starting:.1f} (target {arguments.utilization:g} +- {arguments.tolerance:g})",
        abs(starting - arguments.utilization) <= arguments.tolerance)
 print(f"{'utilization with placement repair (%)':<44} {100 * cell_area / free:.1f}")
+print(f"utilization_pct {starting:.1f} % {'ok' if abs(starting - arguments.utilization) <= arguments.tolerance else 'MISS'}")
 
 # Pads and their sides
 def side_of(inst):

@@ -44,7 +44,7 @@ run_check function signoff_check build/test/function.log \
 run_check flow make ci-flow THREADS="$threads"
 
 run_check early signoff_check build/test/early.log \
-    run signoff/bobbinet.toml --early build/bobbinet/5_global_place.odb -j "$threads" --out build/signoff/ci_early
+    run signoff/bobbinet.toml --early build/bobbinet/5_1_scan_stitch.odb -j "$threads" --out build/signoff/ci_early
 
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/bobbinet/1_synth.v"
-odb = "build/bobbinet/6_final.odb"
-gds = "build/bobbinet/6_final.gds"
+odb = "build/bobbinet/10_final.odb"
+gds = "build/bobbinet/10_final.gds"
 
 # Corners, with the pad cells' own Liberty beside the kit's
 [[corner]]

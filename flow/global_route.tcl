@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/7_hold.odb
+source $::env(FLOW_DIR)/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# Layer capacity
+# Metal2 carries most pin access, so it keeps the largest reserve. The
+# reserves stay small because the lane channels need nearly every track
+# along them to leave the bank mouths.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# A routing with overflow is still written, with its congestion report, so
+# that the cause can be read; the make rule stops on it before detailed routing.
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Repair on routed estimates
+# Nets that the routes made longer than placement assumed get buffered or
+# sized here. Each repair moves cells, so the moved nets are routed again.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas
+
+# Timing with routed estimates
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/8_global_route.odb

@@ -1,0 +1,44 @@
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# One corner's views
+# A session holds one corner only, as sign-off does. With both loaded, the
+# forwarded clock clk_tx takes slow delays up to its divider at the fast corner
+# and the link-out hold checks read several nanoseconds wrong.
+set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set io_suffix [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $corner]
+set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${suffix}.lib
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_io_${io_suffix}.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_${macro_suffix}.lib
+}
+
+read_db $build/7_hold_work.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# One mode's hold
+# The flow SDC gives way to the mode's sign-off constraints, which a session
+# cannot unload, so every mode and corner gets a session of its own. Scan shift
+# needs this most: its scan-in and scan-enable paths into clk_core flops miss
+# hold at the fast corner, and the functional constraints never time them.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "hold before repair, mode $mode, corner $corner"
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "after repair, mode $mode, corner $corner"
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $build/7_hold_work.odb
