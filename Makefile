@@ -168,7 +168,7 @@ $(STAGES)/gds: FORCE
 	$(call stamp,$(FLOW_DIR)/stream_out.py,)
 
 $(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb $(STAGES)/gds
-	$(call run_stage,klayout -zz -r $(FLOW_DIR)/stream_out.py -rd def=$(BUILD_DIR)/10_final.def -rd gds=$@,10_gds)
+	$(call run_stage,klayout -zz -r $(FLOW_DIR)/stream_out.py -rd def_file=$(BUILD_DIR)/10_final.def -rd gds_file=$@,10_gds)
 
 # Sign-off
 # Rebuilds whatever is missing or out of date, then runs the sign-off command

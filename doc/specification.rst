@@ -722,20 +722,20 @@ cells and scan flops have come in:
      - Cells
      - Area (um2)
    * - Synthesis, without buffers and ties
-     - 34,339
-     - 509,110
-   * - Tie cells, one for each tied pin
-     - 2,680
-     - 19,450
-   * - Scan flops in place of 4,586 plain flops
+     - 33,868
+     -
+   * - Synthesis with one tie cell for each tied pin
+     -
+     - 521,759
+   * - Scan flops in place of the plain flops outside the TAP
      -
      - 66,567
    * - **Cells to place**
-     - **37,019**
-     - **595,127**
+     -
+     - **588,326**
 
 Synthesis leaves one tie cell per constant, so the flow gives every tied pin its own before
-it counts the area. At 54% the cells need 595,127 / 0.54 = 1,102,087 um2 of free rows. The
+it counts the area. At 54% the cells need 588,326 / 0.54 = 1,089,493 um2 of free rows. The
 macros with their halos take 2,357,393 um2:
 
 .. list-table::
@@ -770,11 +770,10 @@ macros with their halos take 2,357,393 um2:
 The macro stack described below fills the core from its north edge to its south edge, so the
 outer halos of the top and bottom bank rows, 4 x 824.48 x 20 = 65,958 um2, lie outside the
 core where nothing is placed anyway. That leaves 2,291,435 um2 of macros and halos inside,
-and the core side is the square root of 2,291,435 + 1,102,087 um2, which is 1,842.2 um. The
+and the core side is the square root of 2,291,435 + 1,089,493 um2, which is 1,838.7 um. The
 flow rounds the width up to the 0.48 um site and the height up to whole 3.78 um rows, so the
-core is 1,842.24 x 1,844.64 um at 53.8% starting utilization. The floorplan check measures
-54.2% on the placed design, and placement repair brings it to 59.1%. The core ring lies
-outside this square.
+core is 1,838.88 x 1,840.86 um at 53.8% starting utilization. The core ring lies outside
+this square.
 
 Macro stack
 ~~~~~~~~~~~
@@ -805,14 +804,14 @@ bottom edge in R0, so the upper row of a group is placed R0 and the lower row MX
 
 The macro rows and the 40 um gaps between the groups take a fixed
 5 x 191.34 + 136.97 + 219.77 + 3 x 40 = 1,433.44 um of the height. Each channel also needs
-its two 20 um halos, and the 76 whole rows that remain of the 1,842 um side are shared among
+its two 20 um halos, and the 75 whole rows that remain of the 1,840.86 um side are shared among
 the three channels in proportion to the logic that each carries. A lane channel carries two
-lanes, their command channel and the collars of its four banks, 110,235 um2 each, and the
-hysteresis and creep channel carries 231,820 um2. The flow counts a gate without a name of
+lanes, their command channel and the collars of its four banks, 108,764 um2 each, and the
+hysteresis and creep channel carries 227,985 um2. The flow counts a gate without a name of
 its own (ABC's gates) with the first register or macro that it feeds. The lane channels get
-18 rows each and the hysteresis channel the other 40, so the channels are 108.0 um and
-191.2 um between macro edges. Held in its channel alone, the logic would fill it to 98%
-(lanes) and 105% (hysteresis), so part of it continues into the logic columns at the ends of
+18 rows each and the hysteresis channel the other 39, so the channels are 108.0 um and
+187.4 um between macro edges. Held in its channel alone, the logic would fill it to 97%
+(lanes) and 106% (hysteresis), so part of it continues into the logic columns at the ends of
 each channel, which carry on its rows.
 
 From north to south the stack is:
@@ -831,26 +830,30 @@ From north to south the stack is:
      - 136.97
    * - Gap
      - 40
-   * - Hysteresis group (219.77 + 191.20 + 191.34)
-     - 602.31
+   * - Hysteresis group (219.77 + 187.42 + 191.34)
+     - 598.53
    * - Gap
      - 40
    * - South bank group
      - 490.72
    * - **Stack**
-     - **1,840.72**
+     - **1,836.94**
 
-That leaves about 2 um above and below the stack in the 1,844.64 um core. The flow stops
+That leaves about 2 um above and below the stack in the 1,840.86 um core. The flow stops
 with an error if the 54% core were ever narrower than a row of two banks with their halos
 (1,649 um) or left fewer than 24 rows for the three channels.
 
-A bank row is 1,609 um wide without its outer halos, which leaves a column of about 117 um
-at each end of the core. The hysteresis rows are 1,411 um (two state memories) and 1,421 um
-(weights and creep memory), centred in the core. The receive buffer sits at the west end of
-the buffer strip next to the link-in pads and the out buffer at the east end next to the
-link-out pads, both R0 with their pins facing south. The sequencer, SPI target, register file
-and MBIST controller fill the 920 um between them. Macros keep R0 or MX and are placed by a
-script that finds them by instance name.
+The two macros of each row stand apart by a 60 um routing corridor beyond their halos. About
+500 nets cross the macro rows between the channels and the middle band (command bundles, lane
+results, BIST buses, clock branches and the state read data), and over a macro Metal2 and
+Metal4 have no tracks. Without the corridors the first global route kept 3,249 overflows over
+the hysteresis state memories. A bank row is then 2 x 784.48 + 100 = 1,668.96 um wide without
+its outer halos, which leaves a column of about 65 um at each end of the core. The hysteresis
+rows are 1,471 um (two state memories) and 1,481 um (weights and creep memory), centred in the
+core. The receive buffer sits at the west end of the buffer strip next to the link-in pads and
+the out buffer at the east end next to the link-out pads, both R0 with their pins facing
+south. The sequencer, SPI target, register file and MBIST controller fill the 920 um between
+them. Macros keep R0 or MX and are placed by a script that finds them by instance name.
 
 Die and pad ring
 ~~~~~~~~~~~~~~~~
@@ -862,7 +865,7 @@ in from the die edge.
 
 Around the core we need 140 um for the bond pads and seal-ring offset, 180 um of pad cells
 and 60 um between the pads and the core, of which the core ring takes 23.5 um. That gives
-1,842.24 + 2 x 380 = 2,602 um, which the flow rounds up to a die of 2,610 um square. The
+1,838.88 + 2 x 380 = 2,598.9 um, which the flow rounds up to a die of 2,600 um square. The
 west and east sides, with 23 pads each and a filler of at least 2 um between neighbours,
 would need only 23 x 80 + 24 x 2 + 2 x 320 = 2,528 um, so the core sets the die.
 
@@ -893,6 +896,27 @@ would need only 23 x 80 + 24 x 2 + 2 x 320 = 2,528 um, so the core sets the die.
 
 On the link sides ``rx_clk`` and ``tx_clk`` sit in the middle of their buses, between the
 low and the high data byte, and ``clk`` is the first pad east of the southwest corner.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 173c0d6, the last change being the AND with ``test_mode`` on
+each scan input. A later RTL change needs a reason from a report, a review or a failing
+test. The outline that the 54% rule gives for that RTL is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Outline
+     - Corners (um)
+     - Area (um2)
+   * - Die
+     - (0, 0) to (2,600, 2,600)
+     - 6,760,000
+   * - Core
+     - (380.64, 378.00) to (2,219.52, 2,218.86)
+     - 3,385,121
 
 Clock tree
 ----------

@@ -25,12 +25,12 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -443,5 +443,8 @@ if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
     error "chain lengths differ by more than one: $lengths"
 }
 
+# Supplies of the lockup latches and their tie cells
+global_connect
+
 write_db $build/5_1_scan_stitch.odb
 write_verilog $build/5_1_scan_stitch.v

@@ -51,9 +51,7 @@ die = db.Box(*(round(int(value) * 1000 / units) for value in die_corners))
 components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 masters = set(re.findall(r"^\s*- \S+ (\S+)", components, re.M))
 srams = sorted(master for master in masters if master.startswith("RM_IHPSG13_"))
-rows = [db.Box(0, 0, int(count_x) * int(step_x), int(count_y) * int(step_y) or 1).moved(int(x), int(y))
-        for x, y, count_x, count_y, step_x, step_y in
-        re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
+row_lines = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
 wiring = text[text.find("\nSPECIALNETS"):]
 used_vias = set(re.findall(r"\) ([A-Za-z]\w*)", wiring)) - {"NEW", "MASK", "RECT", "VIRTUAL", "SHAPE"}
 del text, components, wiring
@@ -62,6 +60,21 @@ del text, components, wiring
 lef_files = [need(os.path.join(platform, "lef", name))
              for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
 lef_files += [need(os.path.join(sram_dir, "lef", f"{name}.lef")) for name in srams]
+
+# Rows, for the Activ keep-out
+sites = {}
+for path in lef_files:
+    for name, width, height in re.findall(r"^SITE\s+(\S+)\s.*?SIZE\s+(\S+)\s+BY\s+(\S+)", open(path).read(), re.M | re.S):
+        sites.setdefault(name, (um(float(width)), um(float(height))))
+rows = []
+for site, x, y, orientation, count_x, count_y, step_x, step_y in row_lines:
+    if site not in sites:
+        fail(f"row site {site} is in no LEF")
+    width, height = sites[site]
+    scale = 1000 / units
+    span_x = (int(count_x) - 1) * int(step_x) * scale + width
+    span_y = (int(count_y) - 1) * int(step_y) * scale + height
+    rows.append(db.Box(0, 0, round(span_x), round(span_y)).moved(round(int(x) * scale), round(int(y) * scale)))
 
 # The reader is set up here and not from the platform's .lyt, whose LEF paths
 # count from the DEF's folder: read from anywhere else, the vias go missing
@@ -162,6 +175,9 @@ for instance in top.each_inst():
     if name in srams:
         macro_boxes.setdefault(name, []).append(box)
 front_keepout.insert(rows)
+
+# Activ fill keeps the 11.2 um that Pad.d1R recommends from the bond pads, and
+# 6 um from the seal ring, whose own Activ wants 4.9 (Seal.b).
 front_region = inner.sized(-um(6.0)) - front_keepout.sized(um(1.2)) - bondpads.sized(um(11.2))
 
 # Fill patterns
@@ -169,7 +185,8 @@ front_region = inner.sized(-um(6.0)) - front_keepout.sized(um(1.2)) - bondpads.s
 # drawn shapes on the layer. Shapes stay at or below the rules' maximum width
 # (5 um, and 10 um on the top metals). Metal3 to Metal5 get a sparser pattern
 # because the pads and the SRAMs already bring them near 35%, and the limit is
-# 60%.
+# 60%. The top metals keep 3.05 um and not the rule's 3.0, as the kit's own
+# filler does: 3.0 exactly gave stray markers there.
 patterns = {
     "Metal1": (8, [(0, 0, 3.0, 3.0)], 4.2, 4.2, 0.5),
     "Metal2": (10, [(0, 0, 3.0, 3.0)], 4.2, 4.2, 0.5),

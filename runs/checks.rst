@@ -39,3 +39,31 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``scripts/reset_xcheck.sh`` (four-state Icarus run, no control output unknown after rst_n)
      - a copy of tap_controller.sv whose TAP reset comes from ``trst_n`` only, with TCK idle
      - "reset_xcheck: 799 unknown samples" (``tdo`` unknown), exit 1
+   * - ``scripts/check_chains.py`` (chains traced in the database against the order file)
+     - a copy of the stitched database with the SCD pins of chain 2 positions 10 and 11 swapped
+     - "chain 2 differs from the order file at position 10", ``scan_chain_order_differences 1 MISS``,
+       ``scan_flops_unchained 1 MISS``, exit 1
+   * - ``scripts/check_chains.py``
+     - the order file with the lines of chain 5 positions 40 and 41 swapped
+     - "chain 5 differs from the order file at position 40", exit 1
+   * - ``scripts/check_chains.py``
+     - an order file that does not exist
+     - "scan chain check could not run", exit 2
+   * - ``scripts/scan_shift_sim.sh`` (Icarus shift through every chain)
+     - the stitched netlist with the SCD nets of chain 3 positions 120 and 340 swapped
+     - "cells wrong 454 of 574, out bits wrong 28 of 66", ``scan_shift_sim chains 8 failing 1 MISS``, exit 1
+   * - ``scripts/scan_shift_sim.sh``
+     - the order file with the instance names of chain 0 positions 10 and 11 swapped
+     - "u_core.u_coef_bank_6.read_data[20] holds 1, expected 0" after 586 shifts, MISS, exit 1
+   * - ``scripts/clock_tree_check.tcl``
+     - the placed database, which has no clock tree
+     - "FAIL no clock tree: none of the clk_core sinks is driven by a buffer or inverter", exit 1
+   * - ``scripts/hold_buffer_area.py``
+     - the database after hold repair with ``--limit 0.01``
+     - ``hold_buffer_area_pct 0.58 MISS``, exit 1
+   * - ``scripts/ir_modes.tcl``
+     - a copy of the database with the pad ``u_pad_vdd_north_1`` removed
+     - "FAIL VDD has 5 sg13g2_IOPadVdd pads, the ring needs six", exit 1
+   * - ``scripts/check_floorplan.py``, utilization line
+     - ``--utilization 40`` on the placed database
+     - ``utilization_pct`` MISS, exit 1

@@ -1,10 +1,14 @@
 include = "signoff/bobbinet.limits.toml"
 design = "design.json"
 
+# The build folder, so that a run can judge another build of the flow (-D build=...)
+[vars]
+build = "build/bobbinet"
+
 [files]
-synth = "build/bobbinet/1_synth.v"
-odb = "build/bobbinet/10_final.odb"
-gds = "build/bobbinet/10_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/10_final.odb"
+gds = "$build/10_final.gds"
 
 # Corners, with the pad cells' own Liberty beside the kit's
 [[corner]]
