@@ -155,7 +155,7 @@ hold-step:
 
 $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_hold.odb $(STAGES)/global_route
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/global_route.tcl,8_global_route)
-	@awk '/Final congestion report/ {on = 1} on && /^Total/ {print "global route overflow " $$NF; found = 1; bad = ($$NF != 0)} \
+	@awk '/Final congestion report/ {on = 1} on && /^Total[ \t]+[0-9]+[ \t]+[0-9]+/ {print "global route overflow " $$NF; found = 1; bad = ($$NF != 0)} \
 		END {exit !found || bad}' $(LOGS)/8_global_route.log || { mv $@ $(BUILD_DIR)/8_global_route_overflow.odb; exit 1; }
 
 $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAGES)/detail_route

@@ -58,18 +58,14 @@ if {[llength $sinks] == 0} {
 
 # Tree present
 # Without a tree every sink hangs on the pad or on a clock gate output.
-set block [ord::get_db_block]
 set buffered 0
 foreach pin $sinks {
-    set iterm [$block findITerm [get_full_name $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
         continue
     }
-    foreach other [[$iterm getNet] getITerms] {
-        if {![$other isOutputSignal]} {
-            continue
-        }
-        set cell [lindex [get_lib_cells -quiet */[[[$other getInst] getMaster] getName]] 0]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $driver]]
         if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
             incr buffered
         }

@@ -30,6 +30,10 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty $::env(SRAM_DIR)/lib/${macro}_typ_1p20V_25C.lib
 }
 read_db $::env(DATABASE)
+
+# Repair and tree buffers of a stage before the final one carry no supply
+# connection yet, and would drop out of the grid's load without this.
+global_connect
 read_sdc $root/constraints/$mode.sdc
 
 # Kit resistances
