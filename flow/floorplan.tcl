@@ -191,11 +191,14 @@ source $::env(FLOW_DIR)/pads.tcl
 source $::env(FLOW_DIR)/macros.tcl
 
 # Rows and tracks
-# The tracks sit on the cells' own grid (0.48 across, 0.42 up) on every
-# signal layer, not on the platform's default pitches.
+# The tracks sit on the cells' own grid (0.48 across, 0.42 up, from zero as
+# the technology LEF gives them) on every signal layer, not on the platform's
+# default pitches. The pin centres of the cells lie on that grid. Tracks half a
+# pitch off it left every pin access off track, and the first detailed route
+# still had 23,565 Metal2 spacing markers after two passes.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

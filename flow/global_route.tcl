@@ -5,13 +5,10 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 set_propagated_clock [all_clocks]
 
 # Layer capacity
-# Metal2 carries most pin access, so it keeps the largest reserve. The
-# reserves stay small because the lane channels need nearly every track
-# along them to leave the bank mouths.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+# Total usage is under 20%, and the overflow of the first runs came from the
+# macro walls, which the corridors opened. A reserve of 0.65 on Metal2 and 0.5
+# on Metal3 overflowed again, so every layer keeps 0.3.
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
 # A routing with overflow is still written, with its congestion report, so
 # that the cause can be read; the make rule stops on it before detailed routing.

@@ -1,7 +1,8 @@
 # Place one SRAM by its wrapper instance, lower-left corner at x y
 # Every pin of these macros lies on the bottom edge, so R0 faces the pins
-# south and MX faces them north. x snaps to the Metal2 pitch so that the
-# pins sit on tracks.
+# south and MX faces them north. The pin centres sit half a Metal2 pitch off
+# the macro's origin (A_ADDR[0] at 388.57 um), so x snaps to 0.24 um past a
+# multiple of the pitch, which puts every pin on a track.
 proc place_sram {wrapper x y orient} {
     global halo
     set block [ord::get_db_block]
@@ -16,7 +17,7 @@ proc place_sram {wrapper x y orient} {
         error "expected one macro under $wrapper, found [llength $found]"
     }
     set inst [lindex $found 0]
-    set x [expr {round($x / 0.48) * 0.48}]
+    set x [expr {round(($x - 0.24) / 0.48) * 0.48 + 0.24}]
     set y [expr {round($y / 0.42) * 0.42}]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -103,21 +103,25 @@ from = [
     "u_core.u_spi_target.req_toggle*", "u_core.u_register_file.ack_toggle*",
     "u_core.u_tap_controller.bist_start_toggle*", "u_core.u_mbist_controller.busy*", "u_core.u_mbist_controller.done*",
 ]
+modes = ["func", "scan_capture", "mbist", "jtag"]
 reason = "event toggles and slow levels, each through a two-flop sync_bit in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_target.req_addr*", "u_core.u_spi_target.req_wdata*", "u_core.u_spi_target.req_write*"]
+modes = ["func", "scan_capture", "mbist", "jtag"]
 reason = "the SPI holding register stays unchanged from its request toggle until the next request, and the register file loads it only on a synchronized toggle edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_register_file.ack_rdata*"]
+modes = ["func", "scan_capture", "mbist", "jtag"]
 reason = "read data is held from its acknowledge toggle until after the next request, and the SPI target loads it only when the synchronized acknowledge matches its request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist_controller.pass*", "u_core.u_mbist_controller.fail*"]
+modes = ["func", "scan_capture", "mbist", "jtag"]
 reason = "BIST results stay steady from done until the next start, and the TAP captures them only while its synchronized done is set and no run is pending"
 
 [[crossing]]
@@ -162,6 +166,42 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift", "scan_capture", "scan_transition"]
 reason = "in test mode the reset bypass hands rst_n from the tester straight to every domain, in phase with the scan clocks, and the scan constraints time it against clk_core"
+
+# Scan-enable transitions
+# In scan_transition the scan enable is free, so every synchronizer's first
+# stage also feeds the next flop of its chain, and the chains' lockup latches
+# and scan pins join the domains.
+[[crossing]]
+scheme = "other"
+from = [
+    "u_core.u_link_receiver.frame_toggle*", "u_core.u_link_receiver.drop_toggle*", "u_core.u_link_receiver.error_toggle*",
+    "u_core.u_frame_sequencer.release_toggle*", "u_core.u_frame_sequencer.core_ready*",
+    "u_core.u_spi_target.req_toggle*", "u_core.u_register_file.ack_toggle*",
+    "u_core.u_tap_controller.bist_start_toggle*", "u_core.u_mbist_controller.busy*", "u_core.u_mbist_controller.done*",
+]
+modes = ["scan_transition"]
+reason = "on the tester one functional clock is pulsed per capture and the scan clocks shift in phase, so each synchronizer's first stage holds a tested value rather than a metastable one; its scan link to the next chain flop is a plain shift path"
+
+[[crossing]]
+scheme = "other"
+from = [
+    "u_core.u_spi_target.req_addr*", "u_core.u_spi_target.req_wdata*", "u_core.u_spi_target.req_write*",
+    "u_core.u_register_file.ack_rdata*", "u_core.u_mbist_controller.pass*", "u_core.u_mbist_controller.fail*",
+]
+modes = ["scan_transition"]
+reason = "held data behind the toggles above; with the scan enable free each register also loads through its scan input, a shift path on the tester's in-phase clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_chain*_lockup*"]
+modes = ["scan_transition"]
+reason = "lockup latches that hand a chain from one domain to the next; the tester shifts all scan clocks in phase at 40 ns and the latch holds the bit for the half cycle"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_data", "rx_valid"]
+modes = ["scan_transition"]
+reason = "scan inputs and scan enable in test mode, driven by the tester in phase with every scan clock and timed against clk_core at the tester period"
 
 # Scan
 [[inserted]]
