@@ -6,9 +6,13 @@ set_propagated_clock [all_clocks]
 
 # Layer capacity
 # Total usage is under 20%, and the overflow of the first runs came from the
-# macro walls, which the corridors opened. A reserve of 0.65 on Metal2 and 0.5
-# on Metal3 overflowed again, so every layer keeps 0.3.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# macro walls, which the corridors opened. Larger reserves overflowed again
+# over the bank rows (0.65 on Metal2 and 0.5 on Metal3, and 0.3 on every
+# layer), so Metal2 keeps 0.3 and the layers above less.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # A routing with overflow is still written, with its congestion report, so
 # that the cause can be read; the make rule stops on it before detailed routing.

@@ -110,6 +110,67 @@ tester period (the functional mode keeps its core-period bound), and the global
 route stage repairs slew, capacitance and setup on routed estimates, which brought
 the slack to -0.20 ns.
 
+Detailed routing and the track grid
+-----------------------------------
+
+The first detailed route (Metal2 reserve 0.3) had 63,447 markers after its first
+pass and still 30,231 after its third, about 20 minutes a pass on 8 threads::
+
+    Viol/Layer      Metal1 Metal2   Via2 Metal3 Metal4 Metal5
+    Metal Spacing        2  23565      0    265     55      2
+    Short                0   6647      0   1164    136    116
+
+Raising the Metal2 reserve to 0.65 (and 0.5 on Metal3) brought the overflow back over
+the bank rows, and so did 0.3 on every layer. The cause was the track grid. The
+floorplan had put the tracks half a pitch off zero (0.24 um across, 0.21 um up), while
+the cells' pin centres and the technology LEF's tracks start at zero (``sg13g2_nand2_1``
+pin B is centred at x = 0.475 um), so nearly every pin access was off track. The
+SRAM pins are the other way round, half a pitch off the macro origin (``A_ADDR[0]`` is
+centred at 388.57 um), so the macro script now snaps each macro's origin to 0.24 um
+past a multiple of 0.48 um. With both on the grid the first pass ended with 24,555
+markers instead of 63,447, in 11 minutes instead of 20.
+
+Clock tree and grid, second version
+-----------------------------------
+
+Two changes came in with the track fix. The clock tree stage takes every SRAM clock
+pin (``A_CLK``, ``B_CLK`` and both BIST clocks) off the core clock before the build
+and hangs it on the nearest register leaf afterwards, and puts a buffer every 450 um
+instead of every 150 um. On the global-routed design the own clock check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion (ns)
+     - skew (ns)
+     - earliest sink
+   * - first (150 um, SRAM tree of its own)
+     - 4.25
+     - 2.60
+     - ``u_hyst_state_1`` ``A_CLK`` at 1.65 ns
+   * - second (450 um, SRAM pins on leaves)
+     - 3.08
+     - 1.17
+     - a ``u_hyst_state_0`` read-data flop at 1.91 ns
+
+The skew that is left comes from the clock gates. Each ``sg13g2_slgcp_1`` drives the
+root of its gated tree over a long net (1.24 ns from the lane 0 gate at the slow
+corner, then 1.02 ns on one leaf), so the lanes' flops arrive up to 1.2 ns after the
+free ones, and the functional hold check between the command channel and lane 0 read
+-1.25 ns at global route. A delay-padding pass in the tree stage was tried in a side
+run and did not move the measured arrivals, so it was left out.
+
+The power grid now links every VDD and VSS pad to the core ring, where the first grid
+joined the ring to the pad ring on the west and east sides only, and its TopMetal1
+straps are 8 um wide at a 37.8 um pitch (TopMetal2 12 um at 75.6 um). With every cell
+connected, the own IR check read 4.56% (VDD) and 2.82% (VSS) in MBIST on the first
+grid and 1.69% and 1.45% on the second, on the clock-tree database with placement
+parasitics.
+
+Summary
+-------
+
 .. list-table::
    :header-rows: 1
 

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is the placed design at the
-slow corner (1.08 V, 125 C) with placement parasitics, ideal clocks, 5% derates,
-3% setup uncertainty, before scan stitching and the clock tree. Routing, hold and
-DRC figures do not exist yet, because no run has gone past detailed placement.
+Every run that decided something, newest last. Up to the Booth and carry-map runs,
+timing is the placed design at the slow corner (1.08 V, 125 C) with placement
+parasitics, ideal clocks, 5% derates and 3% setup uncertainty, before scan stitching
+and the clock tree. From the clock tree on, clocks are propagated, the flow SDC is
+used, and the stage's own estimate of parasitics (placement or global route) is
+named in the run's record.
 
 .. list-table::
    :header-rows: 1
@@ -64,4 +66,32 @@ DRC figures do not exist yet, because no run has gone past detailed placement.
      - not run
      - 2,511,477 with macros (74% of the core)
 
-The records are ``synth_lanes.rst`` and ``placement.rst``.
+   * - first global route (half-pitch tracks)
+     - global route
+     - 47,000
+     - not read
+     - not read
+     - after repair per mode, 0.03 to 0.05 (placement estimate)
+     - 3,249
+     - not run
+     - not recorded
+   * - 60 um corridors between macro pairs
+     - detailed route, stopped after 2 passes
+     - 47,200
+     - -2.31 (global route)
+     - not read
+     - -0.61 (global route, slow)
+     - 0
+     - 30,231 router markers after pass 2
+     - not recorded
+   * - tree with SRAM pins on register leaves, grid links to all pads, tracks on the LEF grid
+     - see routing.rst
+     - 47,300
+     - -0.60 (global route)
+     - -3.98
+     - -1.25 (global route, slow, flow SDC)
+     - 0
+     - see routing.rst
+     - see routing.rst
+
+The records are ``synth_lanes.rst``, ``placement.rst`` and ``routing.rst``.

@@ -1,6 +1,10 @@
 include = "signoff/bobbinet.limits.toml"
 design = "design.json"
 
+# A 2.6 mm die with 47,000 cells: the decks and timing runs take several times
+# a small block's time
+patience = 3
+
 # The build folder, so that a run can judge another build of the flow (-D build=...)
 [vars]
 build = "build/bobbinet"
