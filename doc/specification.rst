@@ -668,6 +668,15 @@ pad ring puts ``rx_data[k]`` and ``tx_data[k]`` at the same height, so each chai
 horizontal band of the core from west to east. Scan enable is ``rx_valid``. Scan nets must
 stay under 5% of the signal wirelength.
 
+The stitch script (``flow/scan_stitch.tcl``) cuts the core into eight bands of equal flop
+count, in the order of the scan-in pads, and runs each chain west to east in a serpentine
+of three sub-strips. Inside a band the flops are grouped by clock domain, so a chain changes
+domain at most twice, and the ``clk_core`` group always comes last, so every chain ends on
+a core flop. Each scan input passes an AND with ``test_mode`` (``scan_in_gate_k`` in
+``test_control``) before the chain head, so in functional mode no ``rx_data`` pad reaches a
+scan input. The script writes the scan-inserted netlist and a chain order file that lists
+every chain element by position, clock and location.
+
 Wherever a chain passes from one clock domain to another, the script inserts an
 ``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the
 data moves on half a tester period after the launching edge. No chain ends on the first
@@ -941,6 +950,15 @@ load because the taps must see equal trunk delay.
      - at most 0.6 ns
    * - Hold buffer area
      - under 10% of cell area
+
+The flow builds the tree with OpenROAD's tree builder from the pad, with a buffer every
+450 um along the branches and leaves of at most eight sinks, and gives the trunk from the
+pad down to the second level a double-width, double-spacing rule. Before the build the
+SRAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) are taken off the net,
+and afterwards each is hung on the nearest register leaf, so the macros are clocked with
+the flops around them. The tree the builder makes is an H-tree from the centre of its
+sinks rather than the trunk and three taps described above, and its clock gates sit at
+the first level with their own subtrees below them.
 
 The input pad alone takes 0.13 to 0.37 ns for a rising edge at the slow corner (Liberty).
 The SRAM clock pins lie on their pin edges facing the channels, so the channel leaves are
