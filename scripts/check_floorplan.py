@@ -101,7 +101,7 @@ cell_area = 0.0
 repair_area = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if not master.isCore():
+    if not master.isCore() or master.getType() == "CORE_SPACER":
         continue
     area = master.getWidth() * master.getHeight() / dbu / dbu
     cell_area += area

@@ -218,4 +218,4 @@ names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lockup latches that the scan script puts wherever a chain passes from one clock domain to the next"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1,rx_period_ns=16.666"

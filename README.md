@@ -9,7 +9,7 @@ codes to the amplifier DACs. Configuration and coefficients load over SPI. Memor
 BIST (March C- on all 14 SRAM macros) and full scan are run through an IEEE 1149.1
 TAP and the test-mode pin.
 
-![placed design](runs/placed.png)
+![routed design](runs/routed.png)
 
 ## RTL freeze
 
