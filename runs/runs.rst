@@ -84,14 +84,14 @@ named in the run's record.
      - 0
      - 30,231 router markers after pass 2
      - not recorded
-   * - tree with SRAM pins on register leaves, grid links to all pads, tracks on the LEF grid
-     - see routing.rst
-     - 47,300
-     - -0.60 (global route)
-     - -3.98
-     - -1.25 (global route, slow, flow SDC)
+   * - tree with SRAM pins on register leaves, grid links to all pads, tracks on the LEF grid (``build/pass2``, flow at 4dcae83)
+     - GDS, full sign-off run
+     - 47,300 placed, without fill
+     - -1.499 (sign-off, func, slow, extracted)
+     - -79.3 (sign-off, func, slow)
+     - -0.98 slow, -0.43 fast (sign-off, func)
      - 0
-     - see routing.rst
-     - see routing.rst
+     - 0 router markers; kit deck: see signoff.rst
+     - 2,587,106 with macros (flow report)
 
-The records are ``synth_lanes.rst``, ``placement.rst`` and ``routing.rst``.
+The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst`` and ``signoff.rst``.

@@ -25,11 +25,62 @@ Figures name the run that made them. Bench, coverage and mutant figures come fro
 Layout figures are marked with their stage; see runs/ for each run. Nothing here is
 signed off yet.
 
-RESULTS_TABLE
+Layout figures come from the first full pass: the flow at commit 4dcae83 built
+the database (in `build/pass2`, the same stages as `make signoff`), and
+`signoff run signoff/bobbinet.toml` judged it in three runs on that one database
+(runs/signoff.rst).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench run `workload` |
+| latency beyond one frame (core cycles) | 250 | 59 (latency 4,155 at 4 lanes) | bench run `workload` |
+| BIST start to done (core cycles) | 20,000 | 15,423 | bench run `bist` |
+| synthesized cells, without buffers and ties | plan 32,000, ceiling 48,000 | 33,868 (4 lanes) | `make synth` at 173c0d6 |
+| RTL lines / branches covered | 90% / 90% | 98.2% / 95.4% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | passed (3 general survivors, runs/bench.rst) | sign-off `mutants` |
+| bench on the synthesized and final netlists | pass | pass, 8 runs from 4 starts each | sign-off `gatesim` |
+| starting utilization | 54% | 54.3% | `scripts/check_floorplan.py` on the placed database |
+| global route overflow | 0 | 0 | `make route`, runs/routing.rst |
+| router markers after detailed routing | 0 | 0 | `make route` |
+| setup, every mode and corner, extracted | 0 ns | -1.50 ns (func, slow), 218 endpoints | sign-off `slack` |
+| hold, every mode and corner, extracted | 0 ns | -0.98 ns slow, -0.43 ns fast, about 100 endpoints per mode | sign-off `slack` |
+| core clock insertion / skew (slow corner) | 3.5 ns / 0.6 ns | 4.04 ns / 2.03 ns | `scripts/clock_tree_check.tcl` |
+| hold buffers | under 10% of cell area | 2.23% | `scripts/hold_buffer_area.py` |
+| scan chains | 8, within 1% | 8 of 573 and 574 flops (0.17%), 5 lockup latches | `scripts/check_chains.py` |
+| scan shift through every chain, final netlist | pass | pass | `scripts/scan_shift_sim.sh` |
+| scan nets | under 5% of signal wire | 6.41% (routed) | `scripts/check_chains.py` |
+| functional power (workload) | | 34.9 mW (typical) | sign-off `power` |
+| static IR drop, workload / scan shift / MBIST | 1.6% / 2% / 2% | 0.19% / 1.22% / 2.00% (VDD) | sign-off `ir`, `scripts/ir_modes.tcl` |
+| antennas | none | 33 clock nets | sign-off `antenna` |
+| DRC / LVS | clean | DRC_LVS_RESULT | sign-off `drc`, `lvs` |
 
 ## Status
 
-STATUS_TEXT
+The design has had its first full pass: scan chains, clock tree, hold repair in
+every mode, routing, fill, seal ring and GDS, and a full sign-off run in every mode
+at the slow, typical and fast corners. It is not signed off.
+
+Closed: the bench, coverage, mutants and goals; the bench on the synthesized and
+the final netlist; equivalence, RTL match, structure and crossings of the final
+netlist; placement, macros and the power grid; routing with no overflow and no
+router marker; power and IR drop at the workload's power; parasitics and corners;
+the SDC, constraint and exception checks; the own checks for the four-state reset,
+the shift simulation, chain count and balance, hold-buffer area, IR in scan shift
+and the starting utilization. `make test` passes on a fresh clone.
+
+Open (each stands in signoff/pending with its figure): setup (-1.50 ns, a BIST
+compare register that synthesis shares across two collars) and hold (up to
+-0.98 ns, lane 0's gated clock arriving late) in every mode; clock slew and port
+skew behind the lane clock gates; SRAM pin slew and capacitance and two clock roots
+with a fanout of 16; 33 clock nets over the antenna ratio; the bond-pad ports on
+TopMetal2 against the Metal5 routing limit; the clock insertion delay and skew, IR
+in MBIST (2.00% against 2%) and the scan wirelength share among the own checks;
+DRC_LVS_OPEN. No ECO round has run on the routed database yet.
+
+The locked limits have no entry for the sign-off mode `scan_transition`, which
+times the scan-enable transitions; signoff/bobbinet.toml adds its 40 ns clocks.
+The routing limit names Metal5 as the top signal layer, which the bond-pad ports
+of a padded chip cannot meet; that item is listed in signoff/pending.
 
 ## Layout of the repository
 
