@@ -178,7 +178,7 @@ SIGNOFF_OUT ?= build/signoff/bobbinet
 
 signoff: $(BUILD_DIR)/10_final.gds
 	@status=0; \
-	signoff run signoff/bobbinet.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	signoff run signoff/bobbinet.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	tail -1 $(LOGS)/signoff.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
