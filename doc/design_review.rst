@@ -73,8 +73,8 @@ the routed database.
        the channels in proportion to their logic (108 um for each lane channel of two
        lanes, 191 um for hysteresis and creep), with the rest in the columns at their ends.
      - ``scripts/check_floorplan.py`` on the placed design in CI (starting utilization
-       54.2%, no cells or rows in the keep-outs, macro orientation). Placed density map of
-       each channel (planned).
+       54.3%, no cells or rows in the keep-outs, macro orientation). Global routing with
+       no overflow, after corridors between the macro pairs (runs/routing.rst).
    * - R6
      - All 14 macros under March C- at once draw about 3.7 times the functional SRAM power,
        and no IR case covered it. TopMetal1 and TopMetal2 directions were reversed, so
@@ -84,7 +84,8 @@ the routed database.
        vertical and TopMetal2 horizontal. At 4 lanes a phase still draws up to 2.7 times a
        frame's SRAM power (estimate), so the IR script decides.
      - Bench ``bist`` (``FIGURE bist_cycles`` 15,423 against 20,000). IR script in MBIST
-       mode (planned). Sign-off grid check of the strap directions (planned).
+       mode (``scripts/ir_modes.tcl``, 2.00% on VDD in phase 1, one hundredth over its
+       limit, runs/signoff.rst). Sign-off grid check (passes).
    * - R7
      - Scan-in and scan-enable hold into ``clk_core`` flops misses by 0.7 to 1.2 ns at the
        fast corner, unseen by the hold repair, whose constraints treat those pins as
@@ -92,7 +93,9 @@ the routed database.
      - moderate
      - The flow's own constraints give the scan pins a zero minimum delay against
        ``clk_core`` and ``clk_spi`` as well, so the hold repair sees those paths.
-     - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner (planned).
+     - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In the first
+       full run scan shift misses hold by 0.43 ns at the fast corner, on lane 0's gated
+       clock rather than on the scan pins (runs/signoff.rst).
    * - R8
      - Link-out words launched between ``tx_clk`` rises miss setup by 0.47 ns, and launched
        on the same edge miss hold by 0.4 to 0.7 ns at fast. The pad needs 4.1 to 4.4 ns
@@ -100,7 +103,8 @@ the routed database.
      - moderate
      - Launch on the ``clk_core`` edge that raises ``tx_clk``, with at least 0.6 ns of delay
        after the output registers at fast. Budgets from the pad Liberty.
-     - Sign-off ``func`` port budgets at slow and fast (planned). Assertion in
+     - Sign-off ``func`` port budgets at slow and fast, which pass in the first full run
+       with six delay cells ahead of each link-out pad (runs/routing.rst). Assertion in
        ``output_stage`` that a word changes only on an edge that raises ``tx_clk``, active
        in every bench run.
    * - R9
