@@ -52,7 +52,8 @@ the database (in `build/pass2`, the same stages as `make signoff`), and
 | functional power (workload) | | 34.9 mW (typical) | sign-off `power` |
 | static IR drop, workload / scan shift / MBIST | 1.6% / 2% / 2% | 0.19% / 1.22% / 2.00% (VDD) | sign-off `ir`, `scripts/ir_modes.tcl` |
 | antennas | none | 33 clock nets | sign-off `antenna` |
-| DRC / LVS | clean | DRC_LVS_RESULT | sign-off `drc`, `lvs` |
+| LVS | clean | pass (macros and pad cells as black boxes) | sign-off `lvs` |
+| DRC (kit deck, density and fill) | clean | not finished: the density, seal-ring and most rule groups came back with 8 `Slt.c.TM2` markers and 895 `Pad.fR` markers at the bond pads; one rule group of the maximal deck was still running after 50 minutes when the session ended | sign-off `drc` |
 
 ## Status
 
@@ -63,10 +64,10 @@ at the slow, typical and fast corners. It is not signed off.
 Closed: the bench, coverage, mutants and goals; the bench on the synthesized and
 the final netlist; equivalence, RTL match, structure and crossings of the final
 netlist; placement, macros and the power grid; routing with no overflow and no
-router marker; power and IR drop at the workload's power; parasitics and corners;
+router marker; LVS; power and IR drop at the workload's power; parasitics and corners;
 the SDC, constraint and exception checks; the own checks for the four-state reset,
 the shift simulation, chain count and balance, hold-buffer area, IR in scan shift
-and the starting utilization. `make test` passes on a fresh clone.
+and the starting utilization. `make test` passed on a fresh clone at commit dcf72fa.
 
 Open (each stands in signoff/pending with its figure): setup (-1.50 ns, a BIST
 compare register that synthesis shares across two collars) and hold (up to
@@ -75,7 +76,8 @@ skew behind the lane clock gates; SRAM pin slew and capacitance and two clock ro
 with a fanout of 16; 33 clock nets over the antenna ratio; the bond-pad ports on
 TopMetal2 against the Metal5 routing limit; the clock insertion delay and skew, IR
 in MBIST (2.00% against 2%) and the scan wirelength share among the own checks;
-DRC_LVS_OPEN. No ECO round has run on the routed database yet.
+and DRC, whose run did not finish (8 TopMetal2 slot markers and 895 pad
+markers so far). No ECO round has run on the routed database yet.
 
 The locked limits have no entry for the sign-off mode `scan_transition`, which
 times the scan-enable transitions; signoff/bobbinet.toml adds its 40 ns clocks.
