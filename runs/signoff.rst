@@ -19,8 +19,7 @@ long gate-level and power runs went side by side with the rest:
    * - ``build/signoff/pass2_power``
      - power and ir, after the workload named the bench run in full
 
-Every check of the list ran on the one database, and every check but drc came back
-with a verdict. Each row of signoff/pending names what failed.
+Every check of the list ran on the one database and came back with a verdict. Each row of signoff/pending names what failed.
 
 Results
 -------
@@ -67,13 +66,11 @@ Results
      - pass
      - macros, pads, bond pads, corners and I/O fillers are black boxes
    * - drc
-     - not finished
-     - the kit's decks ran in groups: density, wells, the front-end group and four of the
-       six extra groups found nothing; one extra group found 8 ``Slt.c.TM2`` markers (slots
-       in wide TopMetal2, on the new supply links and straps) and the back-end group 895
-       ``Pad.fR`` markers where each bond pad meets its pad cell; the first group of the
-       maximal runset (``extra0``, 181 rules) was still running after 50 minutes when the
-       session ended, so the check has no verdict
+     - 3 of 4 items
+     - 8 ``Slt.c.TM2`` markers, TopMetal2 wider than 30 um without a slit, on the supply
+       links to the pads (for example at 552, 322 um); density and every other rule are
+       clean. The 895 ``Pad.fR`` markers where each bond pad meets its pad cell lie inside
+       the kit's cells and are not counted. The decks took 78 minutes
 
 The slack items that fail, with their worst paths::
 

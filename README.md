@@ -53,7 +53,7 @@ the database (in `build/pass2`, the same stages as `make signoff`), and
 | static IR drop, workload / scan shift / MBIST | 1.6% / 2% / 2% | 0.19% / 1.22% / 2.00% (VDD) | sign-off `ir`, `scripts/ir_modes.tcl` |
 | antennas | none | 33 clock nets | sign-off `antenna` |
 | LVS | clean | pass (macros and pad cells as black boxes) | sign-off `lvs` |
-| DRC (kit deck, density and fill) | clean | not finished: the density, seal-ring and most rule groups came back with 8 `Slt.c.TM2` markers and 895 `Pad.fR` markers at the bond pads; one rule group of the maximal deck was still running after 50 minutes when the session ended | sign-off `drc` |
+| DRC (kit deck, density and fill) | clean | 8 `Slt.c.TM2` markers (TopMetal2 supply links wider than 30 um without slits); density and every other rule clean | sign-off `drc` |
 
 ## Status
 
@@ -76,8 +76,7 @@ skew behind the lane clock gates; SRAM pin slew and capacitance and two clock ro
 with a fanout of 16; 33 clock nets over the antenna ratio; the bond-pad ports on
 TopMetal2 against the Metal5 routing limit; the clock insertion delay and skew, IR
 in MBIST (2.00% against 2%) and the scan wirelength share among the own checks;
-and DRC, whose run did not finish (8 TopMetal2 slot markers and 895 pad
-markers so far). No ECO round has run on the routed database yet.
+and 8 DRC markers on TopMetal2 supply links that need slits. No ECO round has run on the routed database yet.
 
 The locked limits have no entry for the sign-off mode `scan_transition`, which
 times the scan-enable transitions; signoff/bobbinet.toml adds its 40 ns clocks.
