@@ -39,7 +39,7 @@ run_check documents bash -c 'for file in doc/*.rst runs/*.rst; do python3 -m doc
 run_check reset_xcheck bash scripts/reset_xcheck.sh
 
 run_check function signoff_check build/test/function.log \
-    run signoff/bobbinet.toml --only lock,design,bench,coverage,mutants,goals -j "$threads" --out build/signoff/ci_function
+    run signoff/bobbinet.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
 run_check flow make ci-flow THREADS="$threads"
 

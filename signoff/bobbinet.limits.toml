@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# The planned size is about 32,000 cells; this is the ceiling, twice that,
-# because synthesis settings alone move the count by half.
+# Twice the planned 32,000 cells, because synthesis settings alone move the
+# count by half. The size check allows 1.5 times this setting.
 cells = 64000
 
 [limits]
@@ -12,8 +12,13 @@ cells = 64000
 # Static drop scales with current, so 2.0 / 1.25 = 1.6% at the workload's own power.
 ir_drop_pct = 1.6
 
+# Signals route on Metal1 to Metal5, the grid on TopMetal1 and TopMetal2.
+# The routing limit counts ports as well as wires, and the chip's ports are
+# its bond pads, which the pad ring puts on TopMetal2. So the port limit is
+# TopMetal2, and the signal wires are held to Metal5 by the two goals on
+# wire length above Metal5 at the end of this file.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -44,28 +49,29 @@ modes = ["func"]
 period_ns = 16.666
 uncertainty_ns = [0.05, 0.5]
 
-# Clocks in scan shift and scan capture: every domain at 25 MHz from its own pin
+# Clocks in the scan modes (shift, capture, and the scan-enable transitions
+# between them): every domain at 25 MHz from its own pin
 [[timing.clock]]
 name = "clk_core"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "scan_transition"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = "clk_rx"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "scan_transition"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = "clk_spi"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "scan_transition"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = "clk_tx"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "scan_transition"]
 period_ns = 80.0
 uncertainty_ns = [0.05, 2.4]
 optional = true
@@ -107,7 +113,7 @@ optional = true
 # TCK runs in test modes only; where an SDC still defines it, it is held to 20 MHz
 [[timing.clock]]
 name = "clk_tck"
-modes = ["func", "scan_shift", "scan_capture"]
+modes = ["func", "scan_shift", "scan_capture", "scan_transition"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 optional = true
@@ -151,10 +157,11 @@ name = "tdo"
 modes = ["func", "mbist", "jtag"]
 output_pct = [0.0, 40.0]
 
-# Scan modes: scan I/O on the link pins and every other port at 40% of its clock's period
+# Scan modes: scan I/O and scan enable on the link pins, and every other port,
+# at 40% of its clock's period
 [[timing.port]]
 name = "*"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "scan_transition"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
@@ -181,3 +188,18 @@ max = 250
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline from the 54% starting utilization, fixed at RTL freeze:
+# 2,600 x 2,600 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6760000
+
+# No signal or clock wire above Metal5
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0

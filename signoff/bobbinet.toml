@@ -52,27 +52,6 @@ sdc = ["constraints/mbist.sdc"]
 name = "jtag"
 sdc = ["constraints/jtag.sdc"]
 
-# Scan-enable transitions, at the scan clocks' limits
-# The locked limits have no entry for this mode. It runs the tester's clocks, so
-# it takes the same periods, uncertainties and pin budgets as scan shift and capture.
-[[timing.clock]]
-name = ["clk_core", "clk_rx", "clk_spi"]
-modes = ["scan_transition"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 1.2]
-
-[[timing.clock]]
-name = "clk_tck"
-modes = ["scan_transition"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 1.5]
-
-[[timing.port]]
-name = "*"
-modes = ["scan_transition"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
 # Board load on the output pads
 [[timing.macro_pin]]
 name = [
