@@ -38,6 +38,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Memory wrappers kept apart
+# Every BIST collar registers the same broadcast op, so a flat netlist merged
+# the 14 collars' address and compare registers into one set that drove
+# macros and compare logic across the die (-1.50 ns of setup, 1.38 ns of slew
+# at the BIST address pins). The wrappers stay modules of their own until
+# the netlist is mapped, and are flattened after that. The front end names
+# each instance's module apart (sram_1p_512x64$bobbinet.u_core.u_hyst_weights).
+setattr -mod -set keep_hierarchy 1 sram_*
+
 # Generic synthesis, flattened
 # Registers and macros keep their instance path (u_core.u_coef_bank_0.u_macro),
 # which the floorplan and scan scripts rely on. ABC's gates come out as _N_.
@@ -65,6 +74,8 @@ close $constraints
 abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use_args \
     -constr $build/abc.constr -D $core_period_ps
 
+setattr -mod -unset keep_hierarchy sram_*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
