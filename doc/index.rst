@@ -5,3 +5,4 @@ Bobbinet-DMC documents
 * `Interface specification <interface.html>`_, pins, registers and behaviour at the ports
 * `Design review <design_review.html>`_, findings on the plan, their fixes and the runs
   that cover them
+* `Hand-off views <handoff.html>`_, the files an integrator takes and how they are built

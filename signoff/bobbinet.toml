@@ -198,3 +198,20 @@ reason = "sg13g2_dllrq_1 lockup latches that the scan script puts wherever a cha
 
 [power]
 workload = "test=workload,seed=1,rx_period_ns=16.666"
+
+# Hand-off views: the committed copy in handoff/ against a fresh make handoff
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*_scan_chains.txt"
+built = "$build/handoff/*_scan_chains.txt"
