@@ -62,3 +62,32 @@ catches them:
   running, which costs power and changes no result.
 
 Not run yet: gate-level simulation of the synthesized and final netlists.
+
+On 23 December 2026 the ``workload`` run gained a check of the frame period. It counts the
+whole core cycles between the first and the last of its six bursts and fails when the
+period is above 16,384 / ``LANES``, the bound that the sign-off goal puts on
+``frame_cycles`` times ``LANES``. The latency limit (``P + 250`` for every delivered frame,
+in every run) and the BIST limit (20,000 core cycles, in the ``bist`` run) were already
+checked in the bench, so CI holds all three without the goals. In a scratch copy of the
+bench with the three bounds set below the measured figures, ``workload`` failed on the
+frame period and the latency and ``bist`` on the BIST time. ``signoff run
+signoff/bobbinet.toml --only lock,design,bench -j 2 --out build/h_bench/so_bench`` then
+passed all eight runs with ``frame_cycles`` 4096, ``latency_cycles`` 4155 and ``bist_cycles``
+15423. ``--only coverage`` (``build/h_bench/so_cov``) gave 98.2% of lines and 95.4% of
+branches, and ``--only mutants`` (``build/h_bench/so_mut``) caught 27 of 30 and 19 of 20 with
+the same four survivors as before.
+
+The BIST fail path still has no run in the bench. A fault in one macro can only be made by
+forcing a net inside the design, which the sign-off's bench rules do not allow (its
+``design`` check counts the places where the bench reaches inside the design), and
+``gatesim`` runs the same bench on flat netlists where the instance path does not exist. We
+therefore ran the fault case as a scratch build outside the repository
+(``build/h_bench/scratch_fault``). Bit 17 of ``A_DOUT`` of ``u_coef_bank_4``, which only
+phase 2 reads, was forced to 0 for one BIST run. The TAP then read done 1, pass 0 and only
+fail bit 4 set, the result held while the chip was idle, and ``STATUS`` showed done without
+pass. The next run, with the force released, read pass with every fail bit clear, and a frame
+came out after the light set-up. A stuck bit on each of the 14 macros, and on both read ports
+of the two-port macros, set exactly the fail bit that the interface specification gives for
+it. With the ``start_event`` mutant written into ``mbist_controller`` by hand, the fault case
+failed while ``bist`` still passed, so that survivor stays until the fault case runs among the
+sign-off's benches.

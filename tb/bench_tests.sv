@@ -168,6 +168,7 @@
     task automatic test_workload();
         int count;
         int start;
+        int span;
         real frame_cycles;
         start_chip(1'b0);
         $display("FIGURE lanes %0d", lanes);
@@ -249,6 +250,11 @@
             frame_cycles = cycles(tx_time[WORKLOAD_FRAMES - 1] - tx_time[0]) / real'(WORKLOAD_FRAMES - 1);
             $display("FIGURE frame_cycles %0.2f", frame_cycles);
             $display("FIGURE latency_cycles %0d", int'($ceil(worst_latency)));
+
+            // Bursts launch on core edges, so the span is a whole number of cycles and the bound is exact
+            span = int'(cycles(tx_time[WORKLOAD_FRAMES - 1] - tx_time[0]));
+            if (span > sweep_cycles * (WORKLOAD_FRAMES - 1))
+                fail($sformatf("frame period %0.2f core cycles at %0d lanes, above 16384 / LANES", frame_cycles, lanes));
         end
 
         expect_register(OVERRUN_COUNT, 16'h0000, "overruns under the workload");
