@@ -24,7 +24,7 @@ STAGES := $(BUILD_DIR)/stages
 REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan scan pdn global-place place scan-stitch check-chains scan-sim cts hold-step route final gds signoff own-checks ci-flow check-floorplan clean-flow test FORCE
+.PHONY: synth floorplan scan pdn global-place place scan-stitch scan-order check-chains scan-sim cts hold-step route final gds signoff own-checks ci-flow check-floorplan clean-flow test FORCE
 
 synth: $(BUILD_DIR)/1_synth.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -32,7 +32,8 @@ scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 global-place: $(BUILD_DIR)/5_global_place.odb
 scan-stitch: $(BUILD_DIR)/5_1_scan_stitch.odb
-place: $(BUILD_DIR)/6_detail_place.odb $(REPORTS)/timing_placed.txt $(REPORTS)/placed.png
+scan-order: $(BUILD_DIR)/6_1_scan_order.odb
+place: $(BUILD_DIR)/6_1_scan_order.odb $(REPORTS)/timing_placed.txt $(REPORTS)/placed.png
 cts: $(BUILD_DIR)/7_hold.odb
 route: $(BUILD_DIR)/9_detail_route.odb
 final: $(BUILD_DIR)/10_final.odb
@@ -76,10 +77,13 @@ $(STAGES)/scan_stitch: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_stitch.tcl $(COMMON),)
 
 $(STAGES)/detail_place: FORCE
-	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+
+$(STAGES)/scan_order: FORCE
+	$(call stamp,$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/cts: FORCE
-	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 # Hold repair, one session for each mode and corner
 HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:fast \
@@ -93,6 +97,9 @@ $(STAGES)/global_route: FORCE
 
 $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
+
+$(STAGES)/eco: FORCE
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
 
 $(STAGES)/final: FORCE
 	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -127,19 +134,24 @@ $(BUILD_DIR)/5_1_scan_stitch.odb: $(BUILD_DIR)/5_global_place.odb $(STAGES)/scan
 	@grep "^chain" $(LOGS)/5_1_scan_stitch.log
 
 # Shift simulation through every chain, on the scan-inserted netlist by default
-SCAN_NETLIST ?= $(BUILD_DIR)/5_1_scan_stitch.v
+SCAN_NETLIST ?= $(BUILD_DIR)/6_1_scan_order.v
 
-scan-sim: $(BUILD_DIR)/5_1_scan_stitch.odb
+scan-sim: $(BUILD_DIR)/6_1_scan_order.odb
 	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift_sim
 
-check-chains: $(BUILD_DIR)/6_detail_place.odb
-	openroad -python -exit scripts/check_chains.py $(BUILD_DIR)/6_detail_place.odb $(BUILD_DIR)/scan_chains.txt
+check-chains: $(BUILD_DIR)/6_1_scan_order.odb
+	openroad -python -exit scripts/check_chains.py $(BUILD_DIR)/6_1_scan_order.odb $(BUILD_DIR)/scan_chains.txt
 
 $(BUILD_DIR)/6_detail_place.odb: $(BUILD_DIR)/5_1_scan_stitch.odb $(STAGES)/detail_place
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl,6_detail_place)
 
-$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_detail_place.odb $(STAGES)/cts
-	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
+# Chains reordered by placement, with a planned scan-enable tree
+$(BUILD_DIR)/6_1_scan_order.odb: $(BUILD_DIR)/6_detail_place.odb $(STAGES)/scan_order
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/scan_reorder.tcl,6_1_scan_order)
+	@grep -E "^chain|^scan enable" $(LOGS)/6_1_scan_order.log
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_1_scan_order.odb $(STAGES)/cts
+	$(call run_stage,CTS_INPUT=6_1_scan_order.odb $(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
 
 $(BUILD_DIR)/7_hold.odb: $(BUILD_DIR)/7_cts.odb $(STAGES)/hold
 	@cp $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/7_hold_work.odb
@@ -149,9 +161,12 @@ $(BUILD_DIR)/7_hold.odb: $(BUILD_DIR)/7_cts.odb $(STAGES)/hold
 	done
 	@mv $(BUILD_DIR)/7_hold_work.odb $@
 
+# One hold session; ECO=1 runs it on the routed database
+HOLD_LOG = $(if $(ECO),9_1_eco_hold,7_hold)_$(MODE)_$(CORNER)
+
 hold-step:
-	$(call run_stage,MODE=$(MODE) CORNER=$(CORNER) $(OPENROAD) $(FLOW_DIR)/hold_mode.tcl,7_hold_$(MODE)_$(CORNER))
-	@grep -A1 "^after repair" $(LOGS)/7_hold_$(MODE)_$(CORNER).log | tail -1
+	$(call run_stage,$(if $(ECO),ECO=1) MODE=$(MODE) CORNER=$(CORNER) $(OPENROAD) $(FLOW_DIR)/hold_mode.tcl,$(HOLD_LOG))
+	@grep -A1 "^after repair" $(LOGS)/$(HOLD_LOG).log | tail -1
 
 $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_hold.odb $(STAGES)/global_route
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/global_route.tcl,8_global_route)
@@ -161,7 +176,18 @@ $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_hold.odb $(STAGES)/global_route
 $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAGES)/detail_route
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl,9_detail_route)
 
-$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/final
+# Hold and clock antenna ECO on the routed database: one hold session for each
+# mode and corner, then one incremental route
+$(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_1_eco_prepare)
+	@for step in $(HOLD_STEPS); do \
+		mode=$${step%:*}; corner=$${step#*:}; \
+		$(MAKE) --no-print-directory hold-step ECO=1 MODE=$$mode CORNER=$$corner || exit 1; \
+	done
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco.tcl,9_1_eco)
+	@grep -E "^(nets routed again|clock nets over|clock antenna diodes)" $(LOGS)/9_1_eco.log
+
+$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/final
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/final.tcl,10_final)
 
 $(STAGES)/gds: FORCE
@@ -228,3 +254,6 @@ FORCE:
 # Test command of the README and CI
 test:
 	@bash scripts/run_tests.sh
+
+# Hand-off views (last, so that its targets are never the default)
+include flow/handoff.mk

@@ -1,127 +1,336 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/6_detail_place.odb
+read_db $build/$::env(CTS_INPUT)
 source $::env(FLOW_DIR)/timing_setup.tcl
-estimate_parasitics -placement
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # SRAM clock pins
-# The builder puts macro clock pins on a macro tree of their own, which clocked
+# The builder puts macro clock pins on a macro tree of its own, which clocked
 # the SRAMs about 2 ns ahead of the flops, and it skips A_BIST_CLK and
-# B_BIST_CLK (no check in the Liberty). We take all four kinds off the core
-# clock net here and hang them on leaves of the register tree after the build.
-set clock_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+# B_BIST_CLK (no check in the Liberty). We take every macro clock pin off its
+# clock net here and give each macro a leaf of its own after the build.
 set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_clock_pins $iterm
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match *CLK [[$iterm getMTerm] getName]]} {
+            lappend sram_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
     }
 }
-foreach iterm $sram_clock_pins {
-    $iterm disconnect
-}
 
-# Clock tree
-# The clock pad sits at the SW corner, about 1.3 mm from the middle of its
-# loads. Leaves take at most 8 sinks because the IHP Liberty limits every pin,
-# clocks included, to a fanout of 8. A buf_16 stage costs about 0.11 ns and
-# 450 um of clock wire about 0.03 ns, so buffers go every 450 um. At 150 um
-# the H-tree branches carried three times as many in-line buffers. With the
-# SRAM pins gone, the builder's macro tree holds only the seven clock gates,
-# which then sit about 1.5 ns from the pad, early enough for their own trees.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# Distribution point
+# The centre of the core clock's sinks, moved out of any macro into the
+# channel beside it, so that the trunk ends where the tree below it is
+# shortest.
+set clock_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set sum_x 0.0
+set sum_y 0.0
+set sink_count 0
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sink_count
+    }
+}
+set centre_x [expr {round($sum_x / $sink_count)}]
+set centre_y [expr {round($sum_y / $sink_count)}]
+
+proc clear_of_macros {block x y margin} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin \
+                && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            set below [expr {[$box yMin] - $margin}]
+            set above [expr {[$box yMax] + $margin}]
+            set y [expr {$y - $below < $above - $y ? $below : $above}]
+        }
+    }
+    return [list $x $y]
+}
+set margin [expr {25 * $micron}]
+lassign [clear_of_macros $block $centre_x $centre_y $margin] centre_x centre_y
+puts [format "clock distribution point (%.1f, %.1f) um, %d sinks" \
+    [expr {double($centre_x) / $micron}] [expr {double($centre_y) / $micron}] $sink_count]
+
+# Trunk
+# From the clk pad the trunk climbs the west logic column to the height of the
+# distribution point and then runs east along that channel. A buf_16 drives
+# 450 um of double-width clock wire and the next buf_16 in about 0.13 ns at
+# the slow corner with a slew near 100 ps, so the repeaters stand 450 um apart.
+lassign [[[$block findInst u_pad_clk] findITerm p2c] getAvgXY] found pad_x pad_y
+set column_x [expr {[[$block getCoreArea] xMin] + 40 * $micron}]
+set spacing [expr {450 * $micron}]
+set points {}
+set start_y [expr {[[$block getCoreArea] yMin] + 10 * $micron}]
+for {set y $start_y} {$y < $centre_y} {incr y $spacing} {
+    lappend points [clear_of_macros $block $column_x $y $margin]
+}
+for {set x $column_x} {$x < $centre_x - $spacing / 2} {incr x $spacing} {
+    lappend points [list $x $centre_y]
+}
+lappend points [list $centre_x $centre_y]
+
+estimate_parasitics -placement
+# Each buffer goes in between the driver and the loads, which stay on the
+# pad's net, so that net ends at the distribution point.
+set trunk_nets {}
+set stage 0
+foreach point $points {
+    lassign $point x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_net getName]] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name clk_trunk_$stage -net_name clk_trunk_net_$stage]
+    lappend trunk_nets [[[[$block findInst [get_full_name $buffer]] findITerm A] getNet] getName]
+    incr stage
+}
+set distribution_net [$clock_net getName]
+puts "clock trunk: $stage repeaters, distribution net $distribution_net"
+
+# Tree below the distribution point
+# Leaves take at most 8 sinks because the IHP Liberty limits every pin, clocks
+# included, to a fanout of 8. The clock gate clones are sinks like the
+# registers, so gated and free registers sit at the same depth. The three
+# slower clocks get trees of their own from their pads.
+set tree_nets [list $clock_net]
+foreach pad {u_pad_rx_clk u_pad_spi_sclk u_pad_tck} {
+    lappend tree_nets [[[$block findInst $pad] findITerm p2c] getNet]
+}
+set tree_net_names {}
+foreach net $tree_nets {
+    lappend tree_net_names [$net getName]
+}
+# The builder skips a net that a buffer of its own lists already drives
+# (CTS-0105), so its lists leave out the trunk's buf_16.
+clock_tree_synthesis -clk_nets $tree_net_names -root_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 450 -apply_ndr none -repair_clock_nets
 
-# SRAM pins onto register leaves
-# Each pin goes to the nearest leaf of the ungated register tree that still
-# has room under the fanout limit. Leaves behind a clock gate are never used.
-set leaves {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match *clk_p2c_regs $name] || [string match *rx_clk* $name] || [string match *sclk* $name]} {
-        continue
-    }
-    set driver ""
-    set loads 0
-    set feeds_buffer 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            continue
+# Clock tree walk
+# Returns every net below a root, through the buffers that the trunk and the
+# builder put in.
+proc tree_nets_below {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            # The builder's dummy loads are buffers with nothing on their output
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
         }
-        incr loads
-        set load [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
-            set feeds_buffer 1
-        }
     }
-    if {$driver eq "" || $feeds_buffer} {
-        continue
-    }
-    set leaf_loads([$net getName]) $loads
-    lappend leaves [list $net {*}[$driver getLocation]]
+    return $found
 }
-foreach iterm $sram_clock_pins {
-    lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    set nearest_distance 1e12
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        if {$leaf_loads([$net getName]) >= 8} {
-            continue
-        }
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
     }
-    $iterm connect $nearest
-    incr leaf_loads([$nearest getName])
-    puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+    return $loads
+}
+
+# Fanout limit on every tree net
+# The builder gave the roots of the small trees (rx_clk, tck) 16 loads. Such a
+# net is split into groups of 8 by position, each behind a buffer of the
+# driver's kind.
+source $::env(FLOW_DIR)/clock_procs.tcl
+set split_count 0
+foreach root $tree_nets {
+    foreach net [tree_nets_below [$block findNet [$root getName]]] {
+        if {[net_loads $net] <= 8} {
+            continue
+        }
+        set driver_master sg13g2_buf_8
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set driver_master [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        set index 0
+        foreach group [split_sinks $sinks 8] {
+            set pins {}
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            insert_buffer -buffer_cell $driver_master -load_pins $pins \
+                -buffer_name [$net getName]_split_$index -net_name [$net getName]_split_net_$index
+            incr index
+            incr split_count
+        }
+        puts "[$net getName]: [llength $sinks] loads split over $index buffers"
+    }
+}
+puts "fanout splits: $split_count buffers"
+
+# SRAM leaves
+# Each macro's clock pins on one clock get a buffer of their own, a sibling of
+# the register leaf nearest to them: same parent net, same buffer kind, placed
+# at the macro edge. The macro then sees the same depth and nearly the same
+# wire as the flops of that leaf.
+set pins_by_macro [dict create]
+foreach entry $sram_clock_pins {
+    lassign $entry iterm net_name
+    dict lappend pins_by_macro [list [[$iterm getInst] getName] $net_name] $iterm
+}
+set root_of [dict create]
+foreach root $tree_nets {
+    dict set root_of [$root getName] $root
+}
+set leaf_index 0
+dict for {key iterms} $pins_by_macro {
+    lassign $key macro_name net_name
+    if {![dict exists $root_of $net_name]} {
+        error "$macro_name: clock pins on $net_name, which is no clock tree root"
+    }
+    set root [$block findNet [[dict get $root_of $net_name] getName]]
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr pin_x $x
+        incr pin_y $y
+    }
+    set pin_x [expr {$pin_x / [llength $iterms]}]
+    set pin_y [expr {$pin_y / [llength $iterms]}]
+
+    # Leaf nets of the tree, each with its driver and its parent's load
+    set best ""
+    set best_distance 1e15
+    set nearest_leaf ""
+    set nearest_leaf_distance 1e15
+    foreach net [tree_nets_below $root] {
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$driver eq "" || $registers == 0 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver findITerm X] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {[net_loads $net] + [llength $iterms] <= 8 && $distance < $nearest_leaf_distance} {
+            set nearest_leaf $net
+            set nearest_leaf_distance $distance
+        }
+        if {[net_loads [[$driver findITerm A] getNet]] < 8 && $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+
+    # A small tree whose parents are full takes the pins on a leaf instead
+    if {$best eq ""} {
+        if {$nearest_leaf eq ""} {
+            error "$macro_name: no leaf of the $net_name tree can take its clock pins"
+        }
+        foreach iterm $iterms {
+            $iterm connect $nearest_leaf
+        }
+        puts [format "%s on %s: on leaf %s, %.0f um away" $macro_name $net_name [$nearest_leaf getName] \
+            [expr {$nearest_leaf_distance / double($micron)}]]
+        continue
+    }
+
+    set master [$best getMaster]
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master sram_clock_leaf_$leaf_index]
+    set net [odb::dbNet_create $block sram_clock_leaf_net_$leaf_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lassign [clear_of_macros $block $pin_x $pin_y [expr {8 * $micron}]] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s on %s: sibling of %s, %.0f um away" $macro_name $net_name [$best getName] \
+        [expr {$best_distance / double($micron)}]]
+    incr leaf_index
 }
 
 # Trunk rule
-# The trunk from the pad and the first levels below it carry the whole core
-# clock over millimetres, so they route at double width and spacing to cut
-# their delay and coupling. We follow the repeaters from the pad to the root
-# and take the tree's nets down to level 2.
+# The trunk and the first levels below the distribution point carry the whole
+# core clock over millimetres, so they route at double width and spacing to
+# cut their delay and coupling. The global router keeps every clock net above
+# the leaves on Metal4 and Metal5 (timing_setup.tcl).
 create_ndr -name clock_trunk -spacing *2 -width *2
-set net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
-set trunk [list [$net getName]]
-while {[llength [$net getITerms]] == 2} {
-    set next ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set next [[[$iterm getInst] getFirstOutput] getNet]
-        }
-    }
-    if {$next eq ""} {
-        break
-    }
-    set net $next
-    lappend trunk [$net getName]
-}
+set trunk $trunk_nets
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[regexp {^clknet_[0-2]_.*clk_p2c} $name] && ![string match *rx_clk* $name] && ![string match *sclk* $name]} {
-        lappend trunk $name
+    if {[regexp "^clknet_\[0-2\](_\[0-9\]+)*_${distribution_net}(_regs)?$" [$net getName]]} {
+        lappend trunk [$net getName]
     }
 }
 foreach name [lsort -unique $trunk] {
     assign_ndr -ndr clock_trunk -net $name
 }
-puts "trunk nets with the double rule: [join [lsort -unique $trunk]]"
+puts "nets with the trunk rule: [join [lsort -unique $trunk]]"
 
 # Timing after the tree
 # Port budgets and the generated clock follow the tree, so the SDC is read
 # again with propagated clocks before any repair.
+detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew
+
+# Skew balancing
+# The builder's branches reach their registers up to 1.2 ns apart. We delay
+# every early branch towards the 95th percentile of the core clock's sink
+# arrivals, from the top of the tree down: a node whose latest sink is early
+# by more than a stage gets that many buf_2 stages ahead of its input, and the
+# nodes below it only what is left. A stage is taken at 0.15 ns, the upper end
+# of what a buf_2 adds here, so the first pass never overshoots and the second
+# fills in.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
+set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+puts [format "core clock sinks: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+foreach pass {1 2} {
+    balance_clock_tree $block [$block findNet $distribution_net] $target sg13g2_buf_2 0.15
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
+    puts [format "core clock sinks: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
 report_clock_skew
 
 # Link-out hold

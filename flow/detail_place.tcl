@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/5_1_scan_stitch.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
-estimate_parasitics -placement
 
 # Netlist cells
 # Buffers that the repairs add are tagged afterwards, so that the floorplan
@@ -13,6 +12,9 @@ set netlist_cells [dict create]
 foreach inst [$block getInsts] {
     dict set netlist_cells [$inst getName] 1
 }
+
+source $::env(FLOW_DIR)/clock_gates.tcl
+estimate_parasitics -placement
 
 # Electrical and timing repair
 # The IHP Liberty caps fanout at 8, so the wide broadcasts (command word,

@@ -16,7 +16,8 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty $::env(SRAM_DIR)/lib/${macro}_${macro_suffix}.lib
 }
 
-read_db $build/7_hold_work.odb
+set work $build/[expr {[info exists ::env(ECO)] ? "9_1_eco_work.odb" : "7_hold_work.odb"}]
+read_db $work
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
@@ -32,13 +33,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "hold before repair, mode $mode, corner $corner"
 report_worst_slack -min
+
+# On the routed database the extracted wires replace the estimates, and only
+# the new buffers may move, so that the rest keeps its routing.
+set block [ord::get_db_block]
+if {[info exists ::env(ECO)]} {
+    read_spef $build/9_1_eco_routed.spef
+    puts "with routed parasitics"
+    report_worst_slack -min
+    set existing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend existing $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+if {[info exists ::env(ECO)]} {
+    foreach inst $existing {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement -verbose
 
-estimate_parasitics -placement
+if {![info exists ::env(ECO)]} {
+    estimate_parasitics -placement
+}
 puts "after repair, mode $mode, corner $corner"
 report_worst_slack -min
 report_worst_slack -max
 
-write_db $build/7_hold_work.odb
+write_db $work
