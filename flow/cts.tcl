@@ -288,8 +288,7 @@ dict for {key iterms} $pins_by_macro {
 # Trunk rule
 # The trunk and the first levels below the distribution point carry the whole
 # core clock over millimetres, so they route at double width and spacing to
-# cut their delay and coupling. The global router keeps every clock net above
-# the leaves on Metal4 and Metal5 (timing_setup.tcl).
+# cut their delay and coupling.
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk $trunk_nets
 foreach net [$block getNets] {
