@@ -77,17 +77,66 @@ passed all eight runs with ``frame_cycles`` 4096, ``latency_cycles`` 4155 and ``
 branches, and ``--only mutants`` (``build/h_bench/so_mut``) caught 27 of 30 and 19 of 20 with
 the same four survivors as before.
 
-The BIST fail path still has no run in the bench. A fault in one macro can only be made by
-forcing a net inside the design, which the sign-off's bench rules do not allow (its
-``design`` check counts the places where the bench reaches inside the design), and
-``gatesim`` runs the same bench on flat netlists where the instance path does not exist. We
-therefore ran the fault case as a scratch build outside the repository
-(``build/h_bench/scratch_fault``). Bit 17 of ``A_DOUT`` of ``u_coef_bank_4``, which only
-phase 2 reads, was forced to 0 for one BIST run. The TAP then read done 1, pass 0 and only
-fail bit 4 set, the result held while the chip was idle, and ``STATUS`` showed done without
-pass. The next run, with the force released, read pass with every fail bit clear, and a frame
-came out after the light set-up. A stuck bit on each of the 14 macros, and on both read ports
-of the two-port macros, set exactly the fail bit that the interface specification gives for
-it. With the ``start_event`` mutant written into ``mbist_controller`` by hand, the fault case
-failed while ``bist`` still passed, so that survivor stays until the fault case runs among the
-sign-off's benches.
+BIST fault bench
+----------------
+
+A fault in one macro can only be made by forcing a net inside the design, which the main
+bench may not do, and ``gatesim`` runs the main bench on flat netlists. The BIST fail path
+therefore has its own bench, ``bist_fault_tb`` (``tb/bist_fault_tb.sv``), which
+signoff/bobbinet.toml names as an ``[[extra_bench]]``. It counts for coverage and mutants
+but not at a release. The ``bench`` check runs only ``bobbinet_tb``, and the ``design``
+check counted its eight runs and no place where it reaches inside the design. Both tops
+include ``tb/bench_chip.sv`` (pins, clocks, scoreboard and reporting, moved out of
+``tb/bobbinet_tb.sv`` unchanged) together with ``tb/bench_host.sv`` and
+``tb/bench_tests.sv``, so the fault runs use the same start-up, TAP and BIST steps as the
+``bist`` run. Each fault run simulates 419 us in under a second.
+
+A run forces one data bit of one macro read port to 0 for one BIST run and expects done,
+no pass and exactly that macro's fail bit. The same value must still be read after 1,000
+idle cycles and in the capture of the next start, and ``STATUS`` must show done without
+pass. The clean run that follows must read busy alone while it runs, then pass with every
+fail bit clear, and a frame must come out after the light set-up. Mutant runs simulate a
+flattened netlist in which the macro is one instance with an escaped name
+(``\u_core.u_coef_bank_4.u_macro``), so the stuck bit cannot be reached by path. A probe is
+bound instead into every macro of the types ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+``RM_IHPSG13_2P_512x32_c2_bm_bist``, and only the probe whose ``%m`` matches the chosen
+macro forces the bit. ``%m`` reads the same in both forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stuck bit
+     - BIST phase
+     - faulty run reads
+     - result
+   * - ``test=bist_fault,seed=9``
+     - ``u_coef_bank_4``, ``A_DOUT[17]``
+     - 2
+     - 0x00082 (fail bit 4)
+     - pass
+   * - ``test=bist_fault,seed=10,macro=u_hyst_state_1,port=B,bit=30``
+     - ``u_hyst_state_1``, ``B_DOUT[30]`` (read in pass A)
+     - 1
+     - 0x02002 (fail bit 10)
+     - pass
+
+``signoff run signoff/bobbinet.toml --only lock,design,bench -j 2 --out
+build/h_fault/so_bench`` passed all three checks, with the eight runs of ``bobbinet_tb`` and
+the same figures as before. ``--only coverage`` (``build/h_fault/so_cov``) gave 98.6% of
+lines (1,226 of 1,244) and 95.8% of branches (521 of 544) with both benches, against 98.2%
+and 95.4% for the main bench alone, which is what binds at a release. ``--only mutants``
+(``build/h_fault/so_mut``) now catches the ``start_event`` mutant of the fail logic (number
+90, in the ``u_hyst_state_1`` run), where the faulty run reads fail 0 with pass 0. The
+general draw is still 27 of 30 (90%) with the other three survivors listed above, and the control
+draw is 20 of 20 (100%), or 19 of 20 (95%) for the main bench alone.
+
+The fault runs were also seen to fail. In a scratch copy that expects fail bit 5 for
+``u_coef_bank_4``, the seed 9 run ended in BENCH FAIL with three errors on the BIST register.
+A macro without a probe (``+macro=u_creep_memory``) fails because no probe takes the fault.
+With the ``start_event`` mutant written into a scratch copy of ``mbist_controller`` by hand,
+both runs failed. Earlier scratch builds of the same case (``build/h_bench/scratch_sweep``)
+put a stuck bit on each of the 14 macros and on both read ports of the two-port macros, and
+each set exactly the fail bit that the interface specification gives for it. The fault bench
+has not been run on the synthesized or final netlist, which ``gatesim`` leaves to the main
+bench.

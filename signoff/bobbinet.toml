@@ -199,6 +199,12 @@ reason = "sg13g2_dllrq_1 lockup latches that the scan script puts wherever a cha
 [power]
 workload = "test=workload,seed=1,rx_period_ns=16.666"
 
+# BIST fault runs, apart from the main bench because they force a macro output inside dut
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/bist_fault_tb.sv"]
+plusargs = ["+test=bist_fault +seed=9", "+test=bist_fault +seed=10 +macro=u_hyst_state_1 +port=B +bit=30"]
+
 # Hand-off views: the committed copy in handoff/ against a fresh make handoff
 [[rebuilt]]
 committed = "handoff/*.lef"
