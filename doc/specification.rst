@@ -931,55 +931,109 @@ Clock tree
 ----------
 
 The core clock enters at the southwest corner, far from most of its loads, because the old
-board fixes the pad. From the ``clk`` pad to the die centre is about 2.0 mm (Manhattan). A
-buffered trunk with a double-width, double-spacing rule runs there and splits north and
-south, about 675 um each way to the two lane channels, with taps for the buffer strip and the
-hysteresis channel in between. The tree is built below those taps, and a leaf at the far end
-of a lane channel is up to 0.8 mm further. The die centre is used rather than the nearest
-load because the taps must see equal trunk delay.
+board fixes the pad. We build the tree in four parts, each from a query on the database
+(``flow/clock_gates.tcl``, ``flow/cts.tcl``, ``flow/clock_balance.tcl``):
+
+* A trunk of ``sg13g2_buf_16`` repeaters from the ``clk`` pad up the west logic column to
+  the height of the distribution point and then east along that band. The distribution
+  point is the centre of the core clock's sinks, moved out of any macro into the channel
+  beside it (1,390 x 1,274 um on the RTL-freeze floorplan). A ``buf_16`` drives 450 um of
+  double-width wire and the next ``buf_16`` in about 0.15 ns at the slow corner with a slew
+  under 100 ps, so the repeaters stand 450 um apart, five of them in all.
+* Below the distribution point, OpenROAD's tree builder lays a balanced H-tree over the
+  whole core, with leaves of at most eight sinks and a buffer every 450 um along the
+  branches. The trunk and the first three levels below it take a double-width,
+  double-spacing rule. ``clk_rx``, ``clk_spi`` and ``clk_tck`` get trees of their own from
+  their pads, and any clock net with more than eight loads is split by position behind
+  buffers of its driver's kind, because the IHP Liberty limits every pin to a fanout of 8.
+* The seven functional clock gates are cloned before the tree is built, one clone for at
+  most five registers within 60 um, placed at its cluster. The tree builder then sees
+  each clone as one sink, so a gated register sits one cell below a leaf of the main tree,
+  as a free register sits one wire below it. A clone drives its five flop clock pins with
+  about 100 ps of slew at the typical corner. Each SRAM's clock pins (``A_CLK``,
+  ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) get a buffer of their own, a sibling of the
+  nearest register leaf, at the macro's pin edge.
+* The builder's branches arrive up to 1.2 ns apart, so every branch that is early by
+  more than one stage gets ``buf_2`` stages ahead of it, from the top of the tree down,
+  until its latest sink is within a stage of the 95th percentile of all sink arrivals.
+
+The delay budget is set from the Liberty at the slow corner. The measured column comes
+from the placed tree of the trial build on the RTL-freeze netlist (placement parasitics,
+no derate); the routed figures are in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Part of the path
+     - Budget
+     - Basis
+   * - ``clk`` input pad (``sg13g2_IOPadIn``), with the board's input ramp
+     - 0.45 ns
+     - 0.13 to 0.37 ns in the Liberty, 0.42 ns measured at the pad output
+   * - Trunk, five ``buf_16`` stages over 1.9 mm
+     - 0.85 ns
+     - 0.15 ns a stage, 1.17 ns measured at the distribution point
+   * - Distribution, the builder's H-tree to the leaf buffers
+     - 1.10 ns
+     - six levels of ``buf_8`` at 0.12 to 0.20 ns
+   * - Leaf buffer, or leaf buffer and gate clone
+     - 0.55 ns
+     - 0.25 ns for a leaf, 0.25 ns for a clone
+   * - Balancing stages on early branches
+     - 0.20 ns
+     - they only raise early branches to the others
+   * - Total, against the 3.5 ns cap
+     - 3.15 ns
+     - 2.67 to 3.04 ns measured over all ``clk_core`` sinks
+
+The skew allowance is 0.6 ns over every ``clk_core`` sink, SRAM clock pins included. Of
+that, the placed tree takes up to 0.4 ns (0.37 ns measured, most of it a few registers on
+branching nets that stay one stage early), which leaves 0.2 ns for routing and for the
+difference between placed and extracted wires.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Target (slow corner)
+   * - Target (slow corner, extracted)
      - Value
    * - Insertion delay from the ``clk`` pad to any ``clk_core`` sink
      - at most 3.5 ns
    * - Skew between ``clk_core`` sinks, SRAM clock pins included
      - at most 0.6 ns
+   * - Clock slew at every register clock pin (typical corner)
+     - at most 150 ps
    * - Hold buffer area
      - under 10% of cell area
 
-The flow builds the tree with OpenROAD's tree builder from the pad, with a buffer every
-450 um along the branches and leaves of at most eight sinks, and gives the trunk from the
-pad down to the second level a double-width, double-spacing rule. Before the build the
-SRAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) are taken off the net,
-and afterwards each is hung on the nearest register leaf, so the macros are clocked with
-the flops around them. The tree the builder makes is an H-tree from the centre of its
-sinks rather than the trunk and three taps described above, and its clock gates sit at
-the first level with their own subtrees below them.
-
-The input pad alone takes 0.13 to 0.37 ns for a rising edge at the slow corner (Liberty).
-The SRAM clock pins lie on their pin edges facing the channels, so the channel leaves are
-balanced with them. Hold in ``scan_shift`` at the fast corner is fixed by the hold repair
-with the flow's own constraints, described under Scan. ``clk_rx`` and ``clk_spi`` have
-small local trees near their pads, and ``tx_clk`` leaves from a flop in the output stage next
-to the east pads.
+Hold in every mode is repaired twice: on the placed tree, one session for each mode and
+corner, and again on the routed database with extracted wires, where only the new buffers
+may move and one incremental route follows (``flow/eco_prepare.tcl``,
+``flow/hold_mode.tcl``, ``flow/eco.tcl``). ``tx_clk`` leaves from a flop in the output stage
+next to the east pads.
 
 Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 is fed by the 6 VDD and 6 VSS pads (one pair each on
-the west and east sides and two pairs each on the north and south sides). The ring joins the
-supply rails of the pad ring, and it is linked to them on TopMetal2 at the west and east
-pads, because a TopMetal1 link to a north or south pad would cross that pad's VSS rail. The
-north and south pads feed the core through the pad ring rails. Straps run on TopMetal1
-(vertical) and TopMetal2 (horizontal), as the technology LEF orients them, and Metal1 follows
-the rows. Horizontal Metal5 straps cross each macro's vertical Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``), since the macros use metal up to Metal4. Signals use Metal1 to
-Metal5. The ring is a pair of 8 um wide rings with 3 um between them, 4.5 um outside the
-core, and the straps are as follows.
+the west and east sides and two pairs each on the north and south sides). Every supply pad
+is linked to the ring by its own strip of top metal: VDD on TopMetal2, VSS on TopMetal2 at
+the west and east pads and on TopMetal1 under a TopMetal2 cover at the north and south pads,
+where a TopMetal1 link would otherwise cross the pad's VSS rail. The kit asks for a slit in
+any TopMetal1 or TopMetal2 shape wider than 30 um (Slt.c), so each link is drawn as parallel
+straps at most 25 um wide and 5 um apart (the TM2.bR space for wide lines that run side by
+side), 40 to 55 um of metal in all. At the MBIST load of about 116 mA on VDD that is five
+times what the technology LEF's current density asks even if one pad carried it all.
+
+Straps run on TopMetal1 (vertical) and TopMetal2 (horizontal), as the technology LEF orients
+them, and Metal1 follows the rows. Horizontal Metal5 straps cross each macro's vertical
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), since the macros use metal up to
+Metal4. Signals use Metal1 to Metal5. The ring is a pair of 8 um wide rings with 3 um
+between them, 4.5 um outside the core. Most of the MBIST drop of the first grid lay in the
+top-metal mesh across the core rather than in the stacks down to Metal1, so the top straps
+are wide. They take no signal track, and they cover about 60% of each top metal, under the
+70% density limit (TM1.d, TM2.d). Each stack down to Metal1 is held to five via columns.
 
 .. list-table::
    :header-rows: 1
@@ -990,11 +1044,11 @@ core, and the straps are as follows.
      - Pitch (um)
      - Direction
    * - TopMetal1 straps
-     - 4
-     - 75.6
+     - 12
+     - 37.8
      - vertical
    * - TopMetal2 straps
-     - 4
+     - 24
      - 75.6
      - horizontal
    * - Metal5 straps over the macros

@@ -17,15 +17,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # TopMetal1 runs vertical and TopMetal2 horizontal, as the technology LEF
-# orients them. The TopMetal1 straps stand at half the TopMetal2 pitch because
-# MBIST drop is set mostly by the number of stacks down to Metal1. Each stack
-# is held to five via columns, so it blocks no more signal tracks than a 4 um
-# strap did.
+# orients them. The TopMetal1 straps stand at half the TopMetal2 pitch, and
+# each stack down to Metal1 is held to five via columns, so it blocks no more
+# signal tracks than a 4 um strap did. Most of the MBIST drop lies in the
+# straps across the core, so TopMetal1 straps are 12 um and TopMetal2 straps
+# 24 um wide. That takes no signal track and covers 63% of the core on each
+# top metal, under the 70% of TM1.d and TM2.d.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 37.8 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 37.8 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 24.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -191,6 +193,31 @@ proc clear_pieces {side box shapes kinds margin minimum} {
     }]
 }
 
+# Straps of at most 25 um across each link piece
+# The kit's Slt.c rules want a slit in any TopMetal1 or TopMetal2 wider than
+# 30 um, so a link is drawn as straps instead. They stand 5 um apart, which
+# TM2.bR asks beside lines over 5 um wide that run side by side for 50 um.
+proc link_straps {side pieces} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set widest [expr {25 * $dbu}]
+    set gap [expr {5 * $dbu}]
+    set horizontal [expr {$side in {north south}}]
+    set straps {}
+    foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        set low [expr {$horizontal ? $x0 : $y0}]
+        set high [expr {$horizontal ? $x1 : $y1}]
+        set count [expr {($high - $low + $gap + $widest + $gap - 1) / ($widest + $gap)}]
+        set width [expr {($high - $low - ($count - 1) * $gap) / $count / 10 * 10}]
+        for {set index 0} {$index < $count} {incr index} {
+            set start [expr {$low + $index * ($width + $gap)}]
+            set end [expr {$index == $count - 1 ? $high : $start + $width}]
+            lappend straps [expr {$horizontal ? [list $start $y0 $end $y1] : [list $x0 $start $x1 $end]}]
+        }
+    }
+    return $straps
+}
+
 proc add_link {net layer box} {
     global outside
     lassign $box x0 y0 x1 y1
@@ -270,7 +297,7 @@ foreach inst [$block getInsts] {
     if {$master eq "sg13g2_IOPadVdd"} {
         set link [side_box $side [pad_along $inst $side 7.5] [pad_along $inst $side 72.5] \
             $vdd_inner [pad_depth $inst $side 38.5]]
-        foreach piece [clear_pieces $side $link [concat $outside(VSS) $corners] TopMetal2 $clearance $minimum_width] {
+        foreach piece [link_straps $side [clear_pieces $side $link [concat $outside(VSS) $corners] TopMetal2 $clearance $minimum_width]] {
             add_link VDD TopMetal2 $piece
             if {!$upright} {
                 add_link_vias VDD $side [overlap $piece [side_band $side $vdd_inner $vdd_outer]]
@@ -284,7 +311,7 @@ foreach inst [$block getInsts] {
     set link [side_box $side [pad_along $inst $side 0.0] [pad_along $inst $side 80.0] $vss_inner $rail_far]
     if {$upright} {
         set cover_near [expr {$side eq "north" ? $vdd_outer + $clearance : $vdd_outer - $clearance}]
-        foreach piece [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal1 $clearance $minimum_width] {
+        foreach piece [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal1 $clearance $minimum_width]] {
             add_link VSS TopMetal1 $piece
             add_link_vias VSS $side [overlap $piece [side_band $side $vss_inner $vss_outer]]
             set cover [overlap $piece [side_band $side $cover_near $rail_far]]
@@ -292,7 +319,7 @@ foreach inst [$block getInsts] {
             add_link_vias VSS $side $cover
         }
     } else {
-        foreach piece [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal2 $clearance $minimum_width] {
+        foreach piece [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal2 $clearance $minimum_width]] {
             add_link VSS TopMetal2 $piece
             add_link_vias VSS $side [overlap $piece [side_band $side $vss_inner $vss_outer]]
             add_link_vias VSS $side [overlap $piece [side_band $side $rail_near $rail_far]]
