@@ -77,7 +77,7 @@ $(STAGES)/scan_stitch: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_stitch.tcl $(COMMON),)
 
 $(STAGES)/detail_place: FORCE
-	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/scan_order: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -93,7 +93,7 @@ $(STAGES)/hold: FORCE
 	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(SDC_FILES),$(HOLD_STEPS))
 
 $(STAGES)/global_route: FORCE
-	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)

@@ -56,6 +56,10 @@ repair_timing -setup -setup_margin 0.0 -skip_buffering
 # the electrical repair runs once more with a margin.
 repair_design -slew_margin 20
 
+# SRAM pins: a planned tree for the BIST op bus, buffers on the data outputs
+# and at slow inputs, to the macros' own Liberty limits
+source $::env(FLOW_DIR)/sram_pins.tcl
+
 # Repair tags
 foreach inst [$block getInsts] {
     if {![dict exists $netlist_cells [$inst getName]]} {

@@ -19,6 +19,9 @@ foreach net [$block getNets] {
 }
 close $channel
 
+# Antenna check on the routed wires, for the diodes of the routing session
+check_antennas -report_file $build/reports/eco_antenna_before.rpt
+
 # Fillers come out, so the hold buffers find room beside their loads
 remove_fillers
 write_db $build/9_1_eco_work.odb

@@ -25,6 +25,7 @@ global_route -congestion_iterations 30 -allow_congestion \
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+source $::env(FLOW_DIR)/sram_pins.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
