@@ -55,7 +55,7 @@ catches them:
   it, which the interface does not allow.
 - ``mbist_controller``: ``start_event`` stuck at 1 in the fail logic. It only clears
   ``fail`` while idle, which shows only after a BIST run that fails, and a macro
-  fault cannot be caused from the pins.
+  fault cannot be caused from the pins. The BIST fault bench below now catches it.
 - ``spi_target``: the clock of the ``armed`` flop inverted. Its D input is its own
   output and only its asynchronous set and reset change it.
 - ``clock_gate``: a lane's test enable stuck at 1. This keeps the lane clock

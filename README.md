@@ -88,7 +88,7 @@ of a padded chip cannot meet; that item is listed in signoff/pending.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `bobbinet` (pads), core `bobbinet_core` |
-| tb/ | self-checking top-level testbench (`bobbinet_tb`) |
+| tb/ | self-checking top-level testbench (`bobbinet_tb`) and the BIST fault bench (`bist_fault_tb`) |
 | model/ | bit-exact reference model in Python and the vector generator |
 | tests/cases/ | vectors written by `python3 model/make_vectors.py`, the four-state and scan shift testbenches |
 | constraints/ | SDC for each mode (func, scan_shift, scan_capture, scan_transition, mbist, jtag) and the flow's own SDC |
