@@ -49,7 +49,20 @@ if {[info exists ::env(ECO)]} {
         }
     }
 }
+# The SRAM pin buffers are dont_touch against later buffer removal, which
+# also stops hold repair from buffering the nets into them (RSZ-3009), so
+# the mark is lifted for this repair only.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 repair_timing -hold -hold_margin 0.05
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 detailed_placement
 if {[info exists ::env(ECO)]} {
     foreach inst $existing {
