@@ -14,9 +14,7 @@ close $channel
 # Antenna diodes
 # Antenna repair before detailed routing leaves the clock nets alone, and the
 # routed check still finds some nets over the ratio. Each pin that the check
-# names gets a diode beside it, placed with every other cell locked, so that
-# the one incremental route below takes these nets with the hold buffers.
-global_route -start_incremental
+# names gets a diode beside it, placed with every other cell locked.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_index 0
 set net NULL
@@ -54,47 +52,43 @@ foreach inst $existing {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed are routed again
-# The hold sessions ran before this one, so each changed net has one pin taken
-# off and put back once the incremental route is open, which marks it. Nets on
-# SRAM and pad pins go too: their pins lie off the track grid, and the router
-# cannot read back its own off-grid access wires (DRT-1010).
-set touched 0
-set off_grid 0
+# Routing again
+# The router cannot take up its own routing again here: it stops on the
+# off-grid access wires of the SRAM and pad pins (DRT-1010), and with those
+# nets cleared it spent over half an hour in its pin query without routing a
+# net. So every signal wire is cleared and the whole design is routed again on
+# the placement that the hold sessions left, which moves no cell but the new
+# buffers and diodes.
+set changed 0
 foreach net [$block getNets] {
     set pins {}
-    set on_macro 0
     foreach iterm [$net getITerms] {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match sg13g2_IOPad* [$master getName]]} {
-            set on_macro 1
-        }
     }
     set name [$net getName]
-    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]}]
-    if {$on_macro && !$changed && [$net getSigType] ni {POWER GROUND}} {
-        incr off_grid
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+        incr changed
     }
-    if {$changed || ($on_macro && [$net getSigType] ni {POWER GROUND})} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        incr touched
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
-puts "nets routed again: $touched, of which $off_grid only for their SRAM or pad pins"
+puts "nets changed by the ECO: $changed"
 
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $build/reports/eco_congestion.rpt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 0
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 # Antennas after the repair
 check_antennas -report_file $build/reports/eco_antenna_after.rpt
