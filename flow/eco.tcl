@@ -78,6 +78,7 @@ foreach net [$block getNets] {
     }
 }
 puts "nets changed by the ECO: $changed"
+puts "nets routed again: every signal net"
 
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
