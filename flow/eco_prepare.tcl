@@ -71,8 +71,8 @@ puts "balance stages taken out ahead of SRAM leaves: $bypassed"
 # Setup on the routed wires
 # Setup repair at global route strings rebuffer cells along some SRAM read
 # paths (five buf_1 in a row on the worst one). Chained rebuffers come out by
-# exact list, and the repair runs again on extracted wires. Cells may move:
-# the routing session routes the whole design again.
+# exact list, and the repair sizes cells again on extracted wires. Cells may
+# move: the routing session routes the whole design again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -95,7 +95,9 @@ puts "rebuffer chains: [llength $chained] buffers"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Without buffering: on the routed database the resizer's rebuffering looks
+# up global-route pin positions and crashes (GlobalRouter::getPinGridPositions).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 detailed_placement
 check_placement
 report_worst_slack -max
