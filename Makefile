@@ -99,7 +99,7 @@ $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
 
 $(STAGES)/eco: FORCE
-	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
 
 $(STAGES)/final: FORCE
 	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -180,6 +180,7 @@ $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAGES)/detai
 # mode and corner, then one incremental route
 $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_1_eco_prepare)
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_setup.tcl,9_1_eco_setup)
 	@for step in $(HOLD_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		$(MAKE) --no-print-directory hold-step ECO=1 MODE=$$mode CORNER=$$corner || exit 1; \
