@@ -47,11 +47,12 @@ foreach leaf [$block getInsts] {
 }
 puts "balance stages taken out ahead of SRAM leaves: $bypassed"
 
-# Setup on the routed wires
+# Rebuffer chains
 # Setup repair at global route strings rebuffer cells along some SRAM read
 # paths (five buf_1 in a row on the worst one). Chained rebuffers come out by
-# exact list, and the repair sizes cells again on extracted wires. Cells may
-# move: the routing session routes the whole design again.
+# exact list. A setup repair on the routed database is not possible here: its
+# first cell swap crashes in the global router's database callback
+# (GlobalRouter::addDirtyNet), in this session as in the extraction session.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -74,11 +75,6 @@ puts "rebuffer chains: [llength $chained] buffers"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
 }
-# Without buffering: on the routed database the resizer's rebuffering looks
-# up global-route pin positions and crashes (GlobalRouter::getPinGridPositions).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
-detailed_placement
-check_placement
 report_worst_slack -max
 report_tns
 
