@@ -67,3 +67,24 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``scripts/check_floorplan.py``, utilization line
      - ``--utilization 40`` on the placed database
      - ``utilization_pct`` MISS, exit 1
+   * - ``tb/bist_fault_tb.sv``
+     - a scratch copy that expects the fail bit of the macro after the faulty one
+     - "register 00082, expected 00102", BENCH FAIL (3 errors)
+   * - ``tb/bist_fault_tb.sv``
+     - ``+macro=u_creep_memory``, a macro type that has no fault probe
+     - "0 probes took the fault", BENCH FAIL
+   * - ``tb/bench_tests.sv`` frame-period bound in ``workload``
+     - a scratch copy with the bound set to 4,095 cycles
+     - "frame period 4096.00 core cycles at 4 lanes, above 16384 / LANES", BENCH FAIL
+   * - ``flow/scan_reorder.tcl`` tree check
+     - a development trial of the tree whose buffers missed the 0.5 ns slew target
+     - "the scan-enable tree misses its slew or fanout limit", stage stopped
+   * - ``scripts/chain_order.py``
+     - two elements of a chain swapped, and a wrong scan-in and scan-out pin
+     - exit 1 in each case
+   * - ``make handoff`` SDC comparison
+     - a copied mode SDC with one ``set_case_analysis`` line removed
+     - the timer's two readings differ, make stopped
+   * - ``scripts/pad_table.py``
+     - a database path that does not exist
+     - exit 1
