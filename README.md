@@ -20,68 +20,51 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run that made them. Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,coverage,mutants,goals` on commit 173c0d6.
-Layout figures are marked with their stage; see runs/ for each run. Nothing here is
-signed off yet.
-
-Layout figures come from the first full pass: the flow at commit 4dcae83 built
-the database (in `build/pass2`, the same stages as `make signoff`), and
-`signoff run signoff/bobbinet.toml` judged it in three runs on that one database
-(runs/signoff.rst).
+Layout figures come from the closing run: `make signoff` on a clean clone with an
+empty build folder, from commit 5711d38 (the later commits up to 1260e8d change the ECO
+stage, which ran from them, and documents), build folder `runB`. runs/closure.rst has
+the before-and-after table. **The design is not signed off: the verdict was SIGNOFF FAIL.**
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench run `workload` |
-| latency beyond one frame (core cycles) | 250 | 59 (latency 4,155 at 4 lanes) | bench run `workload` |
-| BIST start to done (core cycles) | 20,000 | 15,423 | bench run `bist` |
-| synthesized cells, without buffers and ties | plan 32,000, ceiling 48,000 | 33,868 (4 lanes) | `make synth` at 173c0d6 |
-| RTL lines / branches covered | 90% / 90% | 98.2% / 95.4% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | passed (3 general survivors, runs/bench.rst) | sign-off `mutants` |
-| bench on the synthesized and final netlists | pass | pass, 8 runs from 4 starts each | sign-off `gatesim` |
-| starting utilization | 54% | 54.3% | `scripts/check_floorplan.py` on the placed database |
-| global route overflow | 0 | 0 | `make route`, runs/routing.rst |
-| router markers after detailed routing | 0 | 0 | `make route` |
-| setup, every mode and corner, extracted | 0 ns | -1.50 ns (func, slow), 218 endpoints | sign-off `slack` |
-| hold, every mode and corner, extracted | 0 ns | -0.98 ns slow, -0.43 ns fast, about 100 endpoints per mode | sign-off `slack` |
-| core clock insertion / skew (slow corner) | 3.5 ns / 0.6 ns | 4.04 ns / 2.03 ns | `scripts/clock_tree_check.tcl` |
-| hold buffers | under 10% of cell area | 2.23% | `scripts/hold_buffer_area.py` |
-| scan chains | 8, within 1% | 8 of 573 and 574 flops (0.17%), 5 lockup latches | `scripts/check_chains.py` |
-| scan shift through every chain, final netlist | pass | pass | `scripts/scan_shift_sim.sh` |
-| scan nets | under 5% of signal wire | 6.41% (routed) | `scripts/check_chains.py` |
-| functional power (workload) | | 34.9 mW (typical) | sign-off `power` |
-| static IR drop, workload / scan shift / MBIST | 1.6% / 2% / 2% | 0.19% / 1.22% / 2.00% (VDD) | sign-off `ir`, `scripts/ir_modes.tcl` |
-| antennas | none | 33 clock nets | sign-off `antenna` |
-| LVS | clean | pass (macros and pad cells as black boxes) | sign-off `lvs` |
-| DRC (kit deck, density and fill) | clean | 8 `Slt.c.TM2` markers (TopMetal2 supply links wider than 30 um without slits); density and every other rule clean | sign-off `drc` |
+| frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
+| latency beyond one frame (core cycles) | 250 | 59 | bench `workload` |
+| BIST start to done (core cycles) | 20,000 | 15,423 | bench `bist` |
+| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 34,317 | synthesis at d28afc2 |
+| lines / branches covered | 90% / 90% | 98.2% / 95.4% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 90% / 100% | sign-off `mutants` |
+| die area | 6,760,000 um2 | 6,812,100 um2 (miss) | sign-off `goals` |
+| setup, every mode and corner | 0 ns | -1.21 ns (func, slow) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | -0.23 ns (func, fast) | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.36 / 1.17 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 489 ps, 203 pins | sign-off `clocks` |
+| hold buffers | 10% of cell area | 2.34% | `scripts/hold_buffer_area.py` |
+| scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
+| scan shift, final netlist | pass | pass, 8 chains | `scripts/scan_shift_sim.sh` |
+| scan nets share of wire | 5% | 5.70% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.90% / 1.41% | `scripts/ir_modes.tcl` |
+| IR at the workload | 1.6% | not run (open supply pins) | sign-off `ir` |
+| antennas | none | 25 nets | sign-off `antenna` |
+| DRC | clean | 2 TM2.b markers | sign-off `drc` |
+| LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-The design has had its first full pass: scan chains, clock tree, hold repair in
-every mode, routing, fill, seal ring and GDS, and a full sign-off run in every mode
-at the slow, typical and fast corners. It is not signed off.
+Closed in the closing run: design, bench, coverage, mutants (the BIST fault bench
+catches the `start_event` mutant), gate-level bench, size, equivalence, RTL match,
+structure, crossings, placement, macros, routing, power, LVS, corners, parasitics,
+SDC, constraint and exception checks; the own checks for the four-state reset, shift
+simulation, chain balance, hold-buffer area, IR in scan shift and MBIST, floorplan,
+and the clock insertion delay. The clock structure was rebuilt from the floorplan,
+the BIST collars keep their own registers, the slit markers are gone, and hold is
+repaired again on the routed database.
 
-Closed: the bench, coverage, mutants and goals; the bench on the synthesized and
-the final netlist; equivalence, RTL match, structure and crossings of the final
-netlist; placement, macros and the power grid; routing with no overflow and no
-router marker; LVS; power and IR drop at the workload's power; parasitics and corners;
-the SDC, constraint and exception checks; the own checks for the four-state reset,
-the shift simulation, chain count and balance, hold-buffer area, IR in scan shift
-and the starting utilization. `make test` passed on a fresh clone at commit dcf72fa.
-
-Open (each stands in signoff/pending with its figure): setup (-1.50 ns, a BIST
-compare register that synthesis shares across two collars) and hold (up to
--0.98 ns, lane 0's gated clock arriving late) in every mode; clock slew and port
-skew behind the lane clock gates; SRAM pin slew and capacitance and two clock roots
-with a fanout of 16; 33 clock nets over the antenna ratio; the bond-pad ports on
-TopMetal2 against the Metal5 routing limit; the clock insertion delay and skew, IR
-in MBIST (2.00% against 2%) and the scan wirelength share among the own checks;
-and 8 DRC markers on TopMetal2 supply links that need slits. No ECO round has run on the routed database yet.
-
-The locked limits have no entry for the sign-off mode `scan_transition`, which
-times the scan-enable transitions; signoff/bobbinet.toml adds its 40 ns clocks.
-The routing limit names Metal5 as the top signal layer, which the bond-pad ports
-of a padded chip cannot meet; that item is listed in signoff/pending.
+Open, each in signoff/pending with its figure: setup and hold slack, clock slew and
+skew, five SRAM outputs over their load limit, 25 antenna nets, 2 DRC markers, 824
+supply pins of late cells on no supply net (so the IR check could not run), the die
+area goal, the hand-off views (committed again from this database after the run), and
+the run record. Only two attempts were made on the setup and clock classes, not three.
+`make test` passed on a fresh clone at 07e6830.
 
 ## Layout of the repository
 
@@ -112,9 +95,10 @@ The test command, which CI runs (`.ci/run`), is:
 
 It runs the model's self-checks, a docutils check of the documents, the
 four-state reset check (`scripts/reset_xcheck.sh`), `signoff run signoff/bobbinet.toml --only
-lock,design,bench,mutants,goals`, the flow through global placement with its checks
+lock,design,bench,coverage,mutants`, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, unconnected
 supplies), `signoff run --early` on the placed database, and the floorplan check
-(`scripts/check_floorplan.py`). `make place` builds the design through detailed
+(`scripts/check_floorplan.py`). `make signoff` builds everything, runs `make handoff` and the sign-off, then the
+own checks; `make place` builds the design through detailed
 placement and writes the placed timing report. Stages rerun when the content of
 their inputs changes. `build/` may be a link to a cache folder.
