@@ -99,10 +99,10 @@ $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
 
 $(STAGES)/eco: FORCE
-	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
 
 $(STAGES)/final: FORCE
-	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/report: FORCE
 	$(call stamp,$(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -202,10 +202,13 @@ $(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb $(STAGES)/gds
 # on every check and the project's own scripts. Both always run; the target
 # fails when either does.
 SIGNOFF_OUT ?= build/signoff/bobbinet
+# Every whole run writes its figures to runs/signoff.csv, which is committed
+# from the closing and the release runs. The release run adds --release.
+SIGNOFF_FLAGS ?= --record
 
 signoff: $(BUILD_DIR)/10_final.gds
 	@status=0; \
-	signoff run signoff/bobbinet.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	signoff run signoff/bobbinet.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
 	tail -1 $(LOGS)/signoff.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status

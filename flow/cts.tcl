@@ -193,6 +193,58 @@ foreach root $tree_nets {
 }
 puts "fanout splits: $split_count buffers"
 
+# Buffer placement
+# The builder puts each of its buffers at its H-tree point, and where that
+# point falls on a macro it moves the buffer out, often to the central channel.
+# In the closing run that left last-level buffers 800 um and leaf buffers up to
+# 350 um from what they drive, behind up to 489 ps of clock slew at typical.
+# Each of the builder's buffers that stands more than 40 um from the centre of
+# its loads (dummy loads left out) moves to that centre, clear of the macros,
+# and the legalizer below finds it a site there. Three passes let the upper
+# levels follow the leaves.
+set tree_moves 0
+foreach pass {1 2 3} {
+    foreach driver [$block getInsts] {
+        if {![string match clkbuf_* [$driver getName]]
+                || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} {
+            continue
+        }
+        set net [[$driver findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        if {$loads == 0} {
+            continue
+        }
+        set centre_x [expr {$sum_x / $loads}]
+        set centre_y [expr {$sum_y / $loads}]
+        lassign [$driver getLocation] x y
+        if {hypot($x - $centre_x, $y - $centre_y) <= 40 * $micron} {
+            continue
+        }
+        lassign [clear_of_macros $block $centre_x $centre_y [expr {8 * $micron}]] x y
+        $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+        $driver setPlacementStatus PLACED
+        incr tree_moves
+    }
+}
+puts "tree buffer moves towards their loads: $tree_moves"
+
 # SRAM leaves
 # Each macro's clock pins on one clock get a buffer of their own, a sibling of
 # the register leaf nearest to them: same parent net, same buffer kind, placed

@@ -86,7 +86,29 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion.rpt
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
+# Setup repair on the new global routing
+# The full reroute lengthens some long nets (the closing run lost 0.64 ns of
+# setup between the routed database and the rerouted one), and the resizer
+# cannot work on a detailed-routed database here (it crashes in the global
+# router's net callback). After this session's own global routing it can, as
+# in the global routing stage. Buffer removal stays off, so the hold buffers
+# of the sessions before stay in.
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/eco_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+# Antennas of the new routing
+# A margin of 20% left 25 nets over the ratio after detailed routing in the
+# closing run (worst 223 on Metal3), so the estimate keeps a margin of 40%.
+repair_antennas sg13g2_antennanp -iterations 8 -ratio_margin 40
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
@@ -94,5 +116,6 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 # Antennas after the repair
 check_antennas -report_file $build/reports/eco_antenna_after.rpt
 
-global_connect
+source $::env(FLOW_DIR)/supplies.tcl
+connect_supplies
 write_db $build/9_1_eco.odb

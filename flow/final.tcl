@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/timing_setup.tcl
 set_propagated_clock [all_clocks]
 
 # Supplies of the filler and repair cells
-global_connect
+source $::env(FLOW_DIR)/supplies.tcl
+connect_supplies
 check_placement
 
 # Hand-off views

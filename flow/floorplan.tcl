@@ -114,6 +114,23 @@ lassign [master_size RM_IHPSG13_2P_256x16_c2_bm_bist] buffer_width buffer_height
 set outside [expr {4 * ($bank_width + 2 * $halo) * $halo}]
 set macro_area [expr {$macro_area - $outside}]
 set side [expr {sqrt($macro_area + $placed_area / $utilization)}]
+
+# Die limit
+# The outline is fixed at 2,600 um, the die of RTL freeze (specification, Die and
+# pad ring). A netlist that has grown since then gets a core of the
+# largest side that fits that die, on both the row and the site grid, and a
+# starting utilization above 54%, rather than a larger die.
+set pad_depth 180.0
+set io_offset 140.0
+set core_to_pads 60.0
+set row_height 3.78
+set die_limit 2600.0
+set side_limit [expr {floor(($die_limit - 2 * ($core_to_pads + $pad_depth + $io_offset)) / $row_height) * $row_height}]
+set side_limit [expr {min($side_limit, floor($side_limit / 0.48) * 0.48)}]
+if {$side > $side_limit} {
+    puts [format "core side %.1f um from the 54%% rule exceeds the %.0f um die; held at %.2f um" $side $die_limit $side_limit]
+    set side $side_limit
+}
 if {$side < 2 * ($bank_width + 2 * $halo)} {
     error "the 54% core ([format %.0f $side] um) is narrower than a row of two banks"
 }
@@ -124,7 +141,6 @@ if {$side < 2 * ($bank_width + 2 * $halo)} {
 # command channels and the bank collars split evenly between the two lane
 # channels. Whatever a channel cannot hold spills into the logic columns at
 # its ends, which continue its rows.
-set row_height 3.78
 set fixed_height [expr {5 * $bank_height + $buffer_height + $state_height + 6 * $halo}]
 set lane_logic [expr {[logic_area {u_core.g_lane* u_core.u_command_* u_core.u_coef_bank_*}] / 2}]
 set hyst_logic [logic_area {u_core.u_hyst* u_core.u_creep*}]
@@ -152,15 +168,15 @@ set stack_height [expr {$fixed_height + $channel_width(north) + $channel_width(s
 # connections to the supply pads.
 set core_width [expr {ceil($side / 0.48) * 0.48}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
-set pad_depth 180.0
-set io_offset 140.0
-set core_to_pads 60.0
 set die_side [expr {$core_width + 2 * ($core_to_pads + $pad_depth + $io_offset)}]
 
 # The link sides carry 23 pads of 80 um, with a filler of at least 2 um
 # between neighbours because some supply pads break the rules where they abut.
 set pad_limited_side [expr {23 * 80.0 + 24 * 2.0 + 2 * ($pad_depth + $io_offset)}]
 set die_side [expr {ceil(max($die_side, $pad_limited_side) / 10.0) * 10.0}]
+if {$die_side > $die_limit} {
+    error "die side $die_side um exceeds the $die_limit um outline"
+}
 set core_lx [expr {round(($die_side - $core_width) / 2 / 0.48) * 0.48}]
 set core_ly [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 set core_ux [expr {$core_lx + $core_width}]

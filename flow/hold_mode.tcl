@@ -59,7 +59,11 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-repair_timing -hold -hold_margin 0.05
+# The routed database gets a wider margin: the ECO routes every net again after
+# this repair, and in the closing run that took up to 0.28 ns of the 0.05 ns
+# margin back (fast corner, an SRAM data input and the scan-shift lane paths).
+set hold_margin [expr {[info exists ::env(ECO)] ? 0.12 : 0.05}]
+repair_timing -hold -hold_margin $hold_margin
 foreach inst $kept {
     $inst setDoNotTouch 1
 }

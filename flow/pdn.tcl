@@ -218,6 +218,46 @@ proc link_straps {side pieces} {
     return $straps
 }
 
+# Straps kept clear of the net's own wider shapes on the same layer
+# Where a link strap ends short of a grid stripe of its own net, the gap
+# between them broke TM2.b (0.42 um at the west and east VDD links of the
+# closing run). A strap that comes closer to such a shape than the 5 um of
+# TM2.bR, without overlapping it, is cut back to 5 um from it; a strap that
+# overlaps it simply joins it.
+proc keep_off_own {side straps shapes layer} {
+    global minimum_width
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set gap [expr {5 * $dbu}]
+    set horizontal [expr {$side in {north south}}]
+    set kept {}
+    foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set low [expr {$horizontal ? $x0 : $y0}]
+        set high [expr {$horizontal ? $x1 : $y1}]
+        foreach shape $shapes {
+            lassign $shape kind type sx0 sy0 sx1 sy1
+            if {$kind ne $layer} {
+                continue
+            }
+            if {$horizontal ? ($sy0 >= $y1 || $sy1 <= $y0) : ($sx0 >= $x1 || $sx1 <= $x0)} {
+                continue
+            }
+            set slow [expr {$horizontal ? $sx0 : $sy0}]
+            set shigh [expr {$horizontal ? $sx1 : $sy1}]
+            if {$slow >= $high && $slow - $high < $gap} {
+                set high [expr {$slow - $gap}]
+            } elseif {$shigh <= $low && $low - $shigh < $gap} {
+                set low [expr {$shigh + $gap}]
+            }
+        }
+        if {$high - $low < $minimum_width} {
+            continue
+        }
+        lappend kept [expr {$horizontal ? [list $low $y0 $high $y1] : [list $x0 $low $x1 $high]}]
+    }
+    return $kept
+}
+
 proc add_link {net layer box} {
     global outside
     lassign $box x0 y0 x1 y1
@@ -297,7 +337,7 @@ foreach inst [$block getInsts] {
     if {$master eq "sg13g2_IOPadVdd"} {
         set link [side_box $side [pad_along $inst $side 7.5] [pad_along $inst $side 72.5] \
             $vdd_inner [pad_depth $inst $side 38.5]]
-        foreach piece [link_straps $side [clear_pieces $side $link [concat $outside(VSS) $corners] TopMetal2 $clearance $minimum_width]] {
+        foreach piece [keep_off_own $side [link_straps $side [clear_pieces $side $link [concat $outside(VSS) $corners] TopMetal2 $clearance $minimum_width]] $outside(VDD) TopMetal2] {
             add_link VDD TopMetal2 $piece
             if {!$upright} {
                 add_link_vias VDD $side [overlap $piece [side_band $side $vdd_inner $vdd_outer]]
@@ -319,7 +359,7 @@ foreach inst [$block getInsts] {
             add_link_vias VSS $side $cover
         }
     } else {
-        foreach piece [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal2 $clearance $minimum_width]] {
+        foreach piece [keep_off_own $side [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal2 $clearance $minimum_width]] $outside(VSS) TopMetal2] {
             add_link VSS TopMetal2 $piece
             add_link_vias VSS $side [overlap $piece [side_band $side $vss_inner $vss_outer]]
             add_link_vias VSS $side [overlap $piece [side_band $side $rail_near $rail_far]]
