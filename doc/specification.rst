@@ -873,11 +873,11 @@ platform places 70 um bond pads and keeps a 70 um seal-ring offset, so the pads 
 in from the die edge.
 
 Around the core we need 140 um for the bond pads and seal-ring offset, 180 um of pad cells
-and 60 um between the pads and the core, of which the core ring takes 23.5 um. That gives
-1,838.88 + 2 x 380 = 2,598.9 um, which the flow rounds up to a die of 2,600 um square. That
-die is the outline limit: a netlist that has grown since RTL freeze keeps the 2,600 um die, and
-the core is held at the largest side that fits it on both grids (1,836.96 x 1,837.08 um), so
-that its starting utilization rises above 54% instead. The
+and at least 55 um between the pads and the core, of which the core ring takes 23.5 um. The
+die is held at 2,600 um square, the outline of RTL freeze, and the core is the largest
+square within it on both grids that the 54% rule allows: the 54% rule asks for a side of
+1,848.4 um with the BIST collars' own registers, and the core is 1,848.00 x 1,848.42 um, so
+56 um remain between core and pads. The
 west and east sides, with 23 pads each and a filler of at least 2 um between neighbours,
 would need only 23 x 80 + 24 x 2 + 2 x 320 = 2,528 um, so the core sets the die.
 

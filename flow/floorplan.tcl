@@ -117,12 +117,15 @@ set side [expr {sqrt($macro_area + $placed_area / $utilization)}]
 
 # Die limit
 # The outline is fixed at 2,600 um, the die of RTL freeze (specification, Die and
-# pad ring). A netlist that has grown since then gets a core of the
-# largest side that fits that die, on both the row and the site grid, and a
-# starting utilization above 54%, rather than a larger die.
+# pad ring). A netlist that has grown since then gets a core of the largest
+# side that fits that die, on both the row and the site grid, rather than a
+# larger die. Between the core and the pads lie the 24 um core ring and the
+# supply links; 55 um of room there (60 um before) lets the core of the netlist
+# with the collars' own registers keep its 54% inside the 2,600 um die, where
+# 60 um held it at 56.1%.
 set pad_depth 180.0
 set io_offset 140.0
-set core_to_pads 60.0
+set core_to_pads 55.0
 set row_height 3.78
 set die_limit 2600.0
 set side_limit [expr {floor(($die_limit - 2 * ($core_to_pads + $pad_depth + $io_offset)) / $row_height) * $row_height}]
