@@ -7,7 +7,9 @@ link-out bus. Memory BIST runs March C- on all 14 SRAM macros at core speed with
 ``test_mode`` low, and it is started and read through an IEEE 1149.1 TAP on the south
 side. The TAP itself is not scanned, so scan cannot disturb it, and its logic is covered by
 the JTAG bench run instead. Everything here refers to the final netlist ``bobbinet.v`` and
-the chain order view ``bobbinet_scan_chains.txt`` described in the hand-off document.
+the chain order view ``bobbinet_scan_chains.txt`` described in the hand-off document. Both
+come from the closing run, a ``make signoff`` on a clean clone at commit 5711d38 in build
+folder ``runB``.
 
 Test pins and modes
 -------------------
@@ -61,7 +63,7 @@ rising edge of its own clock pin.
 
 While ``rx_valid`` is high, every clock gate (``sg13g2_slgcp_1``, scan enable on ``SCE``)
 is open, so the gated lane and unit clocks shift with the rest. The TAP's clock-gate
-override stays cleared because ``trst_n`` is low. A load or unload takes 574 shift
+override stays cleared because ``trst_n`` is low. A load or unload takes 601 shift
 cycles, the length of the longest chain, because a lockup latch adds no shift cycle.
 
 Capture
@@ -69,9 +71,10 @@ Capture
 
 In each capture cycle the tester pulses exactly one of ``clk``, ``rx_clk`` and
 ``spi_sclk``, and the other two stay low. The small ``rx_clk`` and ``spi_sclk`` trees
-clock their flops about 2 ns before the ``clk_core`` flops, so two domains pulsed
-together would race on the functional paths between them. The scan constraints bound
-those paths to one tester period and drop their hold check, with this rule as the reason.
+clock their flops earlier than the ``clk_core`` flops, on average by 2.0 ns and 1.3 ns at
+the slow corner (sign-off ``clocks`` of the closing run). Two domains pulsed together would
+therefore race on the functional paths between them. The scan constraints bound those paths
+to one tester period and drop their hold check, with this rule as the reason.
 A pattern set therefore has three capture procedures:
 
 .. list-table::
@@ -112,75 +115,19 @@ unknown at capture.
 Scan chains
 -----------
 
-The table is read from ``handoff/bobbinet_scan_chains.txt``, which ``make handoff``
-(``scripts/chain_order.py``) wrote from the database of the first full pass
-(``build/pass2``, flow at commit 4dcae83). The table is regenerated with the view, which
-will next be built from the final database. Positions count from the scan input, starting
-at 0.
+The table below is generated from the chain order view ``handoff/bobbinet_scan_chains.txt``.
+``make handoff`` (``scripts/chain_order.py``) wrote that view from the final database of the
+closing run (build folder ``runB``). Whenever the view is built again,
+``python3 scripts/chain_table.py`` regenerates the table from it. Positions count every
+element from the scan input, starting at 0, so a lockup latch at position 66 follows the 66
+flops of its domain.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 14 14 10 28 26
+.. include:: scan_chains.inc
 
-   * - Chain
-     - Scan in
-     - Scan out
-     - Flops
-     - Clock domains, from scan in
-     - Lockup latch
-   * - 0
-     - ``rx_data[0]``
-     - ``tx_data[0]``
-     - 574
-     - ``clk`` (574)
-     - none
-   * - 1
-     - ``rx_data[1]``
-     - ``tx_data[1]``
-     - 574
-     - ``clk`` (574)
-     - none
-   * - 2
-     - ``rx_data[2]``
-     - ``tx_data[2]``
-     - 574
-     - ``clk`` (574)
-     - none
-   * - 3
-     - ``rx_data[3]``
-     - ``tx_data[3]``
-     - 573
-     - ``rx_clk`` (8), ``clk`` (565)
-     - ``scan_chain3_lockup1`` at position 8
-   * - 4
-     - ``rx_data[4]``
-     - ``tx_data[4]``
-     - 573
-     - ``rx_clk`` (58), ``clk`` (515)
-     - ``scan_chain4_lockup1`` at position 58
-   * - 5
-     - ``rx_data[5]``
-     - ``tx_data[5]``
-     - 573
-     - ``spi_sclk`` (41), ``clk`` (532)
-     - ``scan_chain5_lockup1`` at position 41
-   * - 6
-     - ``rx_data[6]``
-     - ``tx_data[6]``
-     - 573
-     - ``spi_sclk`` (33), ``clk`` (540)
-     - ``scan_chain6_lockup1`` at position 33
-   * - 7
-     - ``rx_data[7]``
-     - ``tx_data[7]``
-     - 573
-     - ``spi_sclk`` (18), ``clk`` (555)
-     - ``scan_chain7_lockup1`` at position 18
-
-The chains hold 4,587 flops and 5 lockup latches. A lockup latch is an ``sg13g2_dllrq_1``
-whose ``GATE_N`` is the clock of the domain before it, so it is open while that clock is
-low and passes the bit on half a tester period after the launching edge. Every chain ends
-on a ``clk`` flop. The 64 TAP flops are not in any chain.
+A lockup latch is an ``sg13g2_dllrq_1`` whose ``GATE_N`` is the clock of the domain before
+it, so it is open while that clock is low and passes the bit on half a tester period after
+the launching edge. Every chain ends on a ``clk`` flop. The 64 TAP flops are the only flops
+of the final netlist that are not in a chain.
 
 Each scan input passes an AND with ``test_mode`` before its chain head, and
 ``tx_data[7:0]`` switches to the chain ends only while ``test_mode`` is high, so the link
@@ -428,9 +375,12 @@ capture that shows done, so its figure under Results is a little larger. The lim
 Results
 -------
 
-These results come from the first full pass (runs/signoff.rst) and from the bench record
-(runs/bench.rst). The closing run is still in progress, and this table will take its
-figures when it ends.
+The results come from the closing run, which started with an empty build folder at commit
+5711d38 and took its ECO stage from the later commits up to 1260e8d. Those commits change
+only that stage and the documents. The final netlist of the run is ``10_final.v``, written
+from the same database as ``bobbinet.v`` and the chain order view. runs/closure.rst records
+the run. The sign-off verdict was SIGNOFF FAIL, and
+the misses that touch test are listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +391,11 @@ figures when it ends.
      - Run
    * - BIST, final netlist
      - Pass, 15,423 core cycles to done, in each of four starts (three random, all ones)
-     - Sign-off ``gatesim``, bench run ``bist`` on the final netlist of the first full pass
-       (``build/signoff/pass2_sim``), zero-delay
+     - Sign-off ``gatesim`` of the closing run, bench run ``test=bist,seed=8`` on the final
+       netlist, zero-delay
    * - BIST, RTL
-     - Pass, 15,423 core cycles
-     - Bench run ``bist`` in ``signoff run --only lock,design,bench`` (runs/bench.rst)
+     - Pass, 15,423 core cycles to done
+     - Sign-off ``bench`` of the closing run, run ``test=bist,seed=8``
    * - BIST with an injected fault, RTL
      - Pass in both runs. ``A_DOUT[17]`` of ``u_coef_bank_4`` stuck at 0 (phase 2) reads
        0x00082, and ``B_DOUT[30]`` of ``u_hyst_state_1`` stuck at 0 (phase 1, pass A)
@@ -453,23 +403,44 @@ figures when it ends.
        0x00006.
      - Extra bench ``bist_fault_tb``, runs ``test=bist_fault,seed=9`` and
        ``test=bist_fault,seed=10,macro=u_hyst_state_1,port=B,bit=30``, in sign-off
-       ``coverage`` (``build/h_fault/so_cov``, runs/bench.rst). Not run on the synthesized
-       or final netlist.
+       ``coverage`` of the closing run, and again as the reference runs of its ``mutants``
+       check. Not run on the synthesized or final netlist.
    * - Stuck bit on every macro, RTL
      - Each of the 14 macros, and both read ports of the two-port macros, set exactly the
        fail bit in the table under BIST
-     - Scratch builds outside the repository (``build/h_bench/scratch_sweep``,
-       runs/bench.rst)
+     - Scratch builds outside the repository, recorded in runs/bench.rst (BIST fault
+       bench). Not repeated in the closing run. The RTL has not changed since.
    * - TAP, final netlist
-     - Pass (``IDCODE``, ``BYPASS``, ``SCAN``)
-     - Sign-off ``gatesim``, bench run ``jtag``, as for BIST
+     - Pass (``IDCODE``, ``BYPASS``, ``SCAN``), in each of four starts
+     - Sign-off ``gatesim`` of the closing run, bench run ``test=jtag,seed=6`` on the final
+       netlist, zero-delay
    * - Scan shift through every chain, final netlist
      - Pass, 8 chains, no element and no scan-out bit wrong
-     - ``scripts/scan_shift_sim.sh`` on ``build/pass2/10_final.v`` (own checks,
-       runs/signoff.rst), Icarus with the kit's cell and SRAM models
+     - ``scripts/scan_shift_sim.sh`` on ``10_final.v`` of the closing run (own checks of
+       ``make signoff``), Icarus with the PDK cell and SRAM models and a 100 ps delay on
+       every storage output
    * - Chain count and balance
-     - 8 chains of 573 to 574 flops (0.17%), 5 lockup latches
-     - ``scripts/check_chains.py`` on the same database
+     - 8 chains of 600 to 601 flops (0.17%), 4 lockup latches, no flop outside a chain and
+       no domain change without a lockup latch
+     - ``scripts/check_chains.py`` on ``10_final.odb`` of the closing run (own checks)
+   * - Scan nets share of the routed signal wire
+     - 5.70% against 5% (miss)
+     - ``scripts/check_chains.py``, as above
+
+The shift simulation log of the closing run contains, for example, these lines::
+
+    chain 4 rx_data[4] tx_data[4] length 600 lockups 1: cells wrong 0 of 601, out bits wrong 0 of 66 ok
+    scan_shift_sim chains 8 failing 0 ok
+
+Timing in the test modes is not closed in the closing run (sign-off ``slack``, extracted
+parasitics). The scan modes meet setup at every corner and hold at the slow corner. They
+miss hold at the typical and fast corners, by up to 0.15 ns on 8 endpoints in the core
+(lane 1 and the register file, for example). The ``mbist`` mode misses setup at the slow
+corner by up to 0.67 ns on 150 endpoints, on SRAM read paths into the lanes and on paths
+inside the hysteresis inverter. It misses hold at the typical and fast corners, by up to
+0.15 ns on 5 endpoints. The ``jtag`` mode
+reports the same worst paths as ``func``, and they lie in the core. The README lists every
+open item with its figure.
 
 Not run yet: simulation with SDF delays, scan capture on the netlist, and any ATPG, so
 there is no pattern count or fault coverage.
