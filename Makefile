@@ -186,7 +186,7 @@ $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
 		$(MAKE) --no-print-directory hold-step ECO=1 MODE=$$mode CORNER=$$corner || exit 1; \
 	done
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco.tcl,9_1_eco)
-	@grep -E "^(nets changed by the ECO|nets routed again|antenna diodes)" $(LOGS)/9_1_eco.log
+	@grep -E "^(nets changed by the ECO|nets routed again|antenna diodes|antenna nets after)" $(LOGS)/9_1_eco.log
 
 $(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/final
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/final.tcl,10_final)

@@ -60,6 +60,13 @@ proc balance_clock_tree {block root target buffer_cell stage_delay} {
     foreach inst $order {
         set above [expr {[dict exists $offset $inst] ? [dict get $offset $inst] : 0.0}]
         set stages [expr {max(0, int(floor(($target - [dict get $latest $inst] - $above) / $stage_delay)))}]
+        # SRAM leaves take no stages of their own: a macro's read data leaves
+        # 6.8 ns after its clock at the slow corner, so the macro is clocked
+        # early by the delay that its leaf would have been given. Done here,
+        # the hold repair, the routing and the extraction all see it.
+        if {[string match sram_clock_leaf_* [$inst getName]]} {
+            set stages 0
+        }
         set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
         lassign [[$inst findITerm $input] getAvgXY] found x y
         set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]

@@ -249,7 +249,8 @@ puts "tree buffer moves towards their loads: $tree_moves"
 # Each macro's clock pins on one clock get a buffer of their own, a sibling of
 # the register leaf nearest to them: same parent net, same buffer kind, placed
 # at the macro edge. The macro then sees the same depth and nearly the same
-# wire as the flops of that leaf.
+# wire as the flops of that leaf, and the balancing below adds no stages ahead
+# of it, so the macro is clocked early by what that leaf is given.
 set pins_by_macro [dict create]
 foreach entry $sram_clock_pins {
     lassign $entry iterm net_name

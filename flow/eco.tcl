@@ -113,6 +113,28 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
+# Antennas of the detailed routing
+# The margin at global routing does not reach every net that detailed routing
+# breaks: the round-three closing run kept 32 nets over the ratio, worst 438 on
+# Metal3. Twice at most, the routed check drives a diode repair on the routed
+# wires, with the fillers out so that the diodes find room, and an incremental
+# route of what changed.
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas -report_file $build/reports/eco_antenna_routed_$round.rpt]
+    if {![string is integer -strict $violations]} {
+        error "check_antennas returned '$violations', not a count of nets"
+    }
+    puts "antenna nets after detailed routing, round $round: $violations"
+    if {$violations == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement
+    detailed_route -output_drc $build/reports/eco_drc_antenna_$round.rpt -verbose 1
+}
+
 # Antennas after the repair
 check_antennas -report_file $build/reports/eco_antenna_after.rpt
 
