@@ -72,9 +72,11 @@ the routed database.
        strip by their pads. The stack fills the 1,845 um core, and the rows it leaves go to
        the channels in proportion to their logic (108 um for each lane channel of two
        lanes, 191 um for hysteresis and creep), with the rest in the columns at their ends.
-     - ``scripts/check_floorplan.py`` on the placed design in CI (starting utilization
-       54.3%, no cells or rows in the keep-outs, macro orientation). Global routing with
-       no overflow, after corridors between the macro pairs (runs/routing.rst).
+     - ``scripts/check_floorplan.py`` on the placed design in CI and in the closing run
+       (no cells or rows in the keep-outs, macro orientation, starting utilization 54.0%
+       by the floorplan report). Global routing with no overflow, after corridors between
+       the macro pairs (runs/routing.rst), and again in the closing run (``runC``, commit
+       5318f3c, runs/closure.rst).
    * - R6
      - All 14 macros under March C- at once draw about 3.7 times the functional SRAM power,
        and no IR case covered it. TopMetal1 and TopMetal2 directions were reversed, so
@@ -84,8 +86,8 @@ the routed database.
        vertical and TopMetal2 horizontal. At 4 lanes a phase still draws up to 2.7 times a
        frame's SRAM power (estimate), so the IR script decides.
      - Bench ``bist`` (``FIGURE bist_cycles`` 15,423 against 20,000). IR script in MBIST
-       mode (``scripts/ir_modes.tcl``, 2.00% on VDD in phase 1, one hundredth over its
-       limit, runs/signoff.rst). Sign-off grid check (passes).
+       mode (``scripts/ir_modes.tcl``, IR_MBIST on VDD in the closing run ``runC``, after
+       2.00% in the first full pass). Sign-off grid and IR checks (both pass in ``runC``).
    * - R7
      - Scan-in and scan-enable hold into ``clk_core`` flops misses by 0.7 to 1.2 ns at the
        fast corner, unseen by the hold repair, whose constraints treat those pins as
@@ -93,9 +95,10 @@ the routed database.
      - moderate
      - The flow's own constraints give the scan pins a zero minimum delay against
        ``clk_core`` and ``clk_spi`` as well, so the hold repair sees those paths.
-     - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In the first
-       full run scan shift misses hold by 0.43 ns at the fast corner, on lane 0's gated
-       clock rather than on the scan pins (runs/signoff.rst).
+     - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In the closing
+       run (``runC``) no scan pin or flop misses hold in either mode. The 76 misses at the
+       fast corner (worst -0.38 ns) are all SRAM input pins, whose clocks arrive late
+       (runs/closure.rst).
    * - R8
      - Link-out words launched between ``tx_clk`` rises miss setup by 0.47 ns, and launched
        on the same edge miss hold by 0.4 to 0.7 ns at fast. The pad needs 4.1 to 4.4 ns
@@ -104,7 +107,9 @@ the routed database.
      - Launch on the ``clk_core`` edge that raises ``tx_clk``, with at least 0.6 ns of delay
        after the output registers at fast. Budgets from the pad Liberty.
      - Sign-off ``func`` port budgets at slow and fast, which pass in the first full run
-       with six delay cells ahead of each link-out pad (runs/routing.rst). Assertion in
+       with six delay cells ahead of each link-out pad (runs/routing.rst), and in the
+       closing run (``runC``, worst port path +3.14 ns setup at slow and +0.11 ns hold at
+       fast). Assertion in
        ``output_stage`` that a word changes only on an edge that raises ``tx_clk``, active
        in every bench run.
    * - R9
@@ -144,7 +149,9 @@ the routed database.
      - Exactly one functional clock is pulsed in each capture cycle. The ``scan_capture``
        constraints bound paths between domains to 40 ns with no hold check, with that rule
        as the reason. The test note states the rule.
-     - Sign-off ``scan_capture`` at slow and fast (planned). Test note (planned).
+     - Sign-off ``scan_capture`` at slow and fast in the closing run (``runC``). It times
+       the bounded paths, and its only misses are hold at SRAM input pins (worst -0.38 ns,
+       runs/closure.rst). The test note states the rule (Capture).
    * - R13
      - ``rst_n`` asserted asynchronously while an SPI write to a coefficient is at the macro
        pins can reach the address flops before a clock edge and the enables after it, so the
@@ -187,4 +194,6 @@ the routed database.
      - A sign-off mode ``scan_transition`` leaves scan enable free with its 0 to 16 ns input
        delay and times both transitions into every scan flop and clock gate. ``scan_shift``
        and ``scan_capture`` still hold it.
-     - Sign-off ``scan_transition`` at slow and fast (planned).
+     - Sign-off ``scan_transition`` at slow and fast in the closing run (``runC``). Both
+       transitions are timed, and its only misses are hold at SRAM input pins (worst
+       -0.38 ns, runs/closure.rst).

@@ -124,3 +124,108 @@ design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossing
 placement, macros, routing, power, lvs, corners, parasitics, sdc, constrained, exceptions,
 and the own checks for the four-state reset, the shift simulation, chain balance,
 hold-buffer area, IR in scan shift and MBIST and the floorplan.
+
+Round three
+===========
+
+The third round ran from the closing run above (``runB``) to a second ``make signoff`` on
+a clean clone with an empty build folder, at commit 5318f3c, 14 threads, build folder
+``runC``. It started at 15:43 and the flow reached sign-off at 17:49. Each change below
+answers a line of the ``runB`` reports.
+
+Causes and fixes
+----------------
+
+**Supplies of late cells.** ``global_connect`` passes over instances marked dont_touch, and
+the SRAM pin buffers and the hold buffers carry that mark, so their 824 supply pins stayed
+on no net and the IR check could not run. ``flow/supplies.tcl`` lifts the mark around the
+connection and stops the stage on any supply pin left open. With the connection rules
+cleared it stops on all 824 pins. In ``runC`` the grid and IR checks pass.
+
+**Die.** The floorplan sized the die from the synthesized area, which the collars' own
+registers had raised, and the die came out at 2,610 um. The die is now held at 2,600 um,
+and 55 um between core and pads (60 before) leaves room for the 54% core:
+``core (um) 1848.00 x 1848.42``, ``die (um) 2600 x 2600``, ``starting utilization (%) 54.0``.
+
+**TM2.b.** Two VDD link straps ended 0.42 um short of a TopMetal2 stripe of the same net::
+
+    TM2.b  edge-pair: (355.185,1479.16;365.14,1479.16)|(367.095,1479.58;357.14,1479.58)
+
+A link strap that comes within 5 um of a stripe of its own net without overlapping it is
+now cut back to 5 um from it. A probe of the grid finds the two gaps in the ``runB``
+database and none in the new one.
+
+**Clock buffers far from their loads.** The builder puts each buffer at its H-tree point
+and moves it off a macro to the nearest row, which left last-level buffers up to 800 um and
+leaf buffers up to 350 um from what they drive (``clknet_leaf_216_clk_p2c_regs`` drove the
+register file 290 um away). Each builder buffer more than 40 um from the centre of its
+loads now moves there before legalizing. On the ``runB`` placement that took the worst slow
+clock slew at a register from 825 ps to 222 ps. In ``runC`` the clock slew at typical is
+302 ps on 26 pins, against 489 ps on 203.
+
+**Setup after the reroute.** The ECO's full reroute had cost 0.64 ns of setup in ``runB``,
+and no repair followed it. The resizer works after the ECO's own global routing, so setup
+is repaired there, with buffer removal off so that the hold buffers stay::
+
+    worst slack max -2.44      (ECO global route, before the repair)
+    worst slack max -0.19      (after it)
+
+**Antennas and hold.** The ECO's antenna repair keeps a 40% margin (20% before), and the
+hold sessions on the routed database a 0.12 ns margin (0.05 before).
+
+What the run showed
+-------------------
+
+Setup and hold came out worse than in ``runB``, and the hold report gives the cause::
+
+    clkbuf_6_51__f_clk_p2c_regs/X (sg13g2_buf_8)   709.5 fF   2.8242
+    sram_clock_leaf_10/X (sg13g2_buf_8)             1.1810    4.0052
+    u_core.u_hyst_state_1.u_macro/B_CLK                        4.0066
+    ...                                                       -0.5594   slack (VIOLATED)
+
+The ECO's setup session takes the balance stages ahead of the SRAM leaves out (7 in this
+run) after the routed parasitics were extracted, so the hold sessions read a SPEF in which
+the merged clock nets lack the removed wires (``STA-1650 ... net clock_balance_net10398 not
+found``). They saw the SRAM clocks early and repaired to +0.12 ns, and after the reroute the
+SRAM leaves sit behind the full wire of their parent net, up to 1.2 ns late at the slow
+corner. That gives the hold misses into SRAM inputs (-0.56 ns at ``hyst_state_1`` B_ADDR)
+and the setup misses out of the SRAM outputs into the lanes (-1.05 ns). The next round must
+leave the SRAM clock nets alone after extraction, or extract again before the hold sessions.
+The leaf buffers that moved to their loads also made some last-level nets longer (this one
+spans 720 um of the core), which the balancing then evened out only for the registers.
+
+The SRAM outputs over 64 fF rose from 5 to 10 pins, because the ECO reroute is not followed
+by another pass of ``flow/sram_pins.tcl`` (tried in the ECO session, it stopped on a
+dont_touch output buffer, RSZ-3017). The antenna count rose from 25 to 32 nets, so the
+margin at global routing does not reach the nets that detailed routing breaks.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - round two (runB)
+     - round three (runC)
+   * - setup, func slow
+     - -1.21 ns, 332 endpoints
+     - -1.05 ns, 420 endpoints (SRAM outputs into the lanes)
+   * - hold, worst
+     - -0.07 ns slow, -0.23 ns fast
+     - -0.56 ns slow, -0.47 ns fast (SRAM inputs), -0.39 ns in the scan modes
+   * - clock slew at typical
+     - 489 ps, 203 pins
+     - 302 ps, 26 pins
+   * - SRAM pins
+     - 5 outputs over 64 fF
+     - 10 outputs over 64 fF (worst 126.4 fF), 2 inputs over their slew limit
+   * - antennas
+     - 25 nets
+     - 32 nets
+   * - supply pins on no net
+     - 824, IR not run
+     - none, grid and IR pass
+   * - die
+     - 2,610 um
+     - 2,600 um

@@ -93,5 +93,23 @@ named in the run's record.
      - 0
      - 0 router markers; kit deck: see signoff.rst
      - 2,587,106 with macros (flow report)
+   * - closing run of round two: collars kept apart, tree from the floorplan, hold ECO with full reroute (``runB``, 5711d38)
+     - GDS, full sign-off run
+     - 48,699 placed
+     - -1.206 (sign-off, func, slow, extracted)
+     - -84.7 (sign-off, func, slow)
+     - -0.07 slow, -0.23 fast (sign-off, func)
+     - 0
+     - 2 TM2.b (kit deck)
+     - 2,604,013 with macros (flow report)
+   * - closing run of round three: 2,600 um die, tree buffers at their loads, setup repair in the ECO (``runC``, 5318f3c)
+     - GDS, full sign-off run
+     - see runs/signoff.csv
+     - -1.048 (sign-off, func, slow, extracted)
+     - -85.0 (sign-off, func, slow)
+     - -0.56 slow, -0.47 fast (sign-off, func)
+     - 0
+     - DRC_RUNC
+     - 2,610,165 with macros (flow report)
 
-The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst`` and ``signoff.rst``.
+The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -13,58 +13,72 @@ TAP and the test-mode pin.
 
 ## RTL freeze
 
-The RTL is frozen at commit 173c0d6. The 54% rule gives that RTL a die of
-2,600 x 2,600 um (6,760,000 um2) and a core from (380.64, 378.00) to
-(2,219.52, 2,218.86) um (1,838.88 x 1,840.86 um, 3,385,121 um2). A later RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 173c0d6. The 54% rule gave that RTL a die of 2,600 x
+2,600 um (6,760,000 um2). Synthesis now keeps each BIST collar's registers apart, which
+adds about 1% of cell area, so the floorplan holds the die at 2,600 um and leaves 55 um
+between core and pads to keep the 54% core: 1,848.00 x 1,848.42 um from (375.84, 374.22)
+um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout figures come from the closing run: `make signoff` on a clean clone with an
-empty build folder, from commit 5711d38 (the later commits up to 1260e8d change the ECO
-stage, which ran from them, and documents), build folder `runB`. runs/closure.rst has
-the before-and-after table. **The design is not signed off: the verdict was SIGNOFF FAIL.**
+Figures come from the release run: `make signoff` once on a clean clone with an empty
+build folder, at commit 93704d5 with `THREADS=14`, build folder `runD`, 18:42 to 20:50 on
+2026-12-23 (runs/release_1.0.rst; runs/signoff.csv is its record). Its flow is that of
+commit 5318f3c, the closing run of round three (`runC`), and it rebuilt that run's
+netlists, LEF, Liberty, SDC and chain order exactly. **The design is not signed off: the
+verdict was `SIGNOFF FAIL bobbinet (not signed off): 20 passed; failed: grid, ir,
+rebuilt, goals, record; open: antenna, drc, slack, clocks, electrical`.** The five failed
+checks passed every item of their own and failed only because their pending rows were
+still listed; those rows are gone now.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | latency beyond one frame (core cycles) | 250 | 59 | bench `workload` |
 | BIST start to done (core cycles) | 20,000 | 15,423 | bench `bist` |
-| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 34,317 | synthesis at d28afc2 |
+| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 34,317 | sign-off `size` |
 | lines / branches covered | 90% / 90% | 98.2% / 95.4% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 90% / 100% | sign-off `mutants` |
-| die area | 6,760,000 um2 | 6,812,100 um2 (miss) | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -1.21 ns (func, slow) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | -0.23 ns (func, fast) | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.36 / 1.17 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 489 ps, 203 pins | sign-off `clocks` |
-| hold buffers | 10% of cell area | 2.34% | `scripts/hold_buffer_area.py` |
+| mutants caught, all / control | 85% / 70% | 90.0% / 95.0% | sign-off `mutants` |
+| die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
+| signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
+| setup, every mode and corner | 0 ns | -1.05 ns (func, mbist and jtag at slow; SRAM outputs into the lanes) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | -0.56 ns slow, -0.47 ns fast (SRAM input pins only) | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.779 / 1.253 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 302 ps, 26 pins | sign-off `clocks` |
+| SRAM pin load / slew | 64 fF / Liberty | 10 outputs over (126.4 fF), 2 inputs over | sign-off `electrical` |
+| hold buffers | 10% of cell area | 3.43% | `scripts/hold_buffer_area.py` |
 | scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
-| scan shift, final netlist | pass | pass, 8 chains | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.70% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.90% / 1.41% | `scripts/ir_modes.tcl` |
-| IR at the workload | 1.6% | not run (open supply pins) | sign-off `ir` |
-| antennas | none | 25 nets | sign-off `antenna` |
-| DRC | clean | 2 TM2.b markers | sign-off `drc` |
+| scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
+| scan nets share of wire | 5% | 5.91% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.221% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.123% / 0.132% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 37.26 mW | sign-off `power` |
+| antennas | none | 32 nets | sign-off `antenna` |
+| DRC | clean | 1 TM1.b marker | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in the closing run: design, bench, coverage, mutants (the BIST fault bench
-catches the `start_event` mutant), gate-level bench, size, equivalence, RTL match,
-structure, crossings, placement, macros, routing, power, LVS, corners, parasitics,
-SDC, constraint and exception checks; the own checks for the four-state reset, shift
-simulation, chain balance, hold-buffer area, IR in scan shift and MBIST, floorplan,
-and the clock insertion delay. The clock structure was rebuilt from the floorplan,
-the BIST collars keep their own registers, the slit markers are gone, and hold is
-repaired again on the routed database.
+Closed in the release run: design, bench, coverage, mutants, gate-level bench (BIST and
+TAP on the final netlist), size, equivalence, RTL match, structure, crossings,
+placement, macros, routing, power, grid, IR, LVS, corners, parasitics, SDC, constraint
+and exception checks, the goals (die area, no signal wire on the top metals), the rebuilt
+check of the hand-off views, and the own checks for the four-state reset, the scan shift
+simulation, hold-buffer area, IR in scan shift and MBIST, and the floorplan. Port budgets
+and port skew pass in every mode.
 
-Open, each in signoff/pending with its figure: setup and hold slack, clock slew and
-skew, five SRAM outputs over their load limit, 25 antenna nets, 2 DRC markers, 824
-supply pins of late cells on no supply net (so the IR check could not run), the die
-area goal, the hand-off views (committed again from this database after the run), and
-the run record. Only two attempts were made on the setup and clock classes, not three.
-`make test` passed on a fresh clone at 07e6830.
+Open, each in signoff/pending with its figure: setup and hold slack, clock slew, SRAM
+pin load and slew, 32 antenna nets, one TopMetal1 spacing marker, and the own checks for
+clock insertion and skew and for the scan share of wire. Three rounds were made on setup,
+hold and the clock tree (runs/closure.rst); the misses of the last one come from the ECO
+stage, which took balance stages out of the SRAM clock nets after extraction, so the hold
+sessions saw the SRAM clocks early and the rerouted SRAMs were clocked up to 1.2 ns late.
+No release run with `--release` was made, since the design is not signed off
+(runs/release_1.0.rst).
+
+ROUND4_STATUS
+
+`make test` passed on a fresh clone at 5318f3c (local run, 6 of 6).
 
 ## Layout of the repository
 
