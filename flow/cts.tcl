@@ -245,6 +245,36 @@ foreach pass {1 2 3} {
 }
 puts "tree buffer moves towards their loads: $tree_moves"
 
+# Dummy loads follow their drivers
+# The builder's dummy loads (clkload*) even out a net's load beside its driver.
+# The moves above leave them at the driver's old H-tree point: in the round-four
+# closing run clkload23 stood 800 um from clkbuf_6_22__f_clk_p2c_regs, whose net
+# then carried 781 fF and clocked the coef_bank_2 SRAM 1 ns late. Each one now
+# goes back beside its driver.
+set load_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "dummy load [$inst getName] on [$net getName], which has no driver"
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    lassign [clear_of_macros $block $x $y [expr {8 * $micron}]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr load_moves
+}
+puts "dummy loads moved beside their drivers: $load_moves"
+
 # SRAM leaves
 # Each macro's clock pins on one clock get a buffer of their own, a sibling of
 # the register leaf nearest to them: same parent net, same buffer kind, placed

@@ -351,7 +351,9 @@ foreach inst [$block getInsts] {
     set link [side_box $side [pad_along $inst $side 0.0] [pad_along $inst $side 80.0] $vss_inner $rail_far]
     if {$upright} {
         set cover_near [expr {$side eq "north" ? $vdd_outer + $clearance : $vdd_outer - $clearance}]
-        foreach piece [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal1 $clearance $minimum_width]] {
+        # The TopMetal1 straps keep off the VSS stripes as the TopMetal2 ones do:
+        # a south strap ended 1.63 um from one in the round-four closing run (TM1.b)
+        foreach piece [keep_off_own $side [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal1 $clearance $minimum_width]] $outside(VSS) TopMetal1] {
             add_link VSS TopMetal1 $piece
             add_link_vias VSS $side [overlap $piece [side_band $side $vss_inner $vss_outer]]
             set cover [overlap $piece [side_band $side $cover_near $rail_far]]

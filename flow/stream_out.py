@@ -271,5 +271,7 @@ os.makedirs(os.path.dirname(os.path.abspath(gds_file)), exist_ok=True)
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+# No write time in the headers, so that the same database gives the same file
+save.gds2_write_timestamps = False
 top.write(gds_file, save)
 log(f"wrote {gds_file}")
