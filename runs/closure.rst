@@ -229,3 +229,121 @@ Before and after
    * - die
      - 2,610 um
      - 2,600 um
+
+Release run of round three
+--------------------------
+
+The sign-off report of ``runC`` was lost with its machine before its DRC and own checks
+had been read. The same flow ran again as the release run ``runD`` (commit 93704d5, the
+flow of 5318f3c with ``runC``'s views, 14 threads), and it rebuilt ``runC``'s netlists,
+SPEF, LEF, Liberty, SDC and chain order bit for bit, so the figures above stand for both.
+Its remaining items: DRC found one TM1.b marker (TopMetal1 space 1.64 um) at
+(2210.65, 365.72), and the own clock script read 3.779 ns of insertion and 1.253 ns of
+skew (runs/release_1.0.rst).
+
+Round four
+==========
+
+The fourth round ran from ``runD`` to a ``make signoff`` on a clean clone at commit
+a04f84a, 8 threads, build folder ``runE``, from 18:49 to 21:18 on 2026-12-23.
+
+Causes and fixes
+----------------
+
+**SRAM clocks.** The balancing at the tree now gives the SRAM leaves no stages of their own,
+in place of the ECO's removal of those stages after extraction. The tree report shows
+the difference (7 stages fewer, the SRAM sinks the earliest at placement)::
+
+    clock balance: target 3.053 ns, 238 stages added      (242 in runD)
+    clock balance: target 3.053 ns, 194 stages added      (197 in runD)
+    core clock sinks: 4915 from 2.682 to 3.410 ns
+
+The hold sessions, the routing and the extraction then all see the same clock nets.
+
+**Antennas.** After the ECO's detailed routing, the routed check drives a diode repair on
+the routed wires and an incremental route, twice at most::
+
+    antenna nets after detailed routing, round 1: 30
+    [INFO GRT-0015] Inserted 56 diodes.
+    antenna nets after detailed routing, round 2: 0
+
+What the run showed
+-------------------
+
+Hold fell from -0.56 to -0.19 ns, with 1 to 12 endpoints left: the BIST address and
+enable pins of the ``coef_bank_5`` and ``hyst_state_1`` macros, and at the fast corner two
+shift paths between BIST address registers of the ``hyst_state_1`` collar (-0.11 ns); the antenna check and the SRAM input slew limits pass; insertion passes
+(3.453 ns). Setup got worse, -1.31 ns against -1.05, in two groups (endpoints at the slow
+corner, func, from the sign-off timing table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst (ns)
+   * - ``u_frame_sequencer`` to the hysteresis clock-gate clones
+     - 163
+     - -1.310
+   * - ``u_coef_bank_2`` SRAM to lane 0
+     - 81
+     - -1.244
+   * - other SRAM outputs to lanes and collars
+     - 190
+     - -0.382 or better
+
+The first group is the enable of the hysteresis inverter's clock gate, cloned to its
+leaf clusters: it leaves ``clearing`` at 3.35 ns and crosses a fanout tree of weak
+buffers (a ``nand2_2`` into 272 fF takes 1.21 ns) to gates that are clocked at 2.50 ns,
+since each gate stands at the top of its own subtree. The second group has its cause in
+the clock path of the SRAM::
+
+    clkbuf_6_22__f_clk_p2c_regs/X (sg13g2_buf_8)   8 loads   781 fF   0.552   3.013
+    sram_clock_leaf_2/X (sg13g2_buf_8)                                0.711   3.725
+    u_core.u_coef_bank_2.u_macro/A_CLK                                        3.725
+
+against 2.722 ns at the capturing lane register. The loads of that net in the database
+include ``clkload23``, a dummy load of the tree builder, at (1719, 1969) um, 800 um from its
+driver at (922, 1701). The buffer moves of round three carry each builder buffer to the
+centre of its loads but leave the dummy loads at the old H-tree points, so several level-6
+nets gained such a wire (``clkload46`` 700 um, ``clkload15`` 500 um from their drivers),
+and one of them also needed an antenna diode. The same net drives the register
+``u_rx_buffer.expect_issue`` directly, which is the pin of the clock slew miss
+(281 ps at typical).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - round three (runD)
+     - round four (runE)
+   * - setup, func slow
+     - -1.05 ns, 420 endpoints, -85.0 ns in all
+     - -1.31 ns, 434 endpoints, -145.6 ns in all
+   * - hold, worst
+     - -0.56 ns slow, -0.47 ns fast, 62 to 127 endpoints
+     - -0.19 ns slow, -0.13 ns fast, 1 to 12 endpoints
+   * - clock slew at typical
+     - 302 ps, 26 pins
+     - 281 ps, 35 pins
+   * - clock insertion / skew (own script)
+     - 3.779 / 1.253 ns
+     - 3.453 / 0.923 ns
+   * - SRAM pins
+     - 10 outputs over 64 fF (126.4 fF), 2 inputs over their slew limit
+     - 10 outputs over 64 fF (122.7 fF)
+   * - antennas
+     - 32 nets
+     - none
+   * - DRC
+     - 1 TM1.b
+     - 1 TM1.b
+   * - scan share of wire
+     - 5.91%
+     - 5.83%
+   * - hold buffers
+     - 3.43% of cell area
+     - 3.66%

@@ -109,7 +109,27 @@ named in the run's record.
      - -85.0 (sign-off, func, slow)
      - -0.56 slow, -0.47 fast (sign-off, func)
      - 0
-     - DRC_RUNC
+     - not recorded (the run's sign-off report was lost with its machine; the release
+       run below, on the same flow, found 1 TM1.b)
      - 2,610,165 with macros (flow report)
+   * - release run of round three: the flow of 5318f3c with ``runC``'s views (``runD``, 93704d5)
+     - GDS, full sign-off run, views equal to ``runC``'s
+     - 34,379 after synthesis (runs/release_1.0.rst)
+     - -1.048 (sign-off, func, slow, extracted)
+     - -85.0 (sign-off, func, slow)
+     - -0.56 slow, -0.47 fast (sign-off, func)
+     - 0
+     - 1 TM1.b (kit deck)
+     - 772,053 cell area (sign-off)
+   * - closing run of round four: SRAM leaves left early at the tree, antenna repair on
+       the detailed routing (``runE``, a04f84a, 8 threads)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -1.310 (sign-off, func, slow, extracted)
+     - -145.6 (sign-off, func, slow)
+     - -0.19 slow, -0.13 fast (sign-off, func)
+     - 0
+     - 1 TM1.b (kit deck)
+     - 774,730 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.
