@@ -76,7 +76,17 @@ sessions saw the SRAM clocks early and the rerouted SRAMs were clocked up to 1.2
 No release run with `--release` was made, since the design is not signed off
 (runs/release_1.0.rst).
 
-ROUND4_STATUS
+A fourth round (`make signoff` on a clean clone at commit a04f84a, `THREADS=8`, build
+folder `runE`) gives the SRAM leaves no balance stages at the tree and repairs antennas on
+the detailed routing. It closed the antenna check and the SRAM input slew limits and took
+hold from -0.56 to -0.19 ns (1 to 12 endpoints, all at BIST pins of two macros and one
+collar), while setup went from -1.05 to -1.31 ns (clock-gate enables of the hysteresis
+inverter, and coef_bank_2 into lane 0, whose SRAM clock net reaches a dummy load of the
+tree 800 um away; runs/closure.rst, round four). signoff/pending lists that run's misses,
+and the views under `handoff/` are that run's, not yet rebuilt by a second run. The flow
+at the head of the repository adds a fifth round (dummy loads beside their drivers,
+TopMetal1 link straps clear of their own stripes, GDS without time stamps), which no
+full run has measured yet.
 
 `make test` passed on a fresh clone at 5318f3c (local run, 6 of 6).
 
