@@ -23,7 +23,21 @@ global_route -congestion_iterations 30 -allow_congestion \
 # Nets that the routes made longer than placement assumed get buffered or
 # sized here. Each repair moves cells, so the moved nets are routed again.
 estimate_parasitics -global_routing
+# The SRAM pin buffers are dont_touch against later buffer removal, and a net
+# into one of them then stops repair_design outright (RSZ-3006, "load pin is
+# dont_touch", in the first run of round five), so the mark is lifted for this
+# repair only, as in the hold sessions.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 repair_design
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 global_route -start_incremental
 source $::env(FLOW_DIR)/sram_pins.tcl
 detailed_placement
