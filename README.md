@@ -11,6 +11,9 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
+The routed die of the round-four closing run (`runE`, commit a04f84a): the 14 SRAM macros in
+three two-row groups, cells coloured by unit, and the ring of 72 pads.
+
 ## RTL freeze
 
 The RTL is frozen at commit 173c0d6. The 54% rule gave that RTL a die of 2,600 x
