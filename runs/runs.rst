@@ -130,6 +130,6 @@ named in the run's record.
      - -0.19 slow, -0.13 fast (sign-off, func)
      - 0
      - 1 TM1.b (kit deck)
-     - 774,730 cell area (sign-off)
+     - 774,734 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.
