@@ -402,18 +402,138 @@ report_clock_skew
 # nodes below it only what is left. A stage is taken at 0.15 ns, the upper end
 # of what a buf_2 adds here, so the first pass never overshoots and the second
 # fills in.
+#
+# The arrivals come from a global routing of the whole placed design, not from
+# the placement estimate. In the closing run of round five the placement estimate
+# put the tree's level-6 outputs at 2.69 to 2.79 ns and global routing at 2.92
+# to 3.34 ns, by how far and around which macros each branch runs, so a tree
+# balanced on the estimate came apart on the routes: coef_bank_2 was clocked at
+# 3.49 ns and the lane 0 registers that take its read data at 2.75 ns. Each
+# pass routes what it changed again.
 source $::env(FLOW_DIR)/clock_balance.tcl
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
 set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
-puts [format "core clock sinks: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 foreach pass {1 2} {
+    global_route -start_incremental
     balance_clock_tree $block [$block findNet $distribution_net] $target sg13g2_buf_2 0.15
     detailed_placement
-    estimate_parasitics -placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
     set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
-    puts [format "core clock sinks: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+    puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 }
 report_clock_skew
+
+# SRAM leaves by arrival
+# A leaf hung beside the nearest register leaf clocked coef_bank_2 at 3.49 ns at
+# global routing in the closing run of round five, 0.73 ns after the lane registers
+# that take its read data, and the read data leaves the macro 6.85 ns after its
+# clock at the slow corner. The macros' input paths have nanoseconds in hand. So
+# each SRAM leaf of the core clock now hangs on the tree net, within reach of its
+# macro and with room under the fanout limit of 8, whose arrival brings the
+# macro's clock pins nearest the 10th percentile of the core clock's sinks, and
+# never ahead of the earliest sink, so that the skew stays what the registers
+# give. The added wire is taken at 0.3 ns a millimetre.
+proc pin_late {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc leaf_pins_late {net} {
+    set late -1e30
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set late [expr {max($late, [pin_late $iterm])}]
+        }
+    }
+    return $late
+}
+set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
+set sram_target [lindex $arrivals [expr {int(0.10 * ([llength $arrivals] - 1))}]]
+set sram_floor [lindex $arrivals 0]
+set wire_ns_per_dbu [expr {0.0003 / $micron}]
+set reach [expr {700 * $micron}]
+set core_nets [tree_nets_below [$block findNet $distribution_net]]
+puts [format "SRAM leaves: target %.3f ns, earliest core sink %.3f ns" $sram_target $sram_floor]
+set moved {}
+global_route -start_incremental
+foreach leaf [$block getInsts] {
+    if {![string match sram_clock_leaf_* [$leaf getName]]} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    if {[lsearch -exact $core_nets $parent] < 0} {
+        puts "[$leaf getName]: not on the core clock, left as it is"
+        continue
+    }
+    lassign [$input getAvgXY] found leaf_x leaf_y
+    set old_late [leaf_pins_late [[$leaf findITerm X] getNet]]
+    set old_driver [$parent getFirstOutput]
+    lassign [$old_driver getAvgXY] found x y
+    set offset [expr {$old_late - [pin_late $old_driver] - $wire_ns_per_dbu * (abs($x - $leaf_x) + abs($y - $leaf_y))}]
+    set best ""
+    set best_estimate $old_late
+    set best_error [expr {abs($old_late - $sram_target)}]
+    foreach net $core_nets {
+        if {$net eq $parent || [net_loads $net] >= 8} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance > $reach} {
+            continue
+        }
+        set estimate [expr {[pin_late $driver] + $offset + $wire_ns_per_dbu * $distance}]
+        if {$estimate < $sram_floor} {
+            continue
+        }
+        if {abs($estimate - $sram_target) < $best_error} {
+            set best $net
+            set best_estimate $estimate
+            set best_error [expr {abs($estimate - $sram_target)}]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "%s: %.3f ns, no nearer tree net" [$leaf getName] $old_late]
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    lappend moved [list $leaf $parent $old_late $best_estimate]
+}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+foreach entry $moved {
+    lassign $entry leaf parent old_late estimate
+    set input [$leaf findITerm A]
+    set new_parent [$input getNet]
+    set new_late [leaf_pins_late [[$leaf findITerm X] getNet]]
+    set kept "moved"
+    # A move that leaves the macro later than before is taken back
+    if {$new_late > $old_late} {
+        $input disconnect
+        $input connect $parent
+        set kept "taken back"
+    }
+    puts [format "%s: %.3f ns on %s, estimate %.3f, %.3f ns on %s, %s" [$leaf getName] $old_late \
+        [$parent getName] $estimate $new_late [$new_parent getName] $kept]
+}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_clock_skew
+# The repairs below work on the placement estimate, as before
+estimate_parasitics -placement
 
 # Link-out hold
 # Each word leaves on the clk_core edge that raises tx_clk, and the pad rises
