@@ -347,3 +347,123 @@ Before and after
    * - hold buffers
      - 3.43% of cell area
      - 3.66%
+
+Round five
+==========
+
+The fifth round ran from ``runE`` to a ``make signoff`` on a clean clone at commit
+694d974, 8 threads, build folder ``runH``, from 00:35 to 02:50 on 2026-12-24. A first run
+of this flow (``runG``, 6 threads) stopped at global routing on RSZ-3006 and was resumed
+after the fix below; it and a second run of the round-four flow (``runF``) were lost with
+their machine before their sign-off reports were read, so neither is counted here.
+
+Causes and fixes
+----------------
+
+**Dummy loads.** The tree step now puts each of the builder's dummy loads (``clkload*``)
+back beside its driver after the buffer moves, which had left them at the old H-tree
+points (``clkload23`` 800 um from its driver in ``runE``)::
+
+    dummy loads moved beside their drivers: 270
+
+**TopMetal1 link straps.** The VSS link straps on TopMetal1 keep off the grid stripes of
+their own net, as the TopMetal2 ones already did, which removes the TM1.b marker at
+(2210.65, 365.72).
+
+**Global routing repair.** ``repair_design`` at global routing stopped on a net into a
+dont_touch SRAM pin buffer (RSZ-3006, in ``runG``); the mark is lifted around that repair,
+as in the hold sessions.
+
+**GDS.** The stream-out writes no time stamps, so that one database always gives the same
+file.
+
+What the run showed
+-------------------
+
+Setup improved from -1.31 to -0.96 ns and from 434 to 262 endpoints (TNS -145.6 to
+-42.8 ns). The clock-gate enables of the hysteresis inverter, the first group of
+``runE``, are down from -1.31 to -0.38 ns (39 endpoints from ``clearing``). What is left (endpoints
+at the slow corner, func, from a timing run on the sign-off database and parasitics,
+which gave the same worst slack, TNS and endpoint count as sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - endpoints
+     - worst (ns)
+   * - ``u_coef_bank_2`` SRAM to lane 0 and its read register
+     - 74
+     - -0.958
+   * - ``u_coef_bank_3`` SRAM to the lanes and its read register
+     - 79
+     - -0.380
+   * - ``u_register_file.command_addr`` to ``overrun_count``
+     - 5
+     - -0.748
+   * - hysteresis ``weight_data``, ``play_state``, ``scaled_x`` to the partial sums
+     - 23
+     - -0.723
+   * - ``u_frame_sequencer.clearing`` to the creep compensator and clock-gate enables
+     - 39
+     - -0.376
+   * - other SRAM outputs, command channel, BIST controller, lanes
+     - 42
+     - -0.295 or better
+
+The SRAM read paths still have their cause in the clock: ``coef_bank_2`` is clocked at
+3.519 ns and the lane 0 register that takes its data at 2.620 ns::
+
+    clkbuf_6_22__f_clk_p2c_regs/X (sg13g2_buf_8)    0.563   2.999
+    sram_clock_leaf_2/X (sg13g2_buf_8)              0.520   3.519
+    u_core.g_lane[0].u_lane.access_half[11]$_DFF_PN0_/CLK        2.620 (next edge 10.953)
+
+The tree was balanced on the placement estimate, which put that leaf's parent at
+2.685 ns; global routing put it at 3.057 ns, and the wire to the SRAM leaf (315 um, round
+the macro) from 0.05 to 0.17 ns (a timing run on ``runH``'s global routing database, once
+with the placement estimate and once with the routed one). Hold is down to one endpoint
+at the fast corner (-0.030 ns, ``play_state[1][5]`` into the scan input of
+``u_hyst_state_0.check_access``); DRC and antennas are clean.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - round four (runE)
+     - round five (runH)
+   * - setup, func slow
+     - -1.31 ns, 434 endpoints, -145.6 ns in all
+     - -0.96 ns, 262 endpoints, -42.8 ns in all
+   * - hold, worst
+     - -0.19 ns slow, -0.13 ns fast, 1 to 12 endpoints
+     - passes at slow (+0.139) and typical (+0.079); -0.030 ns fast, 1 endpoint
+   * - clock slew at typical
+     - 281 ps, 35 pins
+     - 254 ps, 25 pins
+   * - clock insertion / skew (own script)
+     - 3.453 / 0.923 ns
+     - 3.299 / 0.830 ns
+   * - SRAM pins
+     - 10 outputs over 64 fF (122.7 fF)
+     - 13 outputs over 64 fF (117.5 fF), one BIST enable input at 1.009 ns of slew
+   * - antennas
+     - none
+     - none
+   * - DRC
+     - 1 TM1.b
+     - clean
+   * - scan share of wire
+     - 5.83%
+     - 5.80%
+   * - hold buffers
+     - 3.66% of cell area
+     - 2.92%
+   * - power at the workload (typical, estimate)
+     - 37.13 mW
+     - 35.45 mW
+
+The rebuilt check failed in ``runH`` on the Liberty views and the chain order, which the
+flow change moved; the views of ``runH`` are the ones committed now (commit 53f28c4).
