@@ -8,8 +8,8 @@ link-out bus. Memory BIST runs March C- on all 14 SRAM macros at core speed with
 side. The TAP itself is not scanned, so scan cannot disturb it, and its logic is covered by
 the JTAG bench run instead. Everything here refers to the final netlist ``bobbinet.v`` and
 the chain order view ``bobbinet_scan_chains.txt`` described in the hand-off document. Both
-come from the closing run of round four, a ``make signoff`` on a clean clone at commit
-a04f84a in build folder ``runE``.
+come from the closing run of round five, a ``make signoff`` on a clean clone at commit
+694d974 in build folder ``runH``.
 
 Test pins and modes
 -------------------
@@ -117,7 +117,7 @@ Scan chains
 
 The table below is generated from the chain order view ``handoff/bobbinet_scan_chains.txt``.
 ``make handoff`` (``scripts/chain_order.py``) wrote that view from the final database of the
-closing run of round four (build folder ``runE``). Whenever the view is built again,
+closing run of round five (build folder ``runH``). Whenever the view is built again,
 ``python3 scripts/chain_table.py`` regenerates the table from it. Positions count every
 element from the scan input, starting at 0, so a lockup latch at position 66 follows the 66
 flops of its domain.
@@ -375,8 +375,8 @@ capture that shows done, so its figure under Results is a little larger. The lim
 Results
 -------
 
-The results come from the closing run of round four, which started with an empty build
-folder at commit a04f84a (build folder ``runE``). The final netlist of the run is
+The results come from the closing run of round five, which started with an empty build
+folder at commit 694d974 (build folder ``runH``). The final netlist of the run is
 ``10_final.v``, written from the same database as ``bobbinet.v`` and the chain order view.
 runs/closure.rst records the run. The sign-off verdict was SIGNOFF FAIL, and the misses
 that touch test are listed after the table.
@@ -423,7 +423,7 @@ that touch test are listed after the table.
        no domain change without a lockup latch
      - ``scripts/check_chains.py`` on ``10_final.odb`` of the closing run (own checks)
    * - Scan nets share of the routed signal wire
-     - 5.83% against 5% (miss)
+     - 5.80% against 5% (miss)
      - ``scripts/check_chains.py``, as above
 
 The shift simulation log of the closing run contains, for example, these lines::
@@ -432,13 +432,12 @@ The shift simulation log of the closing run contains, for example, these lines::
     scan_shift_sim chains 8 failing 0 ok
 
 Timing in the test modes is not closed in the closing run (sign-off ``slack``, extracted
-parasitics). The scan modes meet setup at every corner. They miss hold by up to 0.19 ns
-at slow (1 endpoint) and 0.13 ns at typical and fast (7 and 12 endpoints): BIST address
-and enable pins of ``u_coef_bank_5`` and ``u_hyst_state_1``, and at the fast corner two
-shift paths between BIST address registers of the ``u_hyst_state_1`` collar (-0.11 ns),
-which a shift at that corner could corrupt. The ``mbist`` mode misses setup at the slow
-corner by up to 1.24 ns on 271 endpoints, on SRAM read paths into the lanes and the
-collars, and hold at the same pins as the scan modes. The ``jtag`` mode reports the same
+parasitics). The scan modes meet setup at every corner and hold at slow and typical. At
+the fast corner they miss hold by 0.030 ns on one shift path, from
+``u_hysteresis_inverter.play_state[1][5]`` to the scan input of
+``u_hyst_state_0.check_access``, which a shift at that corner could corrupt. The
+``mbist`` mode misses setup at the slow corner by up to 0.96 ns on 222 endpoints, on SRAM
+read paths into the lanes and the collars, and hold at the same shift path. The ``jtag`` mode reports the same
 worst paths as ``func``, and they lie in the core. The README lists every open item with
 its figure.
 

@@ -131,5 +131,15 @@ named in the run's record.
      - 0
      - 1 TM1.b (kit deck)
      - 774,734 cell area (sign-off)
+   * - closing run of round five: dummy loads beside their drivers, TopMetal1 straps clear of
+       their own stripes (``runH``, 694d974, 8 threads)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.958 (sign-off, func, slow, extracted)
+     - -42.8 (sign-off, func, slow)
+     - +0.139 slow, -0.030 fast (sign-off, func)
+     - 0
+     - clean (kit deck)
+     - 766,232 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.
