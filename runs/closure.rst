@@ -467,3 +467,116 @@ Before and after
 
 The rebuilt check failed in ``runH`` on the Liberty views and the chain order, which the
 flow change moved; the views of ``runH`` are the ones committed now (commit 53f28c4).
+
+Round six
+=========
+
+The sixth round changes the clock tree step only (commit 13d3c6e). It was measured first
+on ``runH``'s placement (build folder ``runU``: the stages through scan ordering taken from
+``runH``, the tree and global routing at 4 threads, routing, ECO and sign-off at 6 threads,
+01:00 to 03:37 on 2026-12-24), then by a ``make signoff`` on a clean clone of that commit
+(``runJ``, 6 threads), whose tree and global routing gave the same figures as ``runU``'s.
+
+Causes and fixes
+----------------
+
+**Balancing on the routes.** Round five balanced the tree on the placement estimate, which
+put the level-6 outputs of the tree at 2.69 to 2.79 ns where global routing put them at
+2.92 to 3.34 ns, depending on how far and round which macros each branch runs. The tree
+step now routes the placed design globally, balances on that estimate and routes each
+pass's changes again::
+
+    core clock sinks, routed estimate: 4915 from 2.562 to 4.270 ns
+    clock balance: target 3.621 ns, 355 stages added
+    core clock sinks, routed estimate: 4915 from 3.095 to 4.231 ns
+    clock balance: target 3.621 ns, 242 stages added
+    core clock sinks, routed estimate: 4915 from 3.024 to 4.065 ns
+
+**SRAM leaves by arrival.** Each SRAM leaf then moves to the tree net, within 700 um and
+under the fanout limit, that brings its macro's clock pins nearest the 10th percentile of
+the core sinks, never ahead of the earliest; a move that comes out later is taken back.
+Six of fourteen leaves moved::
+
+    sram_clock_leaf_2: 3.651 ns on clknet_6_22__leaf_clk_p2c_regs, estimate 3.457, 3.010 ns on clknet_3_3_0_clk_p2c, moved
+
+At global routing, setup went from -0.62 to -0.22 ns (TNS -10.3 to -2.4 ns) and hold from
+-0.49 to -0.30 ns against ``runH``.
+
+What the run showed
+-------------------
+
+The SRAM read paths of ``coef_bank_2`` and ``coef_bank_3`` no longer miss, and the SRAM
+data outputs over 64 fF fell from 13 to 2. What is left of setup (``runU``, endpoints at the
+slow corner, func, from a timing run on the sign-off database and parasitics, which gave
+the sign-off worst slack and TNS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - endpoints
+     - worst (ns)
+   * - ``u_frame_sequencer.clearing`` to the hysteresis clock-gate enables
+     - 64
+     - -0.666
+   * - ``u_mbist_controller.busy``
+     - 20
+     - -0.274
+   * - SRAM outputs of ``coef_bank_0``, ``1``, ``3``, ``4``, ``6`` and ``hyst_weights``
+     - 48
+     - -0.295
+   * - hysteresis ``weight_data``, ``group_threshold``, ``play_state``
+     - 18
+     - -0.346
+   * - command channel and register file
+     - 8
+     - -0.286
+
+The first group is the round-four path again: ``clearing`` is clocked at 3.40 ns and the
+clone ``u_cell_clone_12`` at 2.47 ns, and the enable crosses a chain of undersized
+buffers (a ``buf_2`` into 217 fF takes 0.74 ns, a ``buf_4`` into 343 fF 0.76 ns). The ECO
+repairs setup on its own global routing, which read -0.13 ns after the repair where
+extraction reads -0.67 ns, so those buffers were not sized up. The own skew figure rose
+(0.830 to 0.990 ns): the routed estimate over-reads the long branches, so the balancing
+delays the rest of the tree more than the extracted wires need.
+
+A weakness found by reading the step: the search for an SRAM leaf's new parent accepts
+the output net of another SRAM leaf (``sram_clock_leaf_10`` tried ``sram_clock_leaf_net_5``
+and took it back); such a move would put two leaf stages ahead of a macro.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - round five (runH)
+     - round six (runU)
+   * - setup, func slow
+     - -0.96 ns, 262 endpoints, -42.8 ns in all
+     - -0.67 ns, 158 endpoints, -21.4 ns in all
+   * - hold, worst
+     - -0.030 ns fast, 1 endpoint
+     - -0.019 ns fast, 1 endpoint (``hyst_state_1`` ``A_ADDR[4]``)
+   * - clock slew at typical
+     - 254 ps, 25 pins
+     - 221 ps, 38 pins
+   * - clock insertion / skew (own script)
+     - 3.299 / 0.830 ns
+     - 3.346 / 0.990 ns
+   * - SRAM pins
+     - 13 outputs over 64 fF (117.5 fF), one BIST enable at 1.009 ns
+     - 2 outputs over 64 fF (90.5 fF), one BIST enable at 0.884 ns
+   * - antennas, DRC
+     - none, clean
+     - none, clean
+   * - scan share of wire
+     - 5.80%
+     - 5.94%
+   * - hold buffers
+     - 2.92% of cell area
+     - 2.62%
+   * - power at the workload (typical, estimate)
+     - 35.45 mW
+     - 36.25 mW
