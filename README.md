@@ -11,7 +11,7 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of the round-four closing run (`runE`, commit a04f84a): the 14 SRAM macros in
+The routed die of the closing run of round five (`runH`, commit 694d974): the 14 SRAM macros in
 three two-row groups, cells coloured by unit, and the ring of 72 pads.
 
 ## RTL freeze
@@ -24,15 +24,18 @@ um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the release run: `make signoff` once on a clean clone with an empty
-build folder, at commit 93704d5 with `THREADS=14`, build folder `runD`, 18:42 to 20:50 on
-2026-12-23 (runs/release_1.0.rst; runs/signoff.csv is its record). Its flow is that of
-commit 5318f3c, the closing run of round three (`runC`), and it rebuilt that run's
-netlists, LEF, Liberty, SDC and chain order exactly. **The design is not signed off: the
-verdict was `SIGNOFF FAIL bobbinet (not signed off): 20 passed; failed: grid, ir,
-rebuilt, goals, record; open: antenna, drc, slack, clocks, electrical`.** The five failed
-checks passed every item of their own and failed only because their pending rows were
-still listed; those rows are gone now.
+Figures come from the closing run of round five: `make signoff` once on a clean clone
+with an empty build folder, at commit 694d974 with `THREADS=8`, build folder `runH`, 00:35
+to 02:50 on 2026-12-24 (runs/closure.rst, round five; runs/signoff.csv is its record).
+Release 1.0 is the second clean run of that flow: `make signoff` on a clean clone of
+commit 53f28c4, which adds `runH`'s hand-off views, with `THREADS=8`, build folder `runI`,
+02:53 to 05:22. It rebuilt every view of `runH` bit for bit, GDS, netlists and SPEF
+included, so the figures below stand for both runs (runs/release_1.0.rst, with the sha256
+of each view). **The design is not signed off: the release run's verdict was `SIGNOFF
+OPEN bobbinet (not signed off): 26 passed; open: slack, clocks, electrical`.** No check
+failed; the open ones fail only on the items listed in signoff/pending. (`runH` itself read
+`failed: drc, rebuilt`: DRC found no marker but still had its pending row, and the views
+committed then were round four's.)
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -40,58 +43,55 @@ still listed; those rows are gone now.
 | latency beyond one frame (core cycles) | 250 | 59 | bench `workload` |
 | BIST start to done (core cycles) | 20,000 | 15,423 | bench `bist` |
 | cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 34,317 | sign-off `size` |
-| lines / branches covered | 90% / 90% | 98.2% / 95.4% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 90.0% / 95.0% | sign-off `mutants` |
+| lines / branches covered | 90% / 90% | 98.6% / 95.8% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 90.0% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -1.05 ns (func, mbist and jtag at slow; SRAM outputs into the lanes) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | -0.56 ns slow, -0.47 ns fast (SRAM input pins only) | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.779 / 1.253 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 302 ps, 26 pins | sign-off `clocks` |
-| SRAM pin load / slew | 64 fF / Liberty | 10 outputs over (126.4 fF), 2 inputs over | sign-off `electrical` |
-| hold buffers | 10% of cell area | 3.43% | `scripts/hold_buffer_area.py` |
+| setup, every mode and corner | 0 ns | -0.958 ns (func, mbist and jtag at slow; SRAM read data into the lanes) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | -0.030 ns at fast, 1 endpoint; passes at slow and typical | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.299 / 0.830 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 254 ps, 25 pins | sign-off `clocks` |
+| SRAM pin load / slew | 64 fF / Liberty | 13 outputs over (117.5 fF), 1 input over (1.009 ns) | sign-off `electrical` |
+| hold buffers | 10% of cell area | 2.92% | `scripts/hold_buffer_area.py` |
 | scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.91% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.221% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.123% / 0.132% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 37.26 mW | sign-off `power` |
-| antennas | none | 32 nets | sign-off `antenna` |
-| DRC | clean | 1 TM1.b marker | sign-off `drc` |
+| scan nets share of wire | 5% | 5.80% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.174% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.093% / 0.127% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 35.45 mW | sign-off `power` |
+| antennas | none | none | sign-off `antenna` |
+| DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in the release run: design, bench, coverage, mutants, gate-level bench (BIST and
-TAP on the final netlist), size, equivalence, RTL match, structure, crossings,
-placement, macros, routing, power, grid, IR, LVS, corners, parasitics, SDC, constraint
-and exception checks, the goals (die area, no signal wire on the top metals), the rebuilt
-check of the hand-off views, and the own checks for the four-state reset, the scan shift
-simulation, hold-buffer area, IR in scan shift and MBIST, and the floorplan. Port budgets
-and port skew pass in every mode.
+Closed in the release run: rebuilt (the committed views), design, bench, coverage, mutants, gate-level
+bench (BIST and TAP on the final netlist), size, equivalence, RTL match, structure,
+crossings, placement, macros, routing, power, grid, IR, antennas, DRC, LVS, corners,
+parasitics, SDC, constraint and exception checks, the goals (die area, no signal wire on
+the top metals), and the own checks for the four-state reset, the scan shift simulation,
+chain balance, clock insertion, hold-buffer area, IR in scan shift and MBIST, and the
+floorplan. Port budgets and port skew pass in every mode.
 
-Open, each in signoff/pending with its figure: setup and hold slack, clock slew, SRAM
-pin load and slew, 32 antenna nets, one TopMetal1 spacing marker, and the own checks for
-clock insertion and skew and for the scan share of wire. Three rounds were made on setup,
-hold and the clock tree (runs/closure.rst); the misses of the last one come from the ECO
-stage, which took balance stages out of the SRAM clock nets after extraction, so the hold
-sessions saw the SRAM clocks early and the rerouted SRAMs were clocked up to 1.2 ns late.
-No release run with `--release` was made, since the design is not signed off
-(runs/release_1.0.rst).
+Open, each in signoff/pending with its figure: setup slack (SRAM read paths, whose
+macros are clocked up to 0.9 ns after the registers that take their data, and a few
+register paths) and one hold endpoint at the fast corner, clock slew at the rx_buffer
+collar leaf, SRAM data-output load and one BIST input slew, and the own checks for clock
+skew and for the scan share of wire. Five rounds were made on setup, hold and the clock
+tree, and a sixth is below (runs/closure.rst). No run with `--release` was made, since
+the design is not signed off (runs/release_1.0.rst).
 
-A fourth round (`make signoff` on a clean clone at commit a04f84a, `THREADS=8`, build
-folder `runE`) gives the SRAM leaves no balance stages at the tree and repairs antennas on
-the detailed routing. It closed the antenna check and the SRAM input slew limits and took
-hold from -0.56 to -0.19 ns (1 to 12 endpoints, all at BIST pins of two macros and one
-collar), while setup went from -1.05 to -1.31 ns (clock-gate enables of the hysteresis
-inverter, and coef_bank_2 into lane 0, whose SRAM clock net reaches a dummy load of the
-tree 800 um away; runs/closure.rst, round four). signoff/pending lists that run's misses,
-and the views under `handoff/` are that run's, not yet rebuilt by a second run. The flow
-at the head of the repository adds a fifth round (dummy loads beside their drivers,
-TopMetal1 link straps clear of their own stripes, GDS without time stamps), which no
-full run has measured yet.
+A sixth round is in the flow at the head of the repository (commit 13d3c6e): the tree is
+balanced on a global routing of the placed design instead of the placement estimate, and
+each SRAM leaf hangs where its macro is clocked at the early end of the registers. Run on
+`runH`'s placement (build folder `runU`), it took setup from -0.96 to -0.67 ns (158
+endpoints) and the SRAM outputs over 64 fF from 13 to 2, while the own-script skew rose
+from 0.830 to 0.990 ns and the scan share of wire from 5.80 to 5.94% (runs/closure.rst,
+round six). Its worst path is the enable of the hysteresis clock-gate clones again. The
+views under `handoff/` and signoff/pending are still the release's, so a `make signoff`
+at the head rebuilds different views until round six's are committed.
 
-`make test` passed on a fresh clone at 5318f3c (local run, 6 of 6).
+`make test` passed on a fresh clone at f85cad7 (local run, 6 of 6).
 
 ## Layout of the repository
 
