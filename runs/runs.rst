@@ -141,5 +141,25 @@ named in the run's record.
      - 0
      - clean (kit deck)
      - 766,232 cell area (sign-off)
+   * - release run of round five: the flow of 694d974 with ``runH``'s views (``runI``,
+       53f28c4, 8 threads)
+     - GDS, full sign-off run, every view equal to ``runH``'s
+     - 34,379 after synthesis (runs/release_1.0.rst)
+     - -0.958 (sign-off, func, slow, extracted)
+     - -42.8 (sign-off, func, slow)
+     - +0.139 slow, -0.030 fast (sign-off, func)
+     - 0
+     - clean (kit deck)
+     - 766,232 cell area (sign-off)
+   * - round six on ``runH``'s placement: tree balanced on global routing, SRAM leaves by
+       arrival (``runU``, 13d3c6e; tree and global route at 4 threads, the rest at 6)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.666 (sign-off, func, slow, extracted)
+     - -21.4 (sign-off, func, slow)
+     - +0.051 slow, -0.019 fast (sign-off, func)
+     - 0
+     - clean (kit deck)
+     - 765,114 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.
