@@ -474,8 +474,14 @@ Round six
 The sixth round changes the clock tree step only (commit 13d3c6e). It was measured first
 on ``runH``'s placement (build folder ``runU``: the stages through scan ordering taken from
 ``runH``, the tree and global routing at 4 threads, routing, ECO and sign-off at 6 threads,
-01:00 to 03:37 on 2026-12-24), then by a ``make signoff`` on a clean clone of that commit
-(``runJ``, 6 threads), whose tree and global routing gave the same figures as ``runU``'s.
+01:00 to 03:37 on 2026-12-24), then by a ``make signoff`` on a clean clone of commit
+13d3c6e (``runJ``, 6 threads, 02:54 to 05:49). ``runJ`` built every hand-off view, GDS,
+netlists and SPEF included, with the sha256 of ``runU``'s, so the figures below stand for
+both. Its verdict was ``SIGNOFF FAIL bobbinet (not signed off): 25 passed; failed:
+rebuilt; open: slack, clocks, electrical``; the rebuilt check compared its views with the
+committed ones of release 1.0 (round five), which round six changes. Round six's views are
+not committed, so release 1.0 and its documents stay as they are until a release run of
+this flow.
 
 Causes and fixes
 ----------------
@@ -552,7 +558,7 @@ Before and after
 
    * - class
      - round five (runH)
-     - round six (runU)
+     - round six (runU and runJ)
    * - setup, func slow
      - -0.96 ns, 262 endpoints, -42.8 ns in all
      - -0.67 ns, 158 endpoints, -21.4 ns in all

@@ -161,5 +161,14 @@ named in the run's record.
      - 0
      - clean (kit deck)
      - 765,114 cell area (sign-off)
+   * - closing run of round six: the flow of 13d3c6e on a clean clone (``runJ``, 6 threads)
+     - GDS, full sign-off run, every view equal to ``runU``'s
+     - 34,379 after synthesis
+     - -0.666 (sign-off, func, slow, extracted)
+     - -21.4 (sign-off, func, slow)
+     - +0.051 slow, -0.019 fast (sign-off, func)
+     - 0
+     - clean (kit deck)
+     - 765,114 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

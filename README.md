@@ -83,15 +83,19 @@ the design is not signed off (runs/release_1.0.rst).
 
 A sixth round is in the flow at the head of the repository (commit 13d3c6e): the tree is
 balanced on a global routing of the placed design instead of the placement estimate, and
-each SRAM leaf hangs where its macro is clocked at the early end of the registers. Run on
-`runH`'s placement (build folder `runU`), it took setup from -0.96 to -0.67 ns (158
-endpoints) and the SRAM outputs over 64 fF from 13 to 2, while the own-script skew rose
-from 0.830 to 0.990 ns and the scan share of wire from 5.80 to 5.94% (runs/closure.rst,
-round six). Its worst path is the enable of the hysteresis clock-gate clones again. The
-views under `handoff/` and signoff/pending are still the release's, so a `make signoff`
-at the head rebuilds different views until round six's are committed.
+each SRAM leaf hangs where its macro is clocked at the early end of the registers. A
+clean `make signoff` of that commit (`THREADS=6`, build folder `runJ`, 02:54 to 05:49)
+and a run on `runH`'s placement (`runU`) built the same views bit for bit. They took setup
+from -0.96 to -0.67 ns (158 endpoints, TNS -21.4 ns), hold to -0.019 ns on one endpoint and
+the SRAM outputs over 64 fF from 13 to 2, while the own-script skew rose from 0.830 to
+0.990 ns and the scan share of wire from 5.80 to 5.94% (runs/closure.rst, round six). Its
+worst path is the enable of the hysteresis clock-gate clones again. `runJ`'s verdict was
+`SIGNOFF FAIL ... failed: rebuilt; open: slack, clocks, electrical`: the views under
+`handoff/`, signoff/pending, runs/signoff.csv and the documents stay those of release 1.0,
+so a `make signoff` at the head fails the rebuilt check until round six has a release run
+of its own.
 
-`make test` passed on a fresh clone at f85cad7 (local run, 6 of 6).
+`make test` passed on a fresh clone at a23420f (local run, 6 of 6, 501 s); later commits change documents only.
 
 ## Layout of the repository
 
