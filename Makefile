@@ -71,41 +71,41 @@ $(STAGES)/pdn: FORCE
 	$(call stamp,$(FLOW_DIR)/pdn.tcl $(COMMON),)
 
 $(STAGES)/global_place: FORCE
-	$(call stamp,$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/scan_stitch: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_stitch.tcl $(COMMON),)
 
 $(STAGES)/detail_place: FORCE
-	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/gate_enables.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/scan_order: FORCE
-	$(call stamp,$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/cts: FORCE
-	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 # Hold repair, one session for each mode and corner
 HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:fast \
 	scan_capture:slow scan_transition:fast scan_transition:slow mbist:fast jtag:fast
 
 $(STAGES)/hold: FORCE
-	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(SDC_FILES),$(HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES),$(HOLD_STEPS))
 
 $(STAGES)/global_route: FORCE
-	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
 
 $(STAGES)/eco: FORCE
-	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/sram_pins.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
 
 $(STAGES)/final: FORCE
-	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/report: FORCE
-	$(call stamp,$(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/timing_setup.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/picture: FORCE
 	$(call stamp,$(FLOW_DIR)/layout_picture.py,)

@@ -440,7 +440,8 @@ report_clock_skew
 # macro and with room under the fanout limit of 8, whose arrival brings the
 # macro's clock pins nearest the 10th percentile of the core clock's sinks, and
 # never ahead of the earliest sink, so that the skew stays what the registers
-# give. The added wire is taken at 0.3 ns a millimetre.
+# give. The added wire is taken at 0.3 ns a millimetre. The other SRAM leaves
+# are no candidates.
 proc pin_late {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -486,6 +487,11 @@ foreach leaf [$block getInsts] {
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+            continue
+        }
+        # Another SRAM leaf is no parent: the search for it may move it later
+        # (in round six sram_clock_leaf_10 chose sram_clock_leaf_net_5)
+        if {[string match sram_clock_leaf_* [[$driver getInst] getName]]} {
             continue
         }
         lassign [$driver getAvgXY] found x y

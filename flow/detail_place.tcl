@@ -20,6 +20,11 @@ estimate_parasitics -placement
 # The IHP Liberty caps fanout at 8, so the wide broadcasts (command word,
 # BIST bus, resets, scan enable) get buffer trees here.
 repair_design
+
+# Clock gate enables: planned trees in place of the fanout repair's buffers
+source $::env(FLOW_DIR)/gate_enables.tcl
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 0.0
 
 # Rebuffer chains

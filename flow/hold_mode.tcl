@@ -18,7 +18,8 @@ foreach macro $::env(SRAM_MACROS) {
 
 set work $build/[expr {[info exists ::env(ECO)] ? "9_1_eco_work.odb" : "7_hold_work.odb"}]
 read_db $work
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
+source_wire_rc $corner
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 

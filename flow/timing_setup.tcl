@@ -1,5 +1,6 @@
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
+source_wire_rc slow
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # The clock gate and the pads are instantiated, never chosen by the resizer
