@@ -4,12 +4,13 @@
 # tree below it, which came out 1.2 ns late against the free registers. We
 # split every gate into clones of at most gate_loads registers, each placed
 # at its own cluster, so a gated register sits one cell below a leaf of the
-# main tree, as a free register sits one wire below it. The clone of
-# sg13g2_slgcp_1 keeps its GCLK slew near 100 ps at the typical corner with
-# five flop clock pins and their local wire, and a clone spans at most 60 um,
-# the builder's own cluster size.
-set gate_loads 5
-set gate_span [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+# main tree, as a free register sits one wire below it. A clone of
+# sg13g2_slgcp_1 with five flop clock pins over up to 60 um drove 35 to 40 fF
+# in round six and its registers' clock slew reached 151 to 168 ps at the
+# typical corner (limit 150 ps), so a clone now takes at most four registers
+# within 45 um.
+set gate_loads 4
+set gate_span [expr {45 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/clock_procs.tcl

@@ -441,7 +441,8 @@ report_clock_skew
 # macro's clock pins nearest the 10th percentile of the core clock's sinks, and
 # never ahead of the earliest sink, so that the skew stays what the registers
 # give. The added wire is taken at 0.3 ns a millimetre. The other SRAM leaves
-# are no candidates.
+# are no candidates, nor a parent that the new branch would load past 20 fF
+# for each unit of its drive.
 proc pin_late {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -497,6 +498,16 @@ foreach leaf [$block getInsts] {
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
         if {$distance > $reach} {
+            continue
+        }
+        # The parent's load with the new branch stays within 20 fF for each
+        # unit of drive (160 fF on a buf_8): round six hung leaves up to 700 um
+        # from parents that also clock registers, and those registers' clock
+        # slew rose to 221 ps at the typical corner (a buf_8 into 317 fF)
+        regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive
+        set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] \
+            + $distance / double($micron) * 0.19e-15 + 10e-15}]
+        if {$load > $drive * 20e-15} {
             continue
         }
         set estimate [expr {[pin_late $driver] + $offset + $wire_ns_per_dbu * $distance}]

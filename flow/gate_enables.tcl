@@ -1,8 +1,8 @@
 # Clock gate enable trees
 # Each unit's clock gate is split into clones at the register clusters
 # (clock_gates.tcl), and every clone's GATE pin hangs on the unit's one enable
-# net: 247 pins for the hysteresis inverter, 109 for the creep compensator,
-# 275 for the four lanes, which share one enable. The
+# net: in round six 247 pins for the hysteresis inverter, 109 for the creep
+# compensator, 275 for the four lanes, which share one enable. The
 # fanout repair built that net as a chain of small buffers, six deep on the
 # hysteresis net, buf_1 and buf_2 into up to 340 fF (3.4 ns from the enable
 # logic to the GATE pins, the worst setup path of round six at -0.67 ns), and
