@@ -251,6 +251,7 @@ if {!$tree_exists} {
 # edge, which takes over the whole load. The buffers are dont_touch so that the
 # later setup repair does not take them out again for the sake of delay.
 set output_buffers {}
+set outputs_kept 0
 foreach macro $macros {
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
@@ -261,11 +262,21 @@ foreach macro $macros {
         if {$load <= $load_target} {
             continue
         }
+        # An output that drives one of these buffers already keeps it: a
+        # buffer cannot go in front of a dont_touch pin (RSZ-3017)
         set loads {}
+        set buffered 0
         foreach other [$net getITerms] {
             if {![$other isOutputSignal]} {
                 lappend loads [pin_of $other]
+                if {[[$other getInst] isDoNotTouch]} {
+                    set buffered 1
+                }
             }
+        }
+        if {$buffered} {
+            incr outputs_kept
+            continue
         }
         foreach bterm [$net getBTerms] {
             lappend loads [get_ports [$bterm getName]]
@@ -329,3 +340,4 @@ foreach inst [$block getInsts] {
 }
 puts [format "sram pins: %d BIST tree buffers, %d output buffers, %d input buffers; %.0f um^2 of SRAM pin buffers in the design" \
     $added_buffers [llength $output_buffers] [llength $input_buffers] $area]
+puts "sram outputs over the target that already drive a pin buffer, left as they are: $outputs_kept"
