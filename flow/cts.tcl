@@ -501,9 +501,9 @@ foreach leaf [$block getInsts] {
             continue
         }
         # The parent's load with the new branch stays within 20 fF for each
-        # unit of drive (160 fF on a buf_8): round six hung leaves up to 700 um
-        # from parents that also clock registers, and those registers' clock
-        # slew rose to 221 ps at the typical corner (a buf_8 into 317 fF)
+        # unit of drive (160 fF on a buf_8): a branch of 700 um adds about
+        # 130 fF, and round six's worst clock slew, 221 ps at the typical
+        # corner, was a buf_8 into 317 fF on a net that clocks registers
         regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive
         set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] \
             + $distance / double($micron) * 0.19e-15 + 10e-15}]
