@@ -75,8 +75,8 @@ the routed database.
      - ``scripts/check_floorplan.py`` on the placed design in CI and in the closing run
        (no cells or rows in the keep-outs, macro orientation, starting utilization 54.0%
        by the floorplan report). Global routing with no overflow, after corridors between
-       the macro pairs (runs/routing.rst), and again in the closing run of round five
-       (``runH``, commit 694d974, runs/closure.rst).
+       the macro pairs (runs/routing.rst), and again in the closing run of round six
+       (``runJ``, commit 13d3c6e, runs/closure.rst), whose views are release 1.1's.
    * - R6
      - All 14 macros under March C- at once draw about 3.7 times the functional SRAM power,
        and no IR case covered it. TopMetal1 and TopMetal2 directions were reversed, so
@@ -86,9 +86,9 @@ the routed database.
        vertical and TopMetal2 horizontal. At 4 lanes a phase still draws up to 2.7 times a
        frame's SRAM power (estimate), so the IR script decides.
      - Bench ``bist`` (``FIGURE bist_cycles`` 15,423 against 20,000). IR script in MBIST
-       mode (``scripts/ir_modes.tcl``, 1.174% on VDD in the closing run of round five,
-       ``runH``, 1.228% in that of round four, ``runE``, after 2.00% in the first full
-       pass). Sign-off grid and IR checks (both pass in ``runE`` and ``runH``).
+       mode (``scripts/ir_modes.tcl``, 1.182% on VDD in the closing run of round six,
+       ``runJ``, 1.174% in that of round five, ``runH``, after 2.00% in the first full
+       pass). Sign-off grid and IR checks (both pass in ``runH`` and ``runJ``).
    * - R7
      - Scan-in and scan-enable hold into ``clk_core`` flops misses by 0.7 to 1.2 ns at the
        fast corner, unseen by the hold repair, whose constraints treat those pins as
@@ -97,10 +97,10 @@ the routed database.
      - The flow's own constraints give the scan pins a zero minimum delay against
        ``clk_core`` and ``clk_spi`` as well, so the hold repair sees those paths.
      - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In the closing
-       run of round five (``runH``) no path from a scan-in pin or the scan enable misses hold
-       in either mode. The one miss at the fast corner (-0.030 ns) is a shift path, from
-       ``u_hysteresis_inverter.play_state[1][5]`` to the scan input of
-       ``u_hyst_state_0.check_access`` (runs/closure.rst).
+       run of round six (``runJ``) both modes pass hold at every corner. The one hold miss
+       of that run (-0.019 ns at fast, in ``func`` and ``jtag``) is a functional path, from
+       ``u_hysteresis_inverter.state_write_addr[4]`` to ``A_ADDR[4]`` of
+       ``u_hyst_state_1`` (runs/closure.rst).
    * - R8
      - Link-out words launched between ``tx_clk`` rises miss setup by 0.47 ns, and launched
        on the same edge miss hold by 0.4 to 0.7 ns at fast. The pad needs 4.1 to 4.4 ns
@@ -111,7 +111,7 @@ the routed database.
      - Sign-off ``func`` port budgets at slow and fast, which pass in the first full run
        with six delay cells ahead of each link-out pad (runs/routing.rst), and in the
        closing runs of round four (``runE``, worst port path +3.18 ns setup at slow and
-       +0.09 ns hold at fast) and round five (``runH``). Assertion in
+       +0.09 ns hold at fast), round five (``runH``) and round six (``runJ``). Assertion in
        ``output_stage`` that a word changes only on an edge that raises ``tx_clk``, active
        in every bench run.
    * - R9
@@ -151,10 +151,9 @@ the routed database.
      - Exactly one functional clock is pulsed in each capture cycle. The ``scan_capture``
        constraints bound paths between domains to 40 ns with no hold check, with that rule
        as the reason. The test note states the rule.
-     - Sign-off ``scan_capture`` at slow and fast in the closing run of round five
-       (``runH``). It times the bounded paths, and its only miss is one hold endpoint
-       (-0.030 ns at fast, a shift path into ``u_hyst_state_0.check_access``,
-       runs/closure.rst). The test note states the rule (Capture).
+     - Sign-off ``scan_capture`` at slow and fast in the closing run of round six
+       (``runJ``). It times the bounded paths, and setup and hold pass at every corner
+       (runs/closure.rst). The test note states the rule (Capture).
    * - R13
      - ``rst_n`` asserted asynchronously while an SPI write to a coefficient is at the macro
        pins can reach the address flops before a clock edge and the enables after it, so the
@@ -197,7 +196,6 @@ the routed database.
      - A sign-off mode ``scan_transition`` leaves scan enable free with its 0 to 16 ns input
        delay and times both transitions into every scan flop and clock gate. ``scan_shift``
        and ``scan_capture`` still hold it.
-     - Sign-off ``scan_transition`` at slow and fast in the closing run of round five
-       (``runH``). Both transitions are timed, and its only miss is one hold endpoint
-       (-0.030 ns at fast, the shift path into ``u_hyst_state_0.check_access``,
-       runs/closure.rst).
+     - Sign-off ``scan_transition`` at slow and fast in the closing run of round six
+       (``runJ``). Both transitions are timed, and setup and hold pass at every corner
+       (runs/closure.rst).

@@ -8,8 +8,8 @@ link-out bus. Memory BIST runs March C- on all 14 SRAM macros at core speed with
 side. The TAP itself is not scanned, so scan cannot disturb it, and its logic is covered by
 the JTAG bench run instead. Everything here refers to the final netlist ``bobbinet.v`` and
 the chain order view ``bobbinet_scan_chains.txt`` described in the hand-off document. Both
-come from the closing run of round five, a ``make signoff`` on a clean clone at commit
-694d974 in build folder ``runH``.
+come from the closing run of round six, a ``make signoff`` on a clean clone at commit
+13d3c6e in build folder ``runJ``, and are the views of release 1.1.
 
 Test pins and modes
 -------------------
@@ -117,7 +117,7 @@ Scan chains
 
 The table below is generated from the chain order view ``handoff/bobbinet_scan_chains.txt``.
 ``make handoff`` (``scripts/chain_order.py``) wrote that view from the final database of the
-closing run of round five (build folder ``runH``). Whenever the view is built again,
+closing run of round six (build folder ``runJ``). Whenever the view is built again,
 ``python3 scripts/chain_table.py`` regenerates the table from it. Positions count every
 element from the scan input, starting at 0, so a lockup latch at position 66 follows the 66
 flops of its domain.
@@ -375,11 +375,11 @@ capture that shows done, so its figure under Results is a little larger. The lim
 Results
 -------
 
-The results come from the closing run of round five, which started with an empty build
-folder at commit 694d974 (build folder ``runH``). The final netlist of the run is
+The results come from the closing run of round six, which started with an empty build
+folder at commit 13d3c6e (build folder ``runJ``). The final netlist of the run is
 ``10_final.v``, written from the same database as ``bobbinet.v`` and the chain order view.
-runs/closure.rst records the run. The sign-off verdict was SIGNOFF FAIL, and the misses
-that touch test are listed after the table.
+runs/closure.rst records the run. The design is not signed off (release 1.1,
+runs/release_1.1.rst), and the misses that touch test are listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +423,7 @@ that touch test are listed after the table.
        no domain change without a lockup latch
      - ``scripts/check_chains.py`` on ``10_final.odb`` of the closing run (own checks)
    * - Scan nets share of the routed signal wire
-     - 5.80% against 5% (miss)
+     - 5.94% against 5% (miss)
      - ``scripts/check_chains.py``, as above
 
 The shift simulation log of the closing run contains, for example, these lines::
@@ -432,14 +432,13 @@ The shift simulation log of the closing run contains, for example, these lines::
     scan_shift_sim chains 8 failing 0 ok
 
 Timing in the test modes is not closed in the closing run (sign-off ``slack``, extracted
-parasitics). The scan modes meet setup at every corner and hold at slow and typical. At
-the fast corner they miss hold by 0.030 ns on one shift path, from
-``u_hysteresis_inverter.play_state[1][5]`` to the scan input of
-``u_hyst_state_0.check_access``, which a shift at that corner could corrupt. The
-``mbist`` mode misses setup at the slow corner by up to 0.96 ns on 222 endpoints, on SRAM
-read paths into the lanes and the collars, and hold at the same shift path. The ``jtag`` mode reports the same
-worst paths as ``func``, and they lie in the core. The README lists every open item with
-its figure.
+parasitics). The three scan modes meet setup and hold at every corner. The ``mbist`` mode
+meets hold and misses setup at the slow corner by up to 0.35 ns on 72 endpoints: SRAM
+read data (47), the hysteresis partial sums (18) and a few command and register paths. The ``jtag`` mode
+reports the same worst paths as ``func`` (setup -0.67 ns at slow on the enable of the
+hysteresis clock-gate clones, and hold -0.019 ns at fast into ``A_ADDR[4]`` of
+``u_hyst_state_1``), and they lie in the core. The README lists every open item with its
+figure.
 
 Not run yet: simulation with SDF delays, scan capture on the netlist, and any ATPG, so
 there is no pattern count or fault coverage.

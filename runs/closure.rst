@@ -479,9 +479,10 @@ on ``runH``'s placement (build folder ``runU``: the stages through scan ordering
 netlists and SPEF included, with the sha256 of ``runU``'s, so the figures below stand for
 both. Its verdict was ``SIGNOFF FAIL bobbinet (not signed off): 25 passed; failed:
 rebuilt; open: slack, clocks, electrical``; the rebuilt check compared its views with the
-committed ones of release 1.0 (round five), which round six changes. Round six's views are
-not committed, so release 1.0 and its documents stay as they are until a release run of
-this flow.
+committed ones of release 1.0 (round five), which round six changes. ``runJ``'s views
+were then committed (commit 8d1aa3d), and a clean ``make signoff`` of that commit
+(``runK``, 8 threads, 05:59 to 08:23) rebuilt them bit for bit with the verdict
+``SIGNOFF OPEN``: that is release 1.1 (runs/release_1.1.rst).
 
 Causes and fixes
 ----------------

@@ -170,5 +170,15 @@ named in the run's record.
      - 0
      - clean (kit deck)
      - 765,114 cell area (sign-off)
+   * - release run of round six: the flow of 13d3c6e with ``runJ``'s views (``runK``,
+       8d1aa3d, 8 threads)
+     - GDS, full sign-off run, every view equal to ``runJ``'s
+     - 34,379 after synthesis (runs/release_1.1.rst)
+     - -0.666 (sign-off, func, slow, extracted)
+     - -21.4 (sign-off, func, slow)
+     - +0.051 slow, -0.019 fast (sign-off, func)
+     - 0
+     - clean (kit deck)
+     - 765,114 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

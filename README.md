@@ -11,8 +11,9 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of the closing run of round five (`runH`, commit 694d974): the 14 SRAM macros in
-three two-row groups, cells coloured by unit, and the ring of 72 pads.
+The routed die of the closing run of round six (`runJ`, commit 13d3c6e), whose views are
+those of release 1.1: the 14 SRAM macros in three two-row groups, cells coloured by unit,
+and the ring of 72 pads.
 
 ## RTL freeze
 
@@ -24,18 +25,16 @@ um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the closing run of round five: `make signoff` once on a clean clone
-with an empty build folder, at commit 694d974 with `THREADS=8`, build folder `runH`, 00:35
-to 02:50 on 2026-12-24 (runs/closure.rst, round five; runs/signoff.csv is its record).
-Release 1.0 is the second clean run of that flow: `make signoff` on a clean clone of
-commit 53f28c4, which adds `runH`'s hand-off views, with `THREADS=8`, build folder `runI`,
-02:53 to 05:22. It rebuilt every view of `runH` bit for bit, GDS, netlists and SPEF
-included, so the figures below stand for both runs (runs/release_1.0.rst, with the sha256
-of each view). **The design is not signed off: the release run's verdict was `SIGNOFF
-OPEN bobbinet (not signed off): 26 passed; open: slack, clocks, electrical`.** No check
-failed; the open ones fail only on the items listed in signoff/pending. (`runH` itself read
-`failed: drc, rebuilt`: DRC found no marker but still had its pending row, and the views
-committed then were round four's.)
+Figures come from the closing run of round six: `make signoff` once on a clean clone with
+an empty build folder, at commit 13d3c6e with `THREADS=6`, build folder `runJ`, 02:54 to
+05:49 on 2026-12-24 (runs/closure.rst, round six). Release 1.1 is the second clean run of
+that flow: `make signoff` on a clean clone of commit 8d1aa3d, which adds `runJ`'s hand-off
+views, with `THREADS=8`, build folder `runK`, 05:59 to 08:23. It rebuilt every view of `runJ` bit for bit, GDS, netlists and SPEF
+included, so the figures below stand for both runs
+(runs/release_1.1.rst, with the sha256 of each view; runs/signoff.csv is its record).
+**The design is not signed off: the release run's verdict was `SIGNOFF OPEN bobbinet (not signed off): 26 passed; open: slack, clocks, electrical`.** No check
+failed; the open ones fail only on the items listed in signoff/pending. (`runJ` itself
+read `failed: rebuilt`, since the views committed then were release 1.0's.)
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,18 +46,18 @@ committed then were round four's.)
 | mutants caught, all / control | 85% / 70% | 90.0% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -0.958 ns (func, mbist and jtag at slow; SRAM read data into the lanes) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | -0.030 ns at fast, 1 endpoint; passes at slow and typical | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.299 / 0.830 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 254 ps, 25 pins | sign-off `clocks` |
-| SRAM pin load / slew | 64 fF / Liberty | 13 outputs over (117.5 fF), 1 input over (1.009 ns) | sign-off `electrical` |
-| hold buffers | 10% of cell area | 2.92% | `scripts/hold_buffer_area.py` |
+| setup, every mode and corner | 0 ns | -0.666 ns (func and jtag at slow, 158 endpoints; the enable of the hysteresis clock-gate clones) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | -0.019 ns at fast in func and jtag, 1 endpoint; passes at slow and typical | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.346 / 0.990 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 221 ps, 38 pins | sign-off `clocks` |
+| SRAM pin load / slew | 64 fF / Liberty | 2 outputs over (90.5 fF), 1 input over (0.884 ns) | sign-off `electrical` |
+| hold buffers | 10% of cell area | 2.62% | `scripts/hold_buffer_area.py` |
 | scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.80% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.174% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.093% / 0.127% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 35.45 mW | sign-off `power` |
+| scan nets share of wire | 5% | 5.94% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.182% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.096% / 0.122% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 36.25 mW | sign-off `power` |
 | antennas | none | none | sign-off `antenna` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
@@ -73,27 +72,21 @@ the top metals), and the own checks for the four-state reset, the scan shift sim
 chain balance, clock insertion, hold-buffer area, IR in scan shift and MBIST, and the
 floorplan. Port budgets and port skew pass in every mode.
 
-Open, each in signoff/pending with its figure: setup slack (SRAM read paths, whose
-macros are clocked up to 0.9 ns after the registers that take their data, and a few
-register paths) and one hold endpoint at the fast corner, clock slew at the rx_buffer
-collar leaf, SRAM data-output load and one BIST input slew, and the own checks for clock
-skew and for the scan share of wire. Five rounds were made on setup, hold and the clock
-tree, and a sixth is below (runs/closure.rst). No run with `--release` was made, since
-the design is not signed off (runs/release_1.0.rst).
+Open, each in signoff/pending with its figure: setup slack (the enable of the hysteresis
+clock-gate clones, SRAM read paths, the MBIST busy flag, the hysteresis partial sums and a
+few command and register paths) and one hold endpoint at the fast corner, clock slew on
+38 register pins, two SRAM data-output loads and one BIST input slew, and the own checks
+for clock skew and for the scan share of wire. Six rounds were made on setup, hold and the
+clock tree, and a seventh is below (runs/closure.rst). No run with `--release` was made,
+since the design is not signed off (runs/release_1.1.rst; release 1.0, of round five, is in
+runs/release_1.0.rst).
 
-A sixth round is in the flow at the head of the repository (commit 13d3c6e): the tree is
-balanced on a global routing of the placed design instead of the placement estimate, and
-each SRAM leaf hangs where its macro is clocked at the early end of the registers. A
-clean `make signoff` of that commit (`THREADS=6`, build folder `runJ`, 02:54 to 05:49)
-and a run on `runH`'s placement (`runU`) built the same views bit for bit. They took setup
-from -0.96 to -0.67 ns (158 endpoints, TNS -21.4 ns), hold to -0.019 ns on one endpoint and
-the SRAM outputs over 64 fF from 13 to 2, while the own-script skew rose from 0.830 to
-0.990 ns and the scan share of wire from 5.80 to 5.94% (runs/closure.rst, round six). Its
-worst path is the enable of the hysteresis clock-gate clones again. `runJ`'s verdict was
-`SIGNOFF FAIL ... failed: rebuilt; open: slack, clocks, electrical`: the views under
-`handoff/`, signoff/pending, runs/signoff.csv and the documents stay those of release 1.0,
-so a `make signoff` at the head fails the rebuilt check until round six has a release run
-of its own.
+A seventh round is in the flow at the head of the repository (commits b3fe09b to
+3b20431): wire capacitance by corner as sign-off extracts it, planned enable trees for the
+clock-gate clones, clones of at most four registers, a setup repair and SRAM pin pass on
+extracted parasitics at the end of the ECO, and a load budget for SRAM leaf parents. Its
+views are not committed, so a `make signoff` at the head fails the rebuilt check until
+round seven has a release run of its own; runs/closure.rst (round seven) has its run.
 
 `make test` passed on a fresh clone at a23420f (local run, 6 of 6, 501 s); later commits change documents only.
 
