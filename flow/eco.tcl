@@ -135,106 +135,22 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $build/reports/eco_drc_antenna_$round.rpt -verbose 1
 }
 
-# Setup and SRAM pins on extracted parasitics
+# Extracted slack
 # The repair above works on this session's global-route estimate. In round six
-# it left -0.13 ns there, and sign-off read -0.67 ns on the extracted wires
-# (the clock-gate enables), with two SRAM data outputs back over 64 fF and one
-# BIST enable over its slew limit after the full reroute. So the routed wires
-# are extracted, at the slow corner as sign-off takes it (12% more
-# capacitance), the SRAM pin pass and the setup repair run once more on them,
-# and the nets that changed are routed again. Cells that the repair does not
-# touch are locked while the new and resized ones are legalized.
-proc eco_snapshot {block} {
-    set snapshot [dict create]
-    foreach inst [$block getInsts] {
-        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $snapshot
-}
-proc eco_net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
-    }
-    return $pins
-}
+# it left -0.13 ns there, and sign-off read -0.67 ns on the extracted wires. A
+# repair on the extracted wires was tried here in round seven and stopped:
+# repair_timing refuses parasitics read from SPEF (EST-0104, inconsistent
+# parasitics state), with or without an incremental global route around it.
+# So the routed wires are only extracted, at the slow corner as sign-off takes
+# it (12% more capacitance), and the slack is reported, so that the log shows
+# what sign-off will read.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/9_1_eco_extracted.spef
 read_spef $build/9_1_eco_extracted.spef
-puts "extracted, before the repair"
+puts "extracted, slow corner as sign-off takes it"
 report_worst_slack -max
 report_tns
-remove_fillers
-set cells_before [eco_snapshot $block]
-set pins_before [eco_net_pins $block]
-global_route -start_incremental
-source $::env(FLOW_DIR)/sram_pins.tcl
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set pins_after [eco_net_pins $block]
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_after $name]} {
-        continue
-    }
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[dict get $cells_before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
-puts "nets routed again after the extracted repair: $rerouted"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/eco_congestion_extracted.rpt
-estimate_parasitics -global_routing
-puts "after the extracted repair, estimate for the changed nets"
-report_worst_slack -max
-report_tns
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-detailed_route -output_drc $build/reports/eco_drc_extracted.rpt -verbose 1
-set violations [check_antennas -report_file $build/reports/eco_antenna_extracted.rpt]
-if {![string is integer -strict $violations]} {
-    error "check_antennas returned '$violations', not a count of nets"
-}
-puts "antenna nets after the extracted repair: $violations"
-if {$violations > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    check_placement
-    detailed_route -output_drc $build/reports/eco_drc_antenna_extracted.rpt -verbose 1
-}
 
 # Antennas after the repair
 check_antennas -report_file $build/reports/eco_antenna_after.rpt
