@@ -135,22 +135,17 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $build/reports/eco_drc_antenna_$round.rpt -verbose 1
 }
 
-# Extracted slack
-# The repair above works on this session's global-route estimate. In round six
-# it left -0.13 ns there, and sign-off read -0.67 ns on the extracted wires. A
-# repair on the extracted wires was tried here in round seven and stopped:
-# repair_timing refuses parasitics read from SPEF (EST-0104, inconsistent
-# parasitics state), with or without an incremental global route around it.
-# So the routed wires are only extracted, at the slow corner as sign-off takes
-# it (12% more capacitance), and the slack is reported, so that the log shows
-# what sign-off will read.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/9_1_eco_extracted.spef
-read_spef $build/9_1_eco_extracted.spef
-puts "extracted, slow corner as sign-off takes it"
-report_worst_slack -max
-report_tns
+# No extraction here
+# Round seven extracted the routed wires in this session to report the slack
+# that sign-off would read, and then wrote the database: the router's last
+# pass had ended with no violation, and sign-off found 16,494 Min_Area markers
+# on Metal2, 2,502 on Metal3 and 681 on Metal4 in it (run runL). The
+# extraction rewrites the wires in memory: on runJ's ECO database, write_def
+# before and after extract_parasitics gave 75,335 and 238 RECT entries, so the
+# router's minimum-area patches are gone after it. Extraction therefore stays
+# out of every session that writes a routed database; final.tcl writes its
+# database before it extracts, and the hand-off SPEF is extracted in a
+# session of its own.
 
 # Antennas after the repair
 check_antennas -report_file $build/reports/eco_antenna_after.rpt
