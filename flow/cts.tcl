@@ -202,11 +202,30 @@ puts "fanout splits: $split_count buffers"
 # its loads (dummy loads left out) moves to that centre, clear of the macros,
 # and the legalizer below finds it a site there. Three passes let the upper
 # levels follow the leaves.
+#
+# The builder's long-wire repair (wire*) buffers stay where the repair put
+# them, beside the driver of a long branch, and move here like the builder's
+# own. In round seven wire10912 and wire10913 stood at their drivers and fed
+# leaves up to 900 um away over star nets, and the balancing, read on the
+# global routes of such nets, came apart on the final routes: lane 3's
+# coef_word, below wire10912, was clocked 0.88 ns after access_half, below
+# wire10913, and missed hold by 0.21 ns at the slow corner.
+set tree_net_names_below [dict create]
+foreach root $tree_nets {
+    foreach net [tree_nets_below [$block findNet [$root getName]]] {
+        dict set tree_net_names_below [$net getName] 1
+    }
+}
 set tree_moves 0
 foreach pass {1 2 3} {
     foreach driver [$block getInsts] {
-        if {![string match clkbuf_* [$driver getName]]
-                || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} {
+        set name [$driver getName]
+        if {[$driver getPlacementStatus] in {FIRM LOCKED COVER}} {
+            continue
+        }
+        if {![string match clkbuf_* $name] && !([string match wire* $name]
+                && [$driver findITerm X] ne "NULL" && [[$driver findITerm X] getNet] ne "NULL"
+                && [dict exists $tree_net_names_below [[[$driver findITerm X] getNet] getName]])} {
             continue
         }
         set net [[$driver findITerm X] getNet]
