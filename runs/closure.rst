@@ -587,3 +587,105 @@ Before and after
    * - power at the workload (typical, estimate)
      - 35.45 mW
      - 36.25 mW
+
+Round seven
+===========
+
+The seventh round changed the flow in commits b3fe09b to 4d0168e and cfcd097, and was
+run once: ``make signoff`` on a clean clone of cfcd097 with 6 threads (build folder
+``runL``, on 2026-12-24). That machine was replaced before the run's reports were copied
+out, so the figures below are the ones read off the run when it ended, and no report line
+of it can be quoted.
+
+Causes and fixes
+----------------
+
+**Wire capacitance by corner.** On ``runJ``'s closing database the extracted load at the
+slow corner stood at 1.15 times the flow's global-route estimate (median of the 5,227 nets
+over 50 fF), and setup read -0.33 ns on the estimate against -0.67 ns extracted. Every
+session now scales the platform's wire capacitance by 1.12 at the slow corner and 0.88 at
+the fast one, as sign-off extracts them (``flow/wire_rc.tcl``).
+
+**Enable trees for the clock-gate clones.** Round six's worst path, ``clearing`` to the
+hysteresis clones' ``GATE`` pins, crossed the fanout repair's chains of undersized buffers.
+Each clone group's enable is now a planned tree (``flow/gate_enables.tcl``). At placement
+on round six's netlist the worst enable path went from +1.05 to +2.38 ns.
+
+**Clock slew.** Clones of five registers within 60 um drove 35 to 40 fF and 151 to 168 ps
+of clock slew at typical in ``runJ``, so a clone now takes at most four registers within
+45 um, and an SRAM leaf hangs only where its parent's load stays within 20 fF for each unit
+of drive (a ``buf_8`` into 317 fF gave lane 2's registers 221 ps).
+
+**Setup and SRAM pins after the ECO.** A setup repair and SRAM pin pass on extracted
+parasitics were added at the end of the ECO, and taken out again in cfcd097, since
+``repair_timing`` stops on SPEF parasitics (EST-0104, inconsistent parasitics state).
+
+What the run showed
+-------------------
+
+The verdict was ``SIGNOFF FAIL bobbinet (not signed off): 23 passed; failed: routing,
+drc, rebuilt; open: slack, clocks, electrical``. The rebuilt check failed as expected,
+since round seven's views are not committed.
+
+Routing and DRC failed on 19,677 minimum-area markers (16,494 on Metal2, 2,502 on Metal3,
+681 on Metal4), although the router's last pass in the ECO had ended with none. The ECO
+session extracted its own routed wires to report the slack that sign-off would read, and
+then wrote the database. A test on ``runJ``'s ECO database showed the cause: ``write_def``
+before ``extract_parasitics`` wrote 75,335 ``RECT`` entries, and after it 238, so the
+extraction drops the router's patch shapes in memory. Since commit db6ca92 no session that
+writes a routed database extracts: ``final.tcl`` writes its database before it extracts,
+and the hand-off SPEF is extracted in a session of its own.
+
+Setup improved to -0.469 ns (func, slow, 121 endpoints, -19.76 ns in all), and the
+clock-gate enables no longer lead. The worst group was ``coef_bank_5``'s read data into
+the lanes (69 endpoints), with the macro clocked at 3.666 ns and the lane 3 registers at
+2.87 ns. Hold got worse: -0.209 ns at slow, -0.170 ns at typical and -0.138 ns at fast,
+5 to 18 endpoints in every mode. The worst path runs from lane 3's ``access_half`` to its
+``coef_word``. The launch clock reached ``access_half`` at 3.09 ns through ``wire10913``,
+and the capture clock reached ``coef_word`` at 3.97 to 3.99 ns through ``wire10912``, two
+``clock_balance`` stages and a leaf. Both ``wire*`` buffers are ``buf_16`` that the tree
+builder's long-wire repair put beside their drivers, and they fed leaves up to 900 um
+away over star nets, so the tree was balanced on global-route estimates of long nets that
+the final routing then changed. The ECO's own hold session had read -0.138 ns there before
+its repair and +0.12 ns after it, on the detailed routing that the ECO then cleared and
+routed again.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - round six (runJ)
+     - round seven (runL)
+   * - setup, func slow
+     - -0.666 ns, 158 endpoints, -21.4 ns in all
+     - -0.469 ns, 121 endpoints, -19.8 ns in all
+   * - hold, worst
+     - -0.019 ns fast, 1 endpoint
+     - -0.209 ns slow, -0.138 ns fast, 5 to 18 endpoints in every mode
+   * - clock slew at typical
+     - 221 ps, 38 pins
+     - 295 ps, 6 pins
+   * - clock insertion / skew (own script)
+     - 3.346 / 0.990 ns
+     - 3.672 / 0.953 ns
+   * - SRAM pins
+     - 2 outputs over 64 fF (90.5 fF), one BIST enable at 0.884 ns
+     - 2 outputs over 64 fF (85.5 fF), the BIST enable within its limit
+   * - routing, DRC
+     - clean
+     - 19,677 minimum-area markers (extraction in the ECO session)
+   * - scan share of wire
+     - 5.94%
+     - 5.68%
+   * - hold buffers
+     - 2.62% of cell area
+     - 2.91%
+   * - cell area, wire
+     - 765,114 um2, 3,579.3 mm
+     - 787,230 um2, 3,666.6 mm
+   * - power at the workload (typical, estimate)
+     - 36.25 mW
+     - 38.09 mW

@@ -180,5 +180,15 @@ named in the run's record.
      - 0
      - clean (kit deck)
      - 765,114 cell area (sign-off)
+   * - closing run of round seven: wire capacitance by corner, enable trees for the
+       clock-gate clones, clones of four registers (``runL``, cfcd097, 6 threads)
+     - GDS, full sign-off run; routing and DRC failed (the ECO session's extraction)
+     - 34,379 after synthesis
+     - -0.469 (sign-off, func, slow, extracted)
+     - -19.8 (sign-off, func, slow)
+     - -0.209 slow, -0.138 fast (sign-off, func)
+     - 0
+     - 19,677 minimum-area markers (sign-off)
+     - 787,230 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.
