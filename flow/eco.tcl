@@ -15,6 +15,19 @@ close $channel
 # Antenna repair before detailed routing leaves the clock nets alone, and the
 # routed check still finds some nets over the ratio. Each pin that the check
 # names gets a diode beside it, placed with every other cell locked.
+#
+# The global routing of the routed database is kept, and only the nets that
+# the ECO changes get new guides: each hold session repairs inside an
+# incremental global routing, and so are the diodes placed here. Round seven
+# cleared every wire and routed the whole design again from a new global
+# routing, and the clock nets came out on other routes: the hold session had
+# left lane 3's coef_word at +0.12 ns on the routed wires, and sign-off read
+# -0.21 ns there after the new routing.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_index 0
 set net NULL
@@ -51,49 +64,58 @@ detailed_placement
 foreach inst $existing {
     $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/eco_congestion.rpt
 
-# Routing again
-# The router cannot take up its own routing again here: it stops on the
-# off-grid access wires of the SRAM and pad pins (DRT-1010), and with those
-# nets cleared it spent over half an hour in its pin query without routing a
-# net. So every signal wire is cleared and the whole design is routed again on
-# the placement that the hold sessions left, which moves no cell but the new
-# buffers and diodes.
+# Pins of the changed nets outside their guides, which the detailed router
+# has to reach on its own (the routed database already has a few, on scan
+# inputs)
 set changed 0
+set outside 0
 foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
     set pins {}
     foreach iterm [$net getITerms] {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
-        incr changed
-    }
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    if {[dict exists $connections $name] && [dict get $connections $name] eq [lsort $pins]} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    incr changed
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set inside 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            incr outside
+            if {$outside <= 20} {
+                puts "outside its guides: $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
     }
 }
 puts "nets changed by the ECO: $changed"
-puts "nets routed again: every signal net"
+puts "pins of changed nets outside their guides: $outside"
 
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $build/reports/eco_congestion.rpt
-
-# Setup repair on the new global routing
-# The full reroute lengthens some long nets (the closing run lost 0.64 ns of
-# setup between the routed database and the rerouted one), and the resizer
-# cannot work on a detailed-routed database here (it crashes in the global
-# router's net callback). After this session's own global routing it can, as
-# in the global routing stage. Buffer removal stays off, so the hold buffers
-# of the sessions before stay in.
+# Setup repair on the global routes
+# The resizer cannot work on a detailed-routed database here (it crashes in
+# the global router's net callback), but it can inside this session's
+# incremental global routing, as in the global routing stage. Buffer removal
+# stays off, so the hold buffers of the sessions before stay in.
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
@@ -111,6 +133,22 @@ report_tns
 repair_antennas sg13g2_antennanp -iterations 8 -ratio_margin 40
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
+
+# Detailed routing follows the guides, kept or new. The router cannot take up
+# its own routing again here: it stops on the off-grid access wires of the
+# SRAM and pad pins (DRT-1010), and with those nets cleared it spent over half
+# an hour in its pin query without routing a net. So every signal wire is
+# cleared and every net is routed again inside its guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "nets routed again: every signal net, inside its guides"
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 # Antennas of the detailed routing

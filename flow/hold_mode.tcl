@@ -61,15 +61,26 @@ foreach inst [$block getInsts] {
     }
 }
 # The routed database gets a wider margin: the ECO routes every net again after
-# this repair, and in the closing run that took up to 0.28 ns of the 0.05 ns
-# margin back (fast corner, an SRAM data input and the scan-shift lane paths).
+# this repair. From a new global routing that took up to 0.28 ns of a 0.05 ns
+# margin back in round three, and 0.33 ns of this one in round seven; inside
+# the kept guides it should take far less.
 set hold_margin [expr {[info exists ::env(ECO)] ? 0.12 : 0.05}]
+# On the routed database the repair runs inside an incremental global routing,
+# so that the nets it changes get new guides and the rest keep theirs.
+if {[info exists ::env(ECO)]} {
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.2
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
+    global_route -start_incremental
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
 detailed_placement
 if {[info exists ::env(ECO)]} {
+    global_route -end_incremental -allow_congestion
     foreach inst $existing {
         $inst setPlacementStatus PLACED
     }
