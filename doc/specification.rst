@@ -1012,8 +1012,9 @@ difference between placed and extracted wires.
 
 Hold in every mode is repaired twice: on the placed tree, one session for each mode and
 corner, and again on the routed database with extracted wires, where only the new buffers
-may move and one incremental route follows (``flow/eco_prepare.tcl``,
-``flow/hold_mode.tcl``, ``flow/eco.tcl``). ``tx_clk`` leaves from a flop in the output stage
+may move. Each routed session repairs inside an incremental global routing, so that only
+the nets it changes get new guides, and the detailed router then routes every net again
+inside its guides (``flow/eco_prepare.tcl``, ``flow/hold_mode.tcl``, ``flow/eco.tcl``). ``tx_clk`` leaves from a flop in the output stage
 next to the east pads.
 
 Power grid

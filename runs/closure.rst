@@ -689,3 +689,151 @@ Before and after
    * - power at the workload (typical, estimate)
      - 36.25 mW
      - 38.09 mW
+
+Round eight
+===========
+
+The eighth round started from round seven's two faults, the minimum-area markers and the
+hold misses, and made three changes. Each was measured in this round's runs:
+
+- ``runM``: ``make signoff`` on a clean clone of commit db6ca92 with an empty build folder
+  and ``THREADS=8``, from 14:37 on 2026-12-24. It is round seven's flow with the ECO's
+  extraction taken out.
+- ``runN``: ``runM``'s stages through scan ordering, then the tree of commit da2dc08
+  through detailed routing at 6 threads, and from the ECO on the flow of commit e1808df at
+  7 threads (``make signoff``). The hold stage script changed in e1808df only inside its
+  routed-database branch, so its stage was not run again.
+
+Causes and fixes
+----------------
+
+**No extraction where a routed database is written** (db6ca92). Round seven's ECO session
+extracted its own wires and then wrote the database, which dropped the router's patch
+shapes (the ``write_def`` test in round seven's record).
+
+**Long-wire buffers of the tree moved to their loads** (da2dc08). The tree builder's
+long-wire repair leaves its buffers (``wire*``) beside the driver of a long branch, and
+the buffer placement step moved only the builder's own buffers. On ``runM``'s tree
+``wire10912`` to ``wire10914`` (``buf_16``) stood 430 to 630 um from the centre of their
+loads, with loads up to 950 um away::
+
+    wire10913  1400.64 895.86  driven by clkbuf_6_46__f_clk_p2c_regs  [1408.32, 892.08]
+        clkbuf_leaf_287_clk_p2c_regs  sg13g2_buf_8  1956 656
+        clkbuf_leaf_274_clk_p2c_regs  sg13g2_buf_8  2012 607
+
+They now move like the builder's buffers.
+
+**The ECO keeps the routed global routing** (e1808df). Round seven's ECO cleared every
+wire and routed the whole design again from a new global routing, so the clock nets came
+out on new routes after the hold repair had been measured on the old ones: lane 3's
+``coef_word`` was left at +0.12 ns by the routed hold session and read -0.21 ns at
+sign-off. Each routed hold session now repairs inside an incremental global routing, the
+diodes are placed inside one, and the detailed router routes every net again inside its
+guides, kept or new. In a fresh session the incremental router takes up only the changes
+made inside its window: a buffer inserted before ``global_route -start_incremental`` kept
+nets without guides, and ``remove_buffers`` inside the window stopped on::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+So the removal of chained rebuffer cells, a net merge, is no longer made in the ECO. On
+``runM``'s routed database it removed six buffers and left the worst setup slack at
+-0.39 ns.
+
+What the runs showed
+--------------------
+
+``runM`` read the same slack, clock and SRAM pin figures as round seven's ``runL`` to the
+last digit, and its routing check passed, so the minimum-area markers came from the
+extraction alone. Its hold miss is round seven's::
+
+    fail hold/func/slow_1p08V_125C: -0.20877 ns (at least 0),
+      u_core.g_lane[3].u_lane.access_half[14]$_DFF_PN0_/Q to
+      u_core.g_lane[3].u_lane.coef_word[14]$_DFFE_PN0P_/SCD; 7 of 13040 endpoints miss
+
+``runN`` improved setup and hold but not to closure::
+
+    fail setup/func/slow_1p08V_125C: -0.43637 ns (at least 0),
+      u_core.u_hysteresis_inverter.play_state[3][1]$_DFF_P_/Q to
+      u_core.u_hysteresis_inverter.partial_low[3][21]$_DFF_P_/D; 98 of 13059 endpoints miss,
+      by 10.21 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.11914 ns (at least 0),
+      u_core.g_lane[2].u_lane.access_addr[7]$_DFFE_PN0P_/Q to
+      u_core.g_lane[3].u_lane.result[14]$_DFFE_PN0P_/SCD; 40 of 13040 endpoints miss
+
+Its tree left hold at the fast corner at -0.27 ns on the routed database before the ECO
+(``runM``: -0.16 ns), and the func session at the fast corner put in 649 hold buffers
+(``runM``: 86) to reach +0.12 ns. Sign-off then read -0.119 ns, so the new routing inside
+the kept guides still took up to 0.24 ns back. The guides were kept, so the difference
+lies in the detailed routes and in the extraction. Two causes are open: the detailed router
+does not lay the same wires again inside the same guides (the SRAM outputs below show it),
+and the routed hold sessions read one nominal SPEF at both corners, where sign-off scales
+the wire capacitance by 1.12 at slow and 0.88 at fast.
+
+The SRAM data outputs got worse. On ``runM``'s routed database, before the ECO, no SRAM
+output carried more than 45 fF (nominal extraction); after the ECO's routing sign-off read
+``out_buffer`` ``B_DOUT[2]`` at 85.5 fF in ``runM`` and 83.8 fF in ``runN``, and ``runN``
+added ``coef_bank_1`` ``A_DOUT[39]`` at 94.6 fF and ``coef_bank_4`` ``A_MEN`` at 0.598 ns
+of slew against 0.595 ns. The SRAM pin pass runs at global routing only, so the ECO's
+routing is not checked against the pin limits.
+
+``runM``'s verdict was ``SIGNOFF FAIL bobbinet (not signed off): 24 passed; failed: rtl,
+rebuilt; open: slack, clocks, electrical``. Routing, DRC, antennas and LVS passed. The
+``rtl`` check failed, where the release run of round six passed it::
+
+    fail registers: 2185 of 4855 registers' next states differ from the RTL:
+      u_core.g_lane[0].u_lane.access_half[0], ...
+    fail resets: 2 of 4855 registers' resets and sets differ from the RTL:
+      u_core.u_link_receiver.u_reset_sync.meta, u_core.u_link_receiver.u_reset_sync.q
+    fail macros: 1741 of 3758 macro inputs differ from the RTL: ...
+    note: 134 registers of the RTL have no partner: u_core.u_creep_memory.macro_bist_ren, ...
+
+Its cause is not traced. Round seven's netlist changes add only buffers (the enable trees),
+and the equivalence check, the bench and the gate-level bench (BIST and TAP on the final
+netlist) passed on the same netlist, but that does not explain the check's result, so it
+stays a listed failure of the head's flow. Whether ``runL`` ran into it is not known,
+since its report was lost.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``runM`` (db6ca92, clean)
+     - ``runN`` (tree of da2dc08, ECO of e1808df)
+   * - setup, func slow
+     - -0.469 ns, 121 endpoints, -19.8 ns in all
+     - -0.436 ns, 98 endpoints, -10.2 ns in all
+   * - hold, worst
+     - -0.209 ns slow, -0.170 ns typical, -0.138 ns fast
+     - -0.060 ns slow, -0.053 ns typical, -0.119 ns fast (40 endpoints)
+   * - routed hold sessions before repair, func fast
+     - -0.16 ns, 86 buffers
+     - -0.27 ns, 649 buffers
+   * - clock slew at typical
+     - 295 ps, 6 pins
+     - 244 ps, 5 pins
+   * - SRAM pins
+     - 2 outputs over 64 fF (85.5 fF)
+     - 3 outputs over 64 fF (94.6 fF), ``coef_bank_4`` ``A_MEN`` at 0.598 ns
+   * - routing, DRC
+     - pass, pass
+     - routing passes; DRC in the table of runs
+   * - clock insertion / skew (own script)
+     - 3.672 / 0.953 ns
+     - in the table of runs
+   * - scan share of wire
+     - 5.68%
+     - in the table of runs
+   * - power at the workload (typical, estimate), cell area
+     - 38.09 mW, 787,230 um2
+     - in the table of runs
+
+What failed or went unchecked
+-----------------------------
+
+The hold drift through the ECO's routing is not closed by keeping the guides, and its two
+candidate causes above were not measured apart. The ``rtl`` failure of ``runM`` is not
+traced. ``runN`` is not a clean run, and no run of round eight was made a release. The
+routed SRAM output loads are not checked inside the flow.

@@ -190,5 +190,25 @@ named in the run's record.
      - 0
      - 19,677 minimum-area markers (sign-off)
      - 787,230 cell area (sign-off)
+   * - round seven's flow without the ECO's extraction, on a clean clone (``runM``,
+       db6ca92, 8 threads)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.469 (sign-off, func, slow, extracted)
+     - -19.8 (sign-off, func, slow)
+     - -0.209 slow, -0.138 fast (sign-off, func)
+     - 0
+     - routing and DRC clean (sign-off); ``rtl`` check failed
+     - 787,230 cell area (sign-off)
+   * - round eight: ``runM``'s placement, long-wire tree buffers moved to their loads, ECO
+       inside the kept guides (``runN``, da2dc08 and e1808df, 6 and 7 threads)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.436 (sign-off, func, slow, extracted)
+     - -10.2 (sign-off, func, slow)
+     - -0.060 slow, -0.119 fast (sign-off, func)
+     - 0
+     - routing clean (sign-off)
+     - see runs/closure.rst, round eight
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -77,18 +77,37 @@ clock-gate clones, SRAM read paths, the MBIST busy flag, the hysteresis partial 
 few command and register paths) and one hold endpoint at the fast corner, clock slew on
 38 register pins, two SRAM data-output loads and one BIST input slew, and the own checks
 for clock skew and for the scan share of wire. Six rounds were made on setup, hold and the
-clock tree, and a seventh is below (runs/closure.rst). No run with `--release` was made,
+clock tree, and rounds seven and eight are below (runs/closure.rst). No run with `--release` was made,
 since the design is not signed off (runs/release_1.1.rst; release 1.0, of round five, is in
 runs/release_1.0.rst).
 
-A seventh round is in the flow at the head of the repository (commits b3fe09b to
-3b20431): wire capacitance by corner as sign-off extracts it, planned enable trees for the
-clock-gate clones, clones of at most four registers, a setup repair and SRAM pin pass on
-extracted parasitics at the end of the ECO, and a load budget for SRAM leaf parents. Its
-views are not committed, so a `make signoff` at the head fails the rebuilt check until
-round seven has a release run of its own; runs/closure.rst (round seven) has its run.
+Rounds seven and eight are in the flow at the head of the repository, and neither has a
+release run. Round seven (commits b3fe09b to cfcd097) brought wire capacitance by corner,
+planned enable trees for the clock-gate clones and clones of at most four registers. Round
+eight (commits db6ca92 to e1808df) takes extraction out of every session that writes a
+routed database, moves the tree's long-wire buffers to their loads, and keeps the routed
+global routing through the ECO. Their runs on 2026-12-24 (runs/closure.rst, rounds seven
+and eight):
 
-`make test` passed on a fresh clone at a23420f (local run, 6 of 6, 501 s); later commits change documents only.
+| run | setup (func, slow) | hold, worst | clock slew (typical) | SRAM pins over | verdict |
+|---|---|---|---|---|---|
+| `runK`, release 1.1 | -0.666 ns, 158 endpoints | -0.019 ns fast, 1 endpoint | 221 ps, 38 pins | 3 | OPEN |
+| `runL`, cfcd097, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: routing, drc, rebuilt |
+| `runM`, db6ca92, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: rtl, rebuilt |
+| `runN`, e1808df from the ECO on | -0.436 ns, 98 endpoints | -0.060 ns slow, -0.119 ns fast | 244 ps, 5 pins | 4 | see runs/closure.rst |
+
+`runM` is a `make signoff` on a clean clone of db6ca92 with `THREADS=8`: routing and DRC
+pass again, and its slack and clock figures equal `runL`'s. Its `rtl` check failed (2,185
+of 4,855 registers' next states and 1,741 macro inputs differ from the RTL, 134 RTL
+registers without a partner in the netlist), where the release run passed it on the flow
+of round six; the cause is not traced yet, while equivalence and the gate-level bench on
+the same netlist passed. `runN` took `runM`'s stages through scan ordering, the tree of
+da2dc08 and the ECO of e1808df, so it is not a clean run. Round eight's views are not
+committed, so a `make signoff` at the head fails the rebuilt check.
+
+`make test` passed through `.ci/run` on a fresh clone of 50b9062 with an empty home folder
+(6 of 6, 857 s, with two flow runs beside it); later commits change the flow after global
+placement, the documents and the run records.
 
 ## Layout of the repository
 
