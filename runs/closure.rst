@@ -790,8 +790,9 @@ rebuilt; open: slack, clocks, electrical``. Routing, DRC, antennas and LVS passe
 Its cause is not traced. Round seven's netlist changes add only buffers (the enable trees),
 and the equivalence check, the bench and the gate-level bench (BIST and TAP on the final
 netlist) passed on the same netlist, but that does not explain the check's result, so it
-stays a listed failure of the head's flow. Whether ``runL`` ran into it is not known,
-since its report was lost.
+stays a listed failure of that run. On ``runN``'s netlist the same check passed (7 of 7
+items, 325 of 18,685 compare points resting on 20,000 random cycles). Whether ``runL``
+ran into it is not known, since its report was lost.
 
 Before and after
 ----------------

@@ -101,13 +101,13 @@ pass again, and its slack and clock figures equal `runL`'s. Its `rtl` check fail
 of 4,855 registers' next states and 1,741 macro inputs differ from the RTL, 134 RTL
 registers without a partner in the netlist), where the release run passed it on the flow
 of round six; the cause is not traced yet, while equivalence and the gate-level bench on
-the same netlist passed. `runN` took `runM`'s stages through scan ordering, the tree of
+the same netlist passed, and `runN`'s netlist passed the same check. `runN` took `runM`'s stages through scan ordering, the tree of
 da2dc08 and the ECO of e1808df, so it is not a clean run. Round eight's views are not
 committed, so a `make signoff` at the head fails the rebuilt check.
 
-`make test` passed through `.ci/run` on a fresh clone of 50b9062 with an empty home folder
-(6 of 6, 857 s, with two flow runs beside it); later commits change the flow after global
-placement, the documents and the run records.
+`make test` passed through `.ci/run` on a fresh clone of d51e32b with an empty home folder
+(6 of 6, 837 s, with a sign-off run beside it); later commits change the documents and run
+records only.
 
 ## Layout of the repository
 
