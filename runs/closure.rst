@@ -820,16 +820,16 @@ Before and after
      - 3 outputs over 64 fF (94.6 fF), ``coef_bank_4`` ``A_MEN`` at 0.598 ns
    * - routing, DRC
      - pass, pass
-     - routing passes; DRC in the table of runs
+     - routing passes; DRC had not finished when this record was written
    * - clock insertion / skew (own script)
      - 3.672 / 0.953 ns
-     - in the table of runs
+     - not finished when this record was written
    * - scan share of wire
      - 5.68%
-     - in the table of runs
+     - not finished when this record was written
    * - power at the workload (typical, estimate), cell area
      - 38.09 mW, 787,230 um2
-     - in the table of runs
+     - not finished when this record was written
 
 What failed or went unchecked
 -----------------------------
