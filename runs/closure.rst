@@ -750,7 +750,10 @@ extraction alone. Its hold miss is round seven's::
       u_core.g_lane[3].u_lane.access_half[14]$_DFF_PN0_/Q to
       u_core.g_lane[3].u_lane.coef_word[14]$_DFFE_PN0P_/SCD; 7 of 13040 endpoints miss
 
-``runN`` improved setup and hold but not to closure::
+``runN``'s verdict was ``SIGNOFF FAIL bobbinet (not signed off): 25 passed; failed:
+rebuilt; open: slack, clocks, electrical``: routing, DRC, antennas, LVS, the ``rtl``
+check and the goals passed, and only the rebuilt check failed, since round eight's views
+are not committed. It improved setup and hold but not to closure::
 
     fail setup/func/slow_1p08V_125C: -0.43637 ns (at least 0),
       u_core.u_hysteresis_inverter.play_state[3][1]$_DFF_P_/Q to
@@ -820,21 +823,22 @@ Before and after
      - 3 outputs over 64 fF (94.6 fF), ``coef_bank_4`` ``A_MEN`` at 0.598 ns
    * - routing, DRC
      - pass, pass
-     - routing passes; DRC had not finished when this record was written
+     - pass, pass
    * - clock insertion / skew (own script)
      - 3.672 / 0.953 ns
-     - not finished when this record was written
+     - 3.632 / 0.950 ns
    * - scan share of wire
      - 5.68%
-     - not finished when this record was written
+     - 5.81%
    * - power at the workload (typical, estimate), cell area
      - 38.09 mW, 787,230 um2
-     - not finished when this record was written
+     - 37.92 mW, 787,440 um2
 
 What failed or went unchecked
 -----------------------------
 
 The hold drift through the ECO's routing is not closed by keeping the guides, and its two
 candidate causes above were not measured apart. The ``rtl`` failure of ``runM`` is not
-traced. ``runN`` is not a clean run, and no run of round eight was made a release. The
+traced. ``runN`` is not a clean run, and no run of round eight was made a release; the own
+checks still miss clock insertion, skew and the scan share of wire in both runs. The
 routed SRAM output loads are not checked inside the flow.

@@ -208,7 +208,7 @@ named in the run's record.
      - -10.2 (sign-off, func, slow)
      - -0.060 slow, -0.119 fast (sign-off, func)
      - 0
-     - routing clean (sign-off)
-     - see runs/closure.rst, round eight
+     - routing and DRC clean (sign-off)
+     - 787,440 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -94,7 +94,7 @@ and eight):
 | `runK`, release 1.1 | -0.666 ns, 158 endpoints | -0.019 ns fast, 1 endpoint | 221 ps, 38 pins | 3 | OPEN |
 | `runL`, cfcd097, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: routing, drc, rebuilt |
 | `runM`, db6ca92, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: rtl, rebuilt |
-| `runN`, e1808df from the ECO on | -0.436 ns, 98 endpoints | -0.060 ns slow, -0.119 ns fast | 244 ps, 5 pins | 4 | see runs/closure.rst |
+| `runN`, e1808df from the ECO on | -0.436 ns, 98 endpoints | -0.060 ns slow, -0.119 ns fast | 244 ps, 5 pins | 4 | FAIL: rebuilt |
 
 `runM` is a `make signoff` on a clean clone of db6ca92 with `THREADS=8`: routing and DRC
 pass again, and its slack and clock figures equal `runL`'s. Its `rtl` check failed (2,185
