@@ -119,6 +119,18 @@ puts "pins of changed nets outside their guides: $outside"
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
+
+# SRAM pins again
+# The pass of the global routing stage works on estimates, and the routed
+# wires of some SRAM nets come out longer. In round eight sign-off read
+# 94.6 fF on coef_bank_1 A_DOUT[39] against 64 fF, and 0.60 ns of slew on
+# coef_bank_4 A_MEN, which that pass had left alone. The same pass therefore
+# runs again on the routed extraction of the slow corner; the estimates take
+# over again for the setup repair.
+read_spef $build/9_1_eco_routed_slow.spef
+source $::env(FLOW_DIR)/sram_pins.tcl
+estimate_parasitics -global_routing
+
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -allow_congestion \

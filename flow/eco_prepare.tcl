@@ -8,6 +8,25 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/9_1_eco_routed.spef
 
+# A copy for each corner
+# The hold sessions of round eight read this nominal extraction at both
+# corners, while sign-off reads the slow corner with 12% more capacitance and
+# the fast one with 12% less (wire_rc.tcl scales the estimates alike). The
+# copies scale the SPEF's capacitance unit, so every value scales with it.
+set channel [open $build/9_1_eco_routed.spef]
+set text [read $channel]
+close $channel
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+        error "9_1_eco_routed.spef: no '*C_UNIT 1 PF' line to scale"
+    }
+    set channel [open $build/9_1_eco_routed_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    puts "routed parasitics for the $corner corner: capacitance unit $scale pF"
+}
+unset text scaled
+
 # Connections before the repair, so the routing session knows what changed
 set channel [open $build/9_1_eco_connections.txt w]
 foreach net [$block getNets] {

@@ -39,8 +39,8 @@ report_worst_slack -min
 # the new buffers may move, so that the rest keeps its routing.
 set block [ord::get_db_block]
 if {[info exists ::env(ECO)]} {
-    read_spef $build/9_1_eco_routed.spef
-    puts "with routed parasitics"
+    read_spef $build/9_1_eco_routed_$corner.spef
+    puts "with routed parasitics of the $corner corner"
     report_worst_slack -min
     set existing {}
     foreach inst [$block getInsts] {
