@@ -88,6 +88,11 @@ $(STAGES)/cts: FORCE
 # Hold repair, one session for each mode and corner
 HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:fast \
 	scan_capture:slow scan_transition:fast scan_transition:slow mbist:fast jtag:fast
+# The routed database is also repaired at the typical corner. In round eight
+# sign-off read 11 hold misses there (-0.053 ns, command_north op_half to lane 0
+# row_half) on paths that passed at fast, since the clock wires' share of the
+# skew changes with the corner.
+ECO_HOLD_STEPS := $(HOLD_STEPS) func:typ
 
 $(STAGES)/hold: FORCE
 	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES),$(HOLD_STEPS))
@@ -99,7 +104,7 @@ $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
 
 $(STAGES)/eco: FORCE
-	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(ECO_HOLD_STEPS))
 
 $(STAGES)/final: FORCE
 	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -181,7 +186,7 @@ $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAGES)/detai
 # and the detailed routing of every net inside its guides
 $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_1_eco_prepare)
-	@for step in $(HOLD_STEPS); do \
+	@for step in $(ECO_HOLD_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		$(MAKE) --no-print-directory hold-step ECO=1 MODE=$$mode CORNER=$$corner || exit 1; \
 	done

@@ -16,7 +16,7 @@ write_spef $build/9_1_eco_routed.spef
 set channel [open $build/9_1_eco_routed.spef]
 set text [read $channel]
 close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
     if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
         error "9_1_eco_routed.spef: no '*C_UNIT 1 PF' line to scale"
     }

@@ -7,9 +7,9 @@ set corner $::env(CORNER)
 # A session holds one corner only, as sign-off does. With both loaded, the
 # forwarded clock clk_tx takes slow delays up to its divider at the fast corner
 # and the link-out hold checks read several nanoseconds wrong.
-set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set io_suffix [dict get {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C} $corner]
-set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set io_suffix [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
+set macro_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${suffix}.lib
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_io_${io_suffix}.lib
 foreach macro $::env(SRAM_MACROS) {

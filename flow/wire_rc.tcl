@@ -8,7 +8,7 @@
 # session scales the platform's capacitances by its corner's factor, as
 # sign-off does, and keeps the resistances.
 proc source_wire_rc {corner} {
-    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
     set file [open $::env(PLATFORM_DIR)/setRC.tcl]
     set text [read $file]
     close $file
