@@ -1012,10 +1012,15 @@ difference between placed and extracted wires.
 
 Hold in every mode is repaired twice: on the placed tree, one session for each mode and
 corner, and again on the routed database with extracted wires, where only the new buffers
-may move. Each routed session repairs inside an incremental global routing, so that only
+may move. The routed sessions read the extraction with its capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one, and a func session at the typical corner follows
+them. Each routed session repairs inside an incremental global routing, so that only
 the nets it changes get new guides, and the detailed router then routes every net again
-inside its guides (``flow/eco_prepare.tcl``, ``flow/hold_mode.tcl``, ``flow/eco.tcl``). ``tx_clk`` leaves from a flop in the output stage
-next to the east pads.
+inside its guides (``flow/eco_prepare.tcl``, ``flow/hold_mode.tcl``, ``flow/eco.tcl``).
+Before that routing the SRAM pin pass runs once more on the slow corner's extraction, so
+that the macro pins meet their load and slew limits on the routed wires.
+
+``tx_clk`` leaves from a flop in the output stage next to the east pads.
 
 Power grid
 ----------
