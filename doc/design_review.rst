@@ -75,8 +75,9 @@ the routed database.
      - ``scripts/check_floorplan.py`` on the placed design in CI and in the closing run
        (no cells or rows in the keep-outs, macro orientation, starting utilization 54.0%
        by the floorplan report). Global routing with no overflow, after corridors between
-       the macro pairs (runs/routing.rst), and again in the closing run of round six
-       (``runJ``, commit 13d3c6e, runs/closure.rst), whose views are release 1.1's.
+       the macro pairs (runs/routing.rst), in the closing run of round six (``runJ``, commit
+       13d3c6e), whose views are release 1.1's, and in round nine's clean run (``runP``,
+       commit 88cf7aa, runs/closure.rst).
    * - R6
      - All 14 macros under March C- at once draw about 3.7 times the functional SRAM power,
        and no IR case covered it. TopMetal1 and TopMetal2 directions were reversed, so
@@ -86,9 +87,9 @@ the routed database.
        vertical and TopMetal2 horizontal. At 4 lanes a phase still draws up to 2.7 times a
        frame's SRAM power (estimate), so the IR script decides.
      - Bench ``bist`` (``FIGURE bist_cycles`` 15,423 against 20,000). IR script in MBIST
-       mode (``scripts/ir_modes.tcl``, 1.182% on VDD in the closing run of round six,
-       ``runJ``, 1.174% in that of round five, ``runH``, after 2.00% in the first full
-       pass). Sign-off grid and IR checks (both pass in ``runH`` and ``runJ``).
+       mode (``scripts/ir_modes.tcl``, 1.170% on VDD in round nine's clean run,
+       ``runP``, 1.182% in the closing run of round six, ``runJ``, after 2.00% in the
+       first full pass). Sign-off grid and IR checks (both pass in ``runJ`` and ``runP``).
    * - R7
      - Scan-in and scan-enable hold into ``clk_core`` flops misses by 0.7 to 1.2 ns at the
        fast corner, unseen by the hold repair, whose constraints treat those pins as
@@ -97,10 +98,12 @@ the routed database.
      - The flow's own constraints give the scan pins a zero minimum delay against
        ``clk_core`` and ``clk_spi`` as well, so the hold repair sees those paths.
      - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In the closing
-       run of round six (``runJ``) both modes pass hold at every corner. The one hold miss
-       of that run (-0.019 ns at fast, in ``func`` and ``jtag``) is a functional path, from
-       ``u_hysteresis_inverter.state_write_addr[4]`` to ``A_ADDR[4]`` of
-       ``u_hyst_state_1`` (runs/closure.rst).
+       run of round six (``runJ``) both modes passed hold at every corner. In round nine's
+       clean run (``runP``) they miss hold at fast by up to 0.100 ns, like every mode, on
+       paths whose capture clock the ECO's antenna diodes moved after the hold repair;
+       among them are the scan input ``rx_data[1]`` into lane 2 (-0.091 ns) and the scan
+       enable into lane 2 and a hysteresis clock gate (-0.030 ns, ``scan_transition``).
+       Open, in signoff/pending (runs/closure.rst, round nine).
    * - R8
      - Link-out words launched between ``tx_clk`` rises miss setup by 0.47 ns, and launched
        on the same edge miss hold by 0.4 to 0.7 ns at fast. The pad needs 4.1 to 4.4 ns
@@ -111,7 +114,8 @@ the routed database.
      - Sign-off ``func`` port budgets at slow and fast, which pass in the first full run
        with six delay cells ahead of each link-out pad (runs/routing.rst), and in the
        closing runs of round four (``runE``, worst port path +3.18 ns setup at slow and
-       +0.09 ns hold at fast), round five (``runH``) and round six (``runJ``). Assertion in
+       +0.09 ns hold at fast), round five (``runH``), round six (``runJ``) and round nine
+       (``runP``, worst link-out path +4.28 ns setup at slow and +0.27 ns hold at fast). Assertion in
        ``output_stage`` that a word changes only on an edge that raises ``tx_clk``, active
        in every bench run.
    * - R9
@@ -152,8 +156,10 @@ the routed database.
        constraints bound paths between domains to 40 ns with no hold check, with that rule
        as the reason. The test note states the rule.
      - Sign-off ``scan_capture`` at slow and fast in the closing run of round six
-       (``runJ``). It times the bounded paths, and setup and hold pass at every corner
-       (runs/closure.rst). The test note states the rule (Capture).
+       (``runJ``) and in round nine's clean run (``runP``). It times the bounded paths,
+       which pass in both. In ``runP`` the mode misses hold at fast and typical on paths
+       inside ``clk_core``, as every mode does (runs/closure.rst, round nine). The test
+       note states the rule (Capture).
    * - R13
      - ``rst_n`` asserted asynchronously while an SPI write to a coefficient is at the macro
        pins can reach the address flops before a clock edge and the enables after it, so the
@@ -197,5 +203,7 @@ the routed database.
        delay and times both transitions into every scan flop and clock gate. ``scan_shift``
        and ``scan_capture`` still hold it.
      - Sign-off ``scan_transition`` at slow and fast in the closing run of round six
-       (``runJ``). Both transitions are timed, and setup and hold pass at every corner
-       (runs/closure.rst).
+       (``runJ``), where setup and hold passed at every corner, and in round nine's clean
+       run (``runP``), where both transitions are timed, setup passes, and hold misses at
+       fast by up to 0.100 ns on 45 endpoints, three of them from the scan enable
+       (-0.030 ns). Open, in signoff/pending (runs/closure.rst, round nine).

@@ -842,3 +842,211 @@ candidate causes above were not measured apart. The ``rtl`` failure of ``runM`` 
 traced. ``runN`` is not a clean run, and no run of round eight was made a release; the own
 checks still miss clock insertion, skew and the scan share of wire in both runs. The
 routed SRAM output loads are not checked inside the flow.
+
+
+Round nine
+==========
+
+The ninth round took up the two causes of round eight's hold drift that were left open,
+the SRAM pins after the ECO's routing, and the hold misses at the typical corner. It
+changed the ECO stage only, in commits 888b5aa and 88cf7aa, and was run twice:
+
+- ``runO``: ``runN``'s stages through detailed routing, then the ECO and sign-off of
+  commit 888b5aa at 6 threads (``make signoff``). It measured the first two changes.
+- ``runP``: ``make signoff`` on a clean clone of commit 88cf7aa with an empty build folder
+  and ``THREADS=8``, from 22:03 on 2026-12-24. (A first start on 888b5aa was stopped at
+  scan ordering, when 88cf7aa was ready, and its folder emptied.)
+
+Causes and fixes
+----------------
+
+**Routed parasitics by corner** (888b5aa). The ECO's hold sessions read one nominal
+extraction at both corners, while sign-off reads the same extraction with its capacitance
+unit scaled to 1.12 pF at the slow corner and 0.88 pF at the fast one (the ``*C_UNIT``
+line of each corner's SPEF in its parasitics folder). The ECO's preparation now writes a
+copy of its extraction for each corner with that unit, and each hold session reads its
+corner's copy. On ``runN``'s routed database the func session at the fast corner then
+starts at -0.287 ns with 720 endpoints below its margin, against -0.266 ns and 606 with the
+nominal copy.
+
+**SRAM pins on the routed wires** (888b5aa). The SRAM pin pass ran at global routing on
+estimates, and nothing checked the pins after the ECO's routing. ``coef_bank_1``
+``A_DOUT[39]`` drives three gates up to 260 um away and has had no pin buffer since global
+routing, and sign-off read 94.6 fF there in ``runN``. On ``runN``'s routed database the
+global-route estimate of that net read 54.6 fF in a fresh session and 11.5 fF inside the
+ECO's setup-repair window, so the estimates cannot decide it there. The ECO now reads the
+slow corner's routed copy and runs the same pass inside that window, before the estimates
+take over again for the setup repair. On ``runN``'s routed database it buffered 28 outputs
+and 5 inputs.
+
+**Hold at the typical corner** (88cf7aa). Sign-off times hold at typical as well, and
+``runN`` missed it there on 11 endpoints (-0.053 ns, ``u_command_north.op_half`` to lane
+0's ``row_half``) that passed at fast. The ECO now adds a func session at typical, with the
+typical Liberty and the nominal extraction. On ``runN``'s routed database alone it starts
+at -0.273 ns and puts in 274 buffers to reach its 0.12 ns margin. The placed-tree hold
+stage is unchanged.
+
+**The rtl check of round eight.** ``runM``'s check left two reads of the RTL behind
+(``read_slang-written`` and ``read_slang-optimised``), the second through Yosys's
+``synth -run coarse:fine`` and ``opt -full``, and it reported 134 RTL registers without a
+partner, among them the collars' ``macro_bist_ren``, which synthesis keeps apart on
+purpose. ``runN``'s check, on the same RTL, left ``read_slang-written`` and
+``read_verilog-written`` and matched all 4,968 registers. So the failure came with the
+optimised read of the RTL, whose merged registers have no partner in our netlist. What
+made the check take that read in ``runM`` alone was not found; it is the check's own
+choice, so it is listed and not worked round.
+
+What the runs showed
+--------------------
+
+The electrical class is closed. ``runO`` passed every slew, capacitance and fanout item
+in every mode and corner, so its pending row was removed.
+
+Setup stayed where round eight left it, since nothing in this round touched it::
+
+    fail setup/func/slow_1p08V_125C: -0.429 ns (at least 0),
+      u_core.u_coef_bank_2.u_macro/A_DOUT[11] to
+      u_core.g_lane[0].u_lane.access_half[11]$_DFF_PN0_/D; 95 of 13059 endpoints miss,
+      by 10.47 ns in all
+
+Hold now passes at the slow corner, and improved at typical and fast, but the drift
+through the ECO's routing is still there::
+
+    fail hold/func/fast_1p32V_m40C: -0.10019 ns (at least 0),
+      u_core.u_command_north.op_cmd[10]$_DFF_PN0_/Q to
+      u_core.g_lane[0].u_lane.row_half$_DFFE_PN0P_/SCD; 35 of 13040 endpoints miss
+    fail hold/func/typ_1p20V_25C: -0.037529 ns (at least 0), same path; 7 of 13040
+
+The same path on the ECO's own routed extraction at the fast corner, before its final
+routing, read +0.122 ns, so the scaled SPEF was not the cause. The difference lies in the
+capture clock. Sign-off clocks ``row_half`` at 1.818 ns, the hold session saw 1.575 ns,
+and the launch clock moved by 0.02 ns only::
+
+                                   hold session      sign-off
+    clkbuf_0_clk_p2c/X             fanout 2          fanout 4
+    clkbuf_1_0_0_clk_p2c/X         fanout 4, 301 fF  fanout 8, 362 fF
+    clkbuf_3_1_0_clk_p2c/X         0.2074 ns         0.4800 ns (wire and cell)
+    row_half/CLK                   1.5752 ns         1.8176 ns
+
+The new loads on those two nets are antenna diodes (``eco_antenna_65`` to ``70``) that
+the ECO places at the pins that the routed antenna check names, after the hold sessions.
+Their nets get new global routes, and the top of the ``clk_p2c`` tree came out longer. The
+ECO added 11 diodes to clock nets in all (10 placed from the check and 1 by the later
+repair rounds), against 17 that the global routing stage had put there. The fix is to give
+the clock nets their diodes outside the incremental global routing, so that
+the ECO routes no clock net anew.
+
+The typical-corner session added nothing in ``runP``: after the sessions at fast, the
+func paths at typical read +0.16 ns on the routed extraction. So its misses at sign-off
+come from the same clock drift.
+
+``runP`` rebuilt ``runO``'s layout exactly: its routed database before the ECO was the
+same file as ``runN``'s (compared byte for byte), its ECO made the same changes, since the
+typical session added nothing, and its GDS and every hand-off view equal ``runO``'s. So
+the views of ``runO`` were committed (1bea0df) before ``runP``'s sign-off, and its rebuilt
+check passed on them. The electrical row left signoff/pending in 0f66b6e, and the
+sign-off of ``runP`` was started again on that commit in the same checkout; ``make``
+rebuilt nothing, since no stage's inputs had changed.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``runN`` (round eight)
+     - ``runO`` and ``runP`` (round nine)
+   * - setup, func slow
+     - -0.436 ns, 98 endpoints, -10.2 ns in all
+     - -0.429 ns, 95 endpoints, -10.5 ns in all
+   * - hold, worst
+     - -0.060 ns slow, -0.053 ns typical, -0.119 ns fast (40 endpoints)
+     - passes at slow, -0.038 ns typical, -0.100 ns fast (35 endpoints)
+   * - ECO hold sessions, func slow and fast, before repair
+     - -0.27 ns at fast on 606 endpoints, 649 buffers there (nominal SPEF)
+     - -0.29 ns at slow (93 endpoints, 79 cells), -0.21 ns at fast (617 endpoints, 584
+       cells), with the SPEF scaled to each corner
+   * - clock slew at typical
+     - 244 ps, 5 pins
+     - 247 ps, 5 pins
+   * - SRAM pins
+     - 3 outputs over 64 fF (94.6 fF), ``coef_bank_4`` ``A_MEN`` at 0.598 ns
+     - all within their limits (28 outputs and 5 inputs buffered by the ECO's pass)
+   * - routing, DRC, LVS, antennas
+     - pass
+     - pass
+   * - verdict
+     - FAIL: rebuilt
+     - ``runN`` FAIL: rebuilt; ``runP`` OPEN: slack, clocks
+
+Attempts on each open class
+---------------------------
+
+The milestone asks for three different attempts on each target that stays open. These are
+the rounds that worked on each class, with the sign-off or own-script figure after each
+and the best one reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - attempts and figures
+     - best figure
+     - what limits it now
+   * - setup (func, slow)
+     - Collar registers kept apart, -1.50 to -1.21 ns (first closure round); tree balanced
+       on routes and setup repair before routing, -0.96 ns (round five); enable trees for
+       the clock-gate clones and wire capacitance by corner, -0.67 to -0.47 ns (rounds
+       six and seven); setup repair inside the ECO's kept global routing, -0.44 ns (round
+       eight); -0.43 ns in round nine
+     - -0.429 ns, 95 endpoints (round nine)
+     - SRAM read data into the lanes and the hysteresis partial sums. The macros are
+       clocked up to 0.8 ns after the lane registers (round seven), so what is left
+       lies in the tree (useful skew on the SRAM leaves) or in a register stage of the
+       RTL, which is frozen
+   * - hold
+     - Placed-tree and routed repair for each mode and corner (first closure round); margins
+       and order of the ECO's steps (rounds three to six, -0.019 ns fast on 1 endpoint);
+       the ECO inside the kept global routing (round eight); corner-scaled extraction and
+       a typical session in the ECO (round nine, slow closed, -0.100 ns fast)
+     - -0.019 ns fast, 1 endpoint (round six, release 1.1)
+     - The ECO's antenna diodes on clock nets come after its hold repair and reroute
+       the top of the ``clk_p2c`` tree
+   * - clock slew at typical
+     - Designed trunk, cloned gates and balancing (489 to 302 ps, rounds one and three);
+       SRAM leaves and dummy loads (254 ps, round five); clone and SRAM leaf limits (295
+       ps on 6 pins, round seven); long-wire buffers moved to their loads (244 ps on 5
+       pins, round eight)
+     - 221 ps on 38 pins (round six), 244 ps on 5 pins (round eight)
+     - Lane 2's ``coef_acc_rdata`` leaf
+   * - clock insertion and skew (own script)
+     - Designed trunk and balancing (4.04 / 2.03 to 3.36 / 1.17 ns, first closure round);
+       SRAM leaves by arrival and dummy loads (3.30 / 0.83 ns, round five); balancing on
+       the routes (3.35 / 0.99 ns, round six); long-wire buffers moved (3.63 / 0.95 ns,
+       round eight)
+     - 3.299 / 0.830 ns (round five)
+     - The balancing reads global-route arrivals, which over-read long branches by up to
+       1 ns against extraction
+   * - scan share of wire (own script)
+     - Reordering after detailed placement with 2-opt in bands and a planned scan-enable
+       tree (6.41 to 5.70%, first closure round); reordering after the tree moved cells
+       (5.68%, round seven)
+     - 5.68% (round seven)
+     - The eight chains each sweep a band across the whole die, through the macro rows,
+       and two attempts only were made on it
+
+What failed or went unchecked
+-----------------------------
+
+``runP``'s verdict was ``SIGNOFF OPEN bobbinet (not signed off): 27 passed; open: slack,
+clocks``, and ``make signoff`` then failed on the own checks for clock insertion (3.651 ns),
+clock skew (0.958 ns) and the scan share of wire (5.78%), all listed in signoff/pending.
+``runO``'s verdict was ``FAIL`` on the electrical check, only because its pending row had
+nothing left under it, and on rebuilt, since its views were not committed yet. The hold drift was traced to the clock diodes on one path
+(``op_cmd[10]`` to lane 0's ``row_half``) and counted on the whole ECO (11 clock diodes),
+but the other endpoints' capture clocks were not compared one by one. The fix for it, the
+clock insertion and skew targets, the clock slew on lane 2's leaf and setup were not worked
+on in this round. The scan share of wire has had two attempts. An incremental global
+routing in the ECO left a congestion report of one clock net in the checkout's top folder
+(usage 200 against a capacity of 3 in one cell), which was not followed up.

@@ -210,5 +210,24 @@ named in the run's record.
      - 0
      - routing and DRC clean (sign-off)
      - 787,440 cell area (sign-off)
+   * - round nine's ECO (SPEF by corner, SRAM pin pass on the routed extraction) on
+       ``runN``'s routed database (``runO``, 888b5aa, 6 threads)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.429 (sign-off, func, slow, extracted)
+     - -10.5 (sign-off, func, slow)
+     - passes slow, -0.038 typical, -0.100 fast (sign-off, func)
+     - 0
+     - routing and DRC clean (sign-off); electrical passes
+     - 786,952 cell area (sign-off)
+   * - round nine on a clean clone (``runP``, 88cf7aa, 8 threads; sign-off at 0f66b6e)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.429 (sign-off, func, slow, extracted)
+     - -10.5 (sign-off, func, slow)
+     - passes slow, -0.038 typical, -0.100 fast (sign-off, func)
+     - 0
+     - routing, DRC and LVS clean (sign-off); verdict OPEN
+     - 786,952 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -11,9 +11,8 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of the closing run of round six (`runJ`, commit 13d3c6e), whose views are
-those of release 1.1: the 14 SRAM macros in three two-row groups, cells coloured by unit,
-and the ring of 72 pads.
+The routed die of round nine's clean run (`runP`, commit 88cf7aa): the 14 SRAM macros in
+three two-row groups, cells coloured by unit, and the ring of 72 pads.
 
 ## RTL freeze
 
@@ -25,16 +24,16 @@ um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the closing run of round six: `make signoff` once on a clean clone with
-an empty build folder, at commit 13d3c6e with `THREADS=6`, build folder `runJ`, 02:54 to
-05:49 on 2026-12-24 (runs/closure.rst, round six). Release 1.1 is the second clean run of
-that flow: `make signoff` on a clean clone of commit 8d1aa3d, which adds `runJ`'s hand-off
-views, with `THREADS=8`, build folder `runK`, 05:59 to 08:23. It rebuilt every view of `runJ` bit for bit, GDS, netlists and SPEF
-included, so the figures below stand for both runs
-(runs/release_1.1.rst, with the sha256 of each view; runs/signoff.csv is its record).
-**The design is not signed off: the release run's verdict was `SIGNOFF OPEN bobbinet (not signed off): 26 passed; open: slack, clocks, electrical`.** No check
-failed; the open ones fail only on the items listed in signoff/pending. (`runJ` itself
-read `failed: rebuilt`, since the views committed then were release 1.0's.)
+Figures come from round nine's run: `make signoff` on a clean clone of commit 88cf7aa with
+an empty build folder and `THREADS=8`, build folder `runP`, from 22:03 on 2026-12-24
+(runs/closure.rst, round nine). Its hand-off views equal those committed in 1bea0df, which
+came from `runO` (the same ECO on the same routed database), and its sign-off ran at commit
+0f66b6e, which removed the electrical row from signoff/pending; neither commit changes an
+input of the flow, so `make` rebuilt nothing for them. **The design is not signed off:
+the verdict was `SIGNOFF OPEN bobbinet (not signed off): 27 passed; open: slack, clocks`.** No check failed; the open ones fail only on items listed in
+signoff/pending. `make signoff` then failed on the own checks for clock insertion, clock
+skew and the scan share of wire, which signoff/pending also lists. runs/signoff.csv is
+that run's record.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -46,48 +45,43 @@ read `failed: rebuilt`, since the views committed then were release 1.0's.)
 | mutants caught, all / control | 85% / 70% | 90.0% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -0.666 ns (func and jtag at slow, 158 endpoints; the enable of the hysteresis clock-gate clones) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | -0.019 ns at fast in func and jtag, 1 endpoint; passes at slow and typical | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.346 / 0.990 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 221 ps, 38 pins | sign-off `clocks` |
-| SRAM pin load / slew | 64 fF / Liberty | 2 outputs over (90.5 fF), 1 input over (0.884 ns) | sign-off `electrical` |
-| hold buffers | 10% of cell area | 2.62% | `scripts/hold_buffer_area.py` |
+| setup, every mode and corner | 0 ns | -0.429 ns (func, mbist and jtag at slow, 95 endpoints; SRAM read data into the lanes) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | -0.100 ns at fast and -0.038 ns at typical in every mode, 35 to 45 endpoints; passes at slow | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.651 / 0.958 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 247 ps, 5 pins | sign-off `clocks` |
+| SRAM pin load / slew | 64 fF / Liberty | all within | sign-off `electrical` |
+| hold buffers | 10% of cell area | 2.89% | `scripts/hold_buffer_area.py` |
 | scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.94% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.182% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.096% / 0.122% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 36.25 mW | sign-off `power` |
+| scan nets share of wire | 5% | 5.78% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.170% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.110% / 0.106% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 37.89 mW | sign-off `power` |
 | antennas | none | none | sign-off `antenna` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in the release run: rebuilt (the committed views), design, bench, coverage, mutants, gate-level
-bench (BIST and TAP on the final netlist), size, equivalence, RTL match, structure,
-crossings, placement, macros, routing, power, grid, IR, antennas, DRC, LVS, corners,
-parasitics, SDC, constraint and exception checks, the goals (die area, no signal wire on
-the top metals), and the own checks for the four-state reset, the scan shift simulation,
-chain balance, clock insertion, hold-buffer area, IR in scan shift and MBIST, and the
-floorplan. Port budgets and port skew pass in every mode.
+Closed in that run: rebuilt (the committed views), design, bench, coverage, mutants,
+gate-level bench (BIST and TAP on the final netlist), size, equivalence, RTL match,
+structure, crossings, placement, macros, routing, power, grid, IR, antennas, DRC, LVS,
+corners, parasitics, electrical (SRAM pin loads and slews included), SDC, constraint and
+exception checks, the goals (die area, no signal wire on the top metals), and the own
+checks for the four-state reset, the scan shift simulation, chain balance, hold-buffer
+area, IR in scan shift and MBIST, and the floorplan. Port budgets and port skew pass in
+every mode.
 
-Open, each in signoff/pending with its figure: setup slack (the enable of the hysteresis
-clock-gate clones, SRAM read paths, the MBIST busy flag, the hysteresis partial sums and a
-few command and register paths) and one hold endpoint at the fast corner, clock slew on
-38 register pins, two SRAM data-output loads and one BIST input slew, and the own checks
-for clock skew and for the scan share of wire. Six rounds were made on setup, hold and the
-clock tree, and rounds seven and eight are below (runs/closure.rst). No run with `--release` was made,
-since the design is not signed off (runs/release_1.1.rst; release 1.0, of round five, is in
-runs/release_1.0.rst).
+Open, each in signoff/pending with its figure and cause: setup slack (SRAM read paths into
+the lanes and the hysteresis partial sums), hold at fast and typical (scan-data paths whose
+capture clock moves when the ECO's antenna diodes reroute the top of a clock tree after the
+hold repair), clock slew on 5 register pins, and the own checks for clock insertion, clock
+skew and the scan share of wire. runs/closure.rst lists the attempts on each of these.
+The scan share of wire has had two of the three attempts that the closure milestone asks
+for, so the milestone is not finished. No run with `--release` was made, since the design
+is not signed off; release 1.1 (runs/release_1.1.rst) is the last release.
 
-Rounds seven and eight are in the flow at the head of the repository, and neither has a
-release run. Round seven (commits b3fe09b to cfcd097) brought wire capacitance by corner,
-planned enable trees for the clock-gate clones and clones of at most four registers. Round
-eight (commits db6ca92 to e1808df) takes extraction out of every session that writes a
-routed database, moves the tree's long-wire buffers to their loads, and keeps the routed
-global routing through the ECO. Their runs on 2026-12-24 (runs/closure.rst, rounds seven
-and eight):
+The runs of rounds seven to nine, all on 2026-12-24 (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | SRAM pins over | verdict |
 |---|---|---|---|---|---|
@@ -95,19 +89,15 @@ and eight):
 | `runL`, cfcd097, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: routing, drc, rebuilt |
 | `runM`, db6ca92, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: rtl, rebuilt |
 | `runN`, e1808df from the ECO on | -0.436 ns, 98 endpoints | -0.060 ns slow, -0.119 ns fast | 244 ps, 5 pins | 4 | FAIL: rebuilt |
+| `runO`, 888b5aa from the ECO on | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | FAIL: electrical (row left in pending), rebuilt |
+| `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | OPEN |
 
-`runM` is a `make signoff` on a clean clone of db6ca92 with `THREADS=8`: routing and DRC
-pass again, and its slack and clock figures equal `runL`'s. Its `rtl` check failed (2,185
-of 4,855 registers' next states and 1,741 macro inputs differ from the RTL, 134 RTL
-registers without a partner in the netlist), where the release run passed it on the flow
-of round six; the cause is not traced yet, while equivalence and the gate-level bench on
-the same netlist passed, and `runN`'s netlist passed the same check. `runN` took `runM`'s stages through scan ordering, the tree of
-da2dc08 and the ECO of e1808df, so it is not a clean run. Round eight's views are not
-committed, so a `make signoff` at the head fails the rebuilt check.
+`runM`'s `rtl` failure came with a second, optimised read of the RTL that the check made in
+that run alone (runs/closure.rst, round nine); `runN` to `runP` pass the check.
 
-`make test` passed through `.ci/run` on a fresh clone of d51e32b with an empty home folder
-(6 of 6, 837 s, with a sign-off run beside it); later commits change the documents and run
-records only.
+`make test` passed through `.ci/run` on a fresh clone of 1bea0df with an empty home folder
+(6 of 6, 890 s, with sign-off runs beside it); later commits change the pending list and
+the documents only.
 
 ## Layout of the repository
 
