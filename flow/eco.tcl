@@ -23,13 +23,14 @@ close $channel
 # routing, and the clock nets came out on other routes: the hold session had
 # left lane 3's coef_word at +0.12 ns on the routed wires, and sign-off read
 # -0.21 ns there after the new routing.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -start_incremental
+#
+# Clock nets take their diodes before the incremental global routing opens, so
+# they keep their guides and the router lays them again where the hold
+# sessions measured them. In round nine the 10 diodes for clock nets were
+# placed inside the window, those nets got new routes, and lane 0's gated
+# registers were clocked 0.24 ns later at sign-off than in the hold session.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_index 0
+set diode_pins {}
 set net NULL
 set channel [open $build/reports/eco_antenna_before.rpt]
 while {[gets $channel line] >= 0} {
@@ -44,26 +45,48 @@ while {[gets $channel line] >= 0} {
     if {$inst eq "NULL"} {
         error "antenna report names an unknown instance $inst_name"
     }
-    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diode_index]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diode_index
+    lappend diode_pins [list $net [$inst findITerm $pin_name]]
 }
 close $channel
-puts "antenna diodes: $diode_index"
-set existing {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_* [$inst getName]]} {
-        lappend existing $inst
-        $inst setPlacementStatus LOCKED
+
+set diode_index 0
+proc place_diodes {clock} {
+    global block diode_master diode_pins diode_index
+    set placed {}
+    foreach entry $diode_pins {
+        lassign $entry net iterm
+        if {([$net getSigType] eq "CLOCK") != $clock} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_$diode_index]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diode_index
+        lappend placed $diode
     }
+    set existing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $placed} {
+            lappend existing $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $existing {
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $placed]
 }
-detailed_placement
-foreach inst $existing {
-    $inst setPlacementStatus PLACED
-}
+
+puts "antenna diodes on clock nets: [place_diodes 1]"
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental
+puts "antenna diodes on other nets: [place_diodes 0]"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion.rpt
 

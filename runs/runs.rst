@@ -229,5 +229,15 @@ named in the run's record.
      - 0
      - routing, DRC and LVS clean (sign-off); verdict OPEN
      - 786,952 cell area (sign-off)
+   * - clock diodes outside the incremental routing, the ECO's routing session on
+       ``runO``'s database after its hold sessions (``runQ``, 6 threads)
+     - ECO database, own extraction and timing, no sign-off
+     - 34,379 after synthesis
+     - -0.435 (own timing, func, slow, extracted)
+     - not read
+     - +0.122 slow, +0.106 typical, +0.082 fast (own timing, func)
+     - 0
+     - router 0 violations, antenna check 0
+     - not read
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

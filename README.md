@@ -92,6 +92,14 @@ The runs of rounds seven to nine, all on 2026-12-24 (runs/closure.rst):
 | `runO`, 888b5aa from the ECO on | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | FAIL: electrical (row left in pending), rebuilt |
 | `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | OPEN |
 
+The head of the repository adds one ECO change after `runP`: the diodes that the routed
+antenna check asks for on clock nets are placed outside the incremental global routing, so
+the clock nets keep their routes. Its one run, `runQ` (the ECO's routing session on
+`runO`'s database, without sign-off), read hold at +0.082 ns at fast, +0.106 ns at typical
+and +0.122 ns at slow in func, against -0.100, -0.038 and +0.098 ns in `runP`, with setup
+at -0.435 ns, by the same timing session that gives sign-off's figure on `runO`'s database.
+It has not been through `make signoff`.
+
 `runM`'s `rtl` failure came with a second, optimised read of the RTL that the check made in
 that run alone (runs/closure.rst, round nine); `runN` to `runP` pass the check.
 
