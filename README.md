@@ -104,8 +104,8 @@ It has not been through `make signoff`.
 that run alone (runs/closure.rst, round nine); `runN` to `runP` pass the check.
 
 `make test` passed through `.ci/run` on a fresh clone of 1bea0df with an empty home folder
-(6 of 6, 890 s, with sign-off runs beside it); later commits change the pending list and
-the documents only.
+(6 of 6, 890 s, with sign-off runs beside it); later commits change the pending list, the
+documents and the ECO stage, which CI does not run.
 
 ## Layout of the repository
 
