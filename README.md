@@ -77,8 +77,8 @@ the lanes and the hysteresis partial sums), hold at fast and typical (scan-data 
 capture clock moves when the ECO's antenna diodes reroute the top of a clock tree after the
 hold repair), clock slew on 5 register pins, and the own checks for clock insertion, clock
 skew and the scan share of wire. runs/closure.rst lists the attempts on each of these.
-The scan share of wire has had two of the three attempts that the closure milestone asks
-for, so the milestone is not finished. No run with `--release` was made, since the design
+The scan share of wire has had two well-founded attempts, where the closure work calls for
+three before a target may stand as missed, so closure is not finished. No run with `--release` was made, since the design
 is not signed off; release 1.1 (runs/release_1.1.rst) is the last release.
 
 The runs of rounds seven to nine, all on 2026-12-24 (runs/closure.rst):
