@@ -83,7 +83,7 @@ $(STAGES)/scan_order: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/cts: FORCE
-	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 # Hold repair, one session for each mode and corner
 HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:fast \
@@ -98,13 +98,13 @@ $(STAGES)/hold: FORCE
 	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES),$(HOLD_STEPS))
 
 $(STAGES)/global_route: FORCE
-	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
 
 $(STAGES)/eco: FORCE
-	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(ECO_HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(ECO_HOLD_STEPS))
 
 $(STAGES)/final: FORCE
 	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))

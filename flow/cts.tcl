@@ -407,6 +407,7 @@ puts "nets with the trunk rule: [join [lsort -unique $trunk]]"
 # Port budgets and the generated clock follow the tree, so the SDC is read
 # again with propagated clocks before any repair.
 detailed_placement
+optimize_mirroring
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -430,6 +431,7 @@ report_clock_skew
 # 3.49 ns and the lane 0 registers that take its read data at 2.75 ns. Each
 # pass routes what it changed again.
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/placement_procs.tcl
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
@@ -441,8 +443,9 @@ set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
 puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 foreach pass {1 2} {
     global_route -start_incremental
+    set before [placed_masters]
     balance_clock_tree $block [$block findNet $distribution_net] $target sg13g2_buf_2 0.15
-    detailed_placement
+    legalize_changed $before
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
@@ -591,6 +594,7 @@ foreach name $link_out {
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/9_1_eco_work.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
+source $::env(FLOW_DIR)/placement_procs.tcl
 set block [ord::get_db_block]
 
 set connections [dict create]
@@ -150,12 +151,13 @@ global_route -start_incremental
 # coef_bank_4 A_MEN, which that pass had left alone. The same pass therefore
 # runs again on the routed extraction of the slow corner; the estimates take
 # over again for the setup repair.
+set before [placed_masters]
 read_spef $build/9_1_eco_routed_slow.spef
 source $::env(FLOW_DIR)/sram_pins.tcl
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
-detailed_placement
+legalize_changed $before
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/7_hold.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
+source $::env(FLOW_DIR)/placement_procs.tcl
 set_propagated_clock [all_clocks]
 
 # Layer capacity
@@ -34,18 +35,20 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setDoNotTouch 0
     }
 }
+set before [placed_masters]
 repair_design
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
 global_route -start_incremental
 source $::env(FLOW_DIR)/sram_pins.tcl
-detailed_placement
+legalize_changed $before
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+set before [placed_masters]
 repair_timing -setup -setup_margin 0.0
 global_route -start_incremental
-detailed_placement
+legalize_changed $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas

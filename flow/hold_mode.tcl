@@ -84,6 +84,8 @@ if {[info exists ::env(ECO)]} {
     foreach inst $existing {
         $inst setPlacementStatus PLACED
     }
+} else {
+    optimize_mirroring
 }
 check_placement -verbose
 
