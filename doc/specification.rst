@@ -677,6 +677,24 @@ a core flop. Each scan input passes an AND with ``test_mode`` (``scan_in_gate_k`
 scan input. The script writes the scan-inserted netlist and a chain order file that lists
 every chain element by position, clock and location.
 
+After detailed placement a second script (``flow/scan_reorder.tcl`` and
+``flow/scan_reorder.py``) orders each band again on the legal placement. A link costs the
+distance from one flop's ``Q`` to the next flop's ``SCD``. Each band starts from a
+nearest-neighbour walk or a serpentine, whichever is shorter, and is improved by 2-opt
+reversals and single moves with both ends fixed. The same script rebuilds the scan enable
+as a planned tree from the ``rx_valid`` pad: the spanning tree of all ``SCE`` pins is cut
+into parts of at most eight loads, each part's buffer stands on its top sink, and a trunk
+of clustered buffers feeds the part heads. Every buffer is sized until the slew on its
+net is under 0.5 ns at the slow corner.
+
+The placer then mirrors cells about their vertical axis wherever that shortens their nets.
+A scan flop's ``Q`` and ``SCD`` sit on opposite sides of the cell, so the chains gain most
+from this (on round nine's tree database it took the links from 103 to 81 mm and the
+scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may move back
+in its row's orientation, so each stage before routing mirrors again after it legalizes,
+and a legalization inside an open global routing (tree balancing, global-route repair, the
+ECO's setup repair) moves only the cells that the step before it added or resized.
+
 Wherever a chain passes from one clock domain to another, the script inserts an
 ``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the
 data moves on half a tester period after the launching edge. No chain ends on the first
