@@ -6,13 +6,51 @@
 # nets over 50 fF, 1.09 over all 47,092 signal nets), and the worst setup
 # slack read -0.33 ns on the estimate against -0.67 ns extracted. So each
 # session scales the platform's capacitances by its corner's factor, as
-# sign-off does, and keeps the resistances.
+# sign-off does.
+#
+# The platform's layer resistances are fitted values, 4.9 times the kit's sheet
+# resistance on Metal2 and 3.0 times on Metal3. On round nine's routed database
+# the global-route estimate put the clock sinks 0.13 to 0.70 ns (5th to 95th
+# percentile) after the extraction, the most on the longest branches
+# (clknet_1_1_0_clk_p2c_regs: 0.89 ns of wire delay against 0.55 ns). The
+# SRAM leaves, placed early on that estimate, came out late: at sign-off
+# coef_bank_2 was clocked at 3.51 ns and the lane 0 registers that take its
+# read data at 3.17 ns. With the technology LEF's sheet resistance over the
+# minimum width, and its 20 ohm a cut, the spread is 0.01 to 0.26 ns, so Metal2
+# to Metal5 and their vias take the LEF's values. The placement estimate
+# (set_wire_rc) keeps the platform's value.
+# set_layer_rc also writes its values into the database's layers, so the
+# kit's figures are read from the technology LEF itself. The extraction reads
+# neither (round nine's routed database gave the same SPEF with either set).
+proc kit_resistance {name} {
+    set file [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+    set text [read $file]
+    close $file
+    if {![regexp "\nLAYER $name\n(.*?)\nEND $name\n" $text -> body]} {
+        error "no layer $name in the technology LEF"
+    }
+    set body "\n$body"
+    # set_layer_rc takes kohm per micron, or kohm a cut
+    if {[regexp {\n\s*TYPE\s+CUT\s*;} $body]} {
+        if {![regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            error "no cut resistance for $name in the technology LEF"
+        }
+        return [expr {$ohms / 1000.0}]
+    }
+    if {![regexp {\n\s*RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)\s*;} $body -> per_square]
+            || ![regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} $body -> width]} {
+        error "no sheet resistance or width for $name in the technology LEF"
+    }
+    return [expr {$per_square / $width / 1000.0}]
+}
+
 proc source_wire_rc {corner} {
     set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
     set file [open $::env(PLATFORM_DIR)/setRC.tcl]
     set text [read $file]
     close $file
     set scaled 0
+    set from_kit 0
     foreach line [split $text \n] {
         if {[regexp {^\s*(#.*)?$} $line]} {
             continue
@@ -24,10 +62,18 @@ proc source_wire_rc {corner} {
             set line "$head[expr {$capacitance * $scale}]$tail"
             incr scaled
         }
+        if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(Metal[2-5]|Via[1-4])\s} $line -> kind name]} {
+            set line [regsub -- {-resistance\s+\S+} $line "-resistance [kit_resistance $name]"]
+            incr from_kit
+        }
         eval $line
+    }
+    if {$from_kit != 8} {
+        error "setRC.tcl: $from_kit of the 8 layers Metal2 to Metal5 and Via1 to Via4 found"
     }
     if {$scaled == 0} {
         error "setRC.tcl: no capacitance found to scale"
     }
-    puts "wire RC: $scaled capacitances of setRC.tcl scaled by $scale for the $corner corner"
+    puts "wire RC: $scaled capacitances of setRC.tcl scaled by $scale for the $corner corner,\
+        resistances of Metal2 to Metal5 and Via1 to Via4 from the technology LEF"
 }
