@@ -963,8 +963,11 @@ board fixes the pad. We build the tree in four parts, each from a query on the d
   under 100 ps, so the repeaters stand 450 um apart, five of them in all.
 * Below the distribution point, OpenROAD's tree builder lays a balanced H-tree over the
   whole core, with leaves of at most eight sinks and a buffer every 450 um along the
-  branches. The trunk and the first three levels below it take a double-width,
-  double-spacing rule. ``clk_rx``, ``clk_spi`` and ``clk_tck`` get trees of their own from
+  branches. Every tree buffer whose net spans more than 300 um (half perimeter of its
+  pins) is then a ``buf_16``, since a ``buf_8`` into 600 fF gives 0.44 ns of slew at the
+  slow corner. The builder leaves some registers on branch nets beside leaf buffers; each
+  moves to the nearest leaf net with room within 100 um. The trunk and the first three
+  levels below it take a double-width, double-spacing rule. ``clk_rx``, ``clk_spi`` and ``clk_tck`` get trees of their own from
   their pads, and any clock net with more than eight loads is split by position behind
   buffers of its driver's kind, because the IHP Liberty limits every pin to a fanout of 8.
 * The seven functional clock gates are cloned before the tree is built, one clone for at
@@ -977,6 +980,9 @@ board fixes the pad. We build the tree in four parts, each from a query on the d
 * The builder's branches arrive up to 1.2 ns apart, so every branch that is early by
   more than one stage gets ``buf_2`` stages ahead of it, from the top of the tree down,
   until its latest sink is within a stage of the 95th percentile of all sink arrivals.
+  The arrivals come from a global routing of the placed design, with the technology
+  LEF's resistance for Metal2 to Metal5 and their vias (the platform's fitted values
+  read long branches up to 0.76 ns later than the extraction of the same routing).
 
 The delay budget is set from the Liberty at the slow corner. The measured column comes
 from the placed tree of the trial build on the RTL-freeze netlist (placement parasitics,
@@ -997,7 +1003,7 @@ no derate); the routed figures are in the README.
      - 0.15 ns a stage, 1.17 ns measured at the distribution point
    * - Distribution, the builder's H-tree to the leaf buffers
      - 1.10 ns
-     - six levels of ``buf_8`` at 0.12 to 0.20 ns
+     - six levels of ``buf_8``, or ``buf_16`` on long nets, at 0.12 to 0.20 ns
    * - Leaf buffer, or leaf buffer and gate clone
      - 0.55 ns
      - 0.25 ns for a leaf, 0.25 ns for a clone
@@ -1010,8 +1016,8 @@ no derate); the routed figures are in the README.
 
 The skew allowance is 0.6 ns over every ``clk_core`` sink, SRAM clock pins included. Of
 that, the placed tree takes up to 0.4 ns (0.37 ns measured, most of it a few registers on
-branching nets that stay one stage early), which leaves 0.2 ns for routing and for the
-difference between placed and extracted wires.
+branching nets that stayed one stage early and now move to leaves), which leaves 0.2 ns
+for routing and for the difference between placed and extracted wires.
 
 .. list-table::
    :header-rows: 1

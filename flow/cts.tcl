@@ -193,6 +193,73 @@ foreach root $tree_nets {
 }
 puts "fanout splits: $split_count buffers"
 
+# Registers on branch nets
+# The builder's clustering leaves some registers over, and it hangs them on
+# the branch nets of its H-tree beside the leaf buffers. In round nine lane 2's
+# coef_acc_rdata[9] sat so on a level-6 net with 1.5 mm of wire and saw 247 ps
+# of clock slew at typical. Each such register, or clock gate, moves to the
+# leaf net nearest to it that has room, and so gets the depth and the short
+# wire of the registers around it.
+set branch_moves 0
+set branch_left 0
+foreach root $tree_nets {
+    set leaves {}
+    set branch_sinks {}
+    foreach net [tree_nets_below [$block findNet [$root getName]]] {
+        set buffers 0
+        set sinks {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} {
+                continue
+            }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                incr buffers
+                continue
+            }
+            lappend sinks $iterm
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        if {$buffers == 0} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                lappend leaves [list $net [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+            }
+        } else {
+            lappend branch_sinks {*}$sinks
+        }
+    }
+    foreach iterm $branch_sinks {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance [expr {100 * $micron}]
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance < $best_distance && [net_loads $net] < 8} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            incr branch_left
+            puts "left on its branch net: [[$iterm getInst] getName] on [[$iterm getNet] getName]"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr branch_moves
+    }
+}
+puts "registers moved from branch nets to leaves: $branch_moves, left: $branch_left"
+
 # Buffer placement
 # The builder puts each of its buffers at its H-tree point, and where that
 # point falls on a macro it moves the buffer out, often to the central channel.
@@ -386,6 +453,42 @@ dict for {key iterms} $pins_by_macro {
         [expr {$best_distance / double($micron)}]]
     incr leaf_index
 }
+
+# Tree buffer sizes
+# The builder drives every level with a buf_8, and its upper levels span up to
+# 1.6 mm. In round nine clkbuf_4_3_0_clk_p2c_regs drove 604 fF with a slew of
+# 0.44 ns at the slow corner, the buffer below it then took 0.70 ns, and the
+# worst path's clock reached its register at 3.70 ns. Every tree buffer whose
+# net spans more than 300 um (half perimeter of its pins) becomes a buf_16.
+set upsized 0
+foreach root $tree_nets {
+    foreach net [tree_nets_below [$block findNet [$root getName]]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+        if {$span > 300} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+            incr upsized
+        }
+    }
+}
+puts "tree buffers sized up to buf_16: $upsized"
 
 # Trunk rule
 # The trunk and the first levels below the distribution point carry the whole
