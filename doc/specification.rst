@@ -692,8 +692,9 @@ A scan flop's ``Q`` and ``SCD`` sit on opposite sides of the cell, so the chains
 from this (on round nine's tree database it took the links from 103 to 81 mm and the
 scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may move back
 in its row's orientation, so each stage before routing mirrors again after it legalizes,
-and a legalization inside an open global routing (tree balancing, global-route repair, the
-ECO's setup repair) moves only the cells that the step before it added or resized.
+a legalization inside an open global routing (tree balancing, global-route repair, the
+ECO's setup repair) moves only the cells that the step before it added or resized, and
+every antenna repair places its diodes with all other cells locked.
 
 Wherever a chain passes from one clock domain to another, the script inserts an
 ``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the

@@ -52,7 +52,7 @@ legalize_changed $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas_locked sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas
 
 # Timing with routed estimates

@@ -32,3 +32,25 @@ proc legalize_changed {before} {
     }
     puts "legalized with [llength $locked] cells locked"
 }
+
+# Antenna repair with the placed cells locked
+# repair_antennas legalizes every movable cell when it places its diodes, and so
+# puts each one back in its row's orientation: on a tree database of round ten
+# the mirrored cells went from 21,609 to 73, and in that run's global routing
+# stage the chain links lost what the mirroring had gained. On a routed
+# database it would also move pins under their wires. Every placed cell is
+# locked around the repair, so only the new diodes move.
+proc repair_antennas_locked {args} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set result [repair_antennas {*}$args]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $result
+}
