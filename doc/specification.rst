@@ -683,8 +683,9 @@ distance from one flop's ``Q`` to the next flop's ``SCD``. Each band starts from
 nearest-neighbour walk or a serpentine, whichever is shorter, and is improved by 2-opt
 reversals and single moves with both ends fixed. The same script rebuilds the scan enable
 as a planned tree from the ``rx_valid`` pad: the spanning tree of all ``SCE`` pins is cut
-into parts of at most eight loads, each part's buffer stands on its top sink, and a trunk
-of clustered buffers feeds the part heads. Every buffer is sized until the slew on its
+into parts of at most eight loads, and each part's buffer stands on its top sink. No more
+than 16 part buffers stand in a row, and the first of each row (a head) hangs on the
+spanning tree of the root and the heads, with a trunk buffer at each head. Every buffer is sized until the slew on its
 net is under 0.5 ns at the slow corner.
 
 The placer then mirrors cells about their vertical axis wherever that shortens their nets.

@@ -600,26 +600,55 @@ for part in range(len(tops)):
     for child in part_children[part]:
         part_buffers[child][0].findITerm("A").connect(net)
 
-level_items = [(part_buffers[part][0], points[tops[part]]) for part in heads_list]
-levels = 0
+# Trunk
+# The heads hang on a spanning tree from the root, with a trunk buffer at each
+# head that drives the head and the trunk buffers below it. In round ten the
+# heads were fed by two levels of clustered buffers, and those star nets took
+# 15.3 mm, against 8.4 mm for the spanning tree of the root and the heads.
 root_location = point(root)
+trunk_points = numpy.vstack([root_location] + [points[tops[part]] for part in heads_list])
+_, trunk_parent = spanning_tree(trunk_points)
+trunk_children = [[] for _ in trunk_points]
+for node in range(1, len(trunk_points)):
+    trunk_children[trunk_parent[node]].append(node)
 trunk_nets = []
-while True:
-    levels += 1
-    item_points = numpy.array([location for _, location in level_items])
-    groups = split(numpy.arange(len(level_items)), item_points, arguments.fanout)
-    next_items = []
-    for number, group in enumerate(groups):
-        centre = numpy.median(item_points[group], 0) if len(groups) > 1 else root_location
-        inst, net = new_buffer(f"trunk{levels}", number, centre)
-        for member in group:
-            level_items[member][0].findITerm("A").connect(net)
-        next_items.append((inst, centre))
-        trunk_nets.append((net, centre))
-    level_items = next_items
-    if len(level_items) == 1:
-        break
-level_items[0][0].findITerm("A").connect(root.getNet())
+trunk_count = 0
+
+
+def trunk_buffer(location):
+    global trunk_count
+    inst, net = new_buffer("trunk", trunk_count, location)
+    trunk_count += 1
+    trunk_nets.append((net, location))
+    return inst, net
+
+
+trunk_feed = {0: root.getNet()}
+depth = [0] * len(trunk_points)
+order = [0]
+for node in order:
+    order += trunk_children[node]
+for node in order:
+    inst, net = trunk_buffer(trunk_points[node])
+    inst.findITerm("A").connect(trunk_feed[node])
+    loads_here = [("trunk", child) for child in trunk_children[node]]
+    if node > 0:
+        loads_here.append(("head", heads_list[node - 1]))
+    # Past the fanout limit a second buffer at the same place takes the rest
+    room = arguments.fanout
+    for number, (kind, item) in enumerate(loads_here):
+        if room == 1 and number < len(loads_here) - 1:
+            extra, extra_net = trunk_buffer(trunk_points[node])
+            extra.findITerm("A").connect(net)
+            net = extra_net
+            room = arguments.fanout
+        room -= 1
+        if kind == "head":
+            part_buffers[item][0].findITerm("A").connect(net)
+        else:
+            trunk_feed[item] = net
+            depth[item] = depth[node] + 1
+levels = max(depth)
 
 # Repeaters
 # Trunk loads lie up to 2 mm from their driver, and the wire resistance alone
@@ -656,7 +685,7 @@ for part in heads_list:
         current, level = stack.pop()
         depths.append(level)
         stack += [(child, level + 1) for child in part_children[current]]
-print(f"scan enable tree: {len(tops)} leaf buffers, {len(heads_list)} heads, {levels} trunk levels, "
+print(f"scan enable tree: {len(tops)} leaf buffers, {len(heads_list)} heads, trunk {levels} buffers deep, "
       f"{repeaters} repeaters, "
       f"{buffer_count} buffers, up to {max(depths)} leaf buffers in a row, "
       f"sink spanning tree {spanning_tree(sink_points)[0] / 1000:.1f} mm")
