@@ -153,7 +153,9 @@ global_route -start_incremental
 # over again for the setup repair.
 set before [placed_masters]
 read_spef $build/9_1_eco_routed_slow.spef
-source $::env(FLOW_DIR)/sram_pins.tcl
+with_placed_cells_locked {
+    source $::env(FLOW_DIR)/sram_pins.tcl
+}
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
@@ -167,7 +169,9 @@ report_tns
 # Antennas of the new routing
 # A margin of 20% left 25 nets over the ratio after detailed routing in the
 # closing run (worst 223 on Metal3), so the estimate keeps a margin of 40%.
-repair_antennas_locked sg13g2_antennanp -iterations 8 -ratio_margin 40
+with_placed_cells_locked {
+    repair_antennas sg13g2_antennanp -iterations 8 -ratio_margin 40
+}
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 
@@ -204,7 +208,9 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     remove_fillers
-    repair_antennas_locked sg13g2_antennanp -iterations 3 -ratio_margin 10
+    with_placed_cells_locked {
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    }
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     check_placement
     detailed_route -output_drc $build/reports/eco_drc_antenna_$round.rpt -verbose 1

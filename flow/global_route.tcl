@@ -41,7 +41,9 @@ foreach inst $kept {
     $inst setDoNotTouch 1
 }
 global_route -start_incremental
-source $::env(FLOW_DIR)/sram_pins.tcl
+with_placed_cells_locked {
+    source $::env(FLOW_DIR)/sram_pins.tcl
+}
 legalize_changed $before
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -52,7 +54,9 @@ legalize_changed $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas
-repair_antennas_locked sg13g2_antennanp -iterations 5 -ratio_margin 20
+with_placed_cells_locked {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+}
 check_antennas
 
 # Timing with routed estimates

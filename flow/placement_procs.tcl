@@ -33,14 +33,16 @@ proc legalize_changed {before} {
     puts "legalized with [llength $locked] cells locked"
 }
 
-# Antenna repair with the placed cells locked
-# repair_antennas legalizes every movable cell when it places its diodes, and so
-# puts each one back in its row's orientation: on a tree database of round ten
-# the mirrored cells went from 21,609 to 73, and in that run's global routing
-# stage the chain links lost what the mirroring had gained. On a routed
-# database it would also move pins under their wires. Every placed cell is
-# locked around the repair, so only the new diodes move.
-proc repair_antennas_locked {args} {
+# A step with every placed cell locked
+# repair_antennas, and insert_buffer with a location as the SRAM pin pass uses
+# it, legalize every movable cell, and so put each one back in its row's
+# orientation: on a tree database of round ten the mirrored cells went from
+# 21,609 to 73 in the antenna repair and to 2 in the SRAM pin pass, and in that
+# run's global routing stage the chain links lost what the mirroring had
+# gained. On a routed database they would also move pins under their wires.
+# The placed cells are therefore locked around such a step, so only the cells
+# that it adds move.
+proc with_placed_cells_locked {body} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -48,9 +50,9 @@ proc repair_antennas_locked {args} {
             lappend locked $inst
         }
     }
-    set result [repair_antennas {*}$args]
+    set code [catch {uplevel 1 $body} result options]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    return $result
+    return -options $options $result
 }
