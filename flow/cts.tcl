@@ -674,6 +674,117 @@ foreach entry $moved {
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew
+
+# Useful skew on the capture leaves
+# The SRAMs' read data leaves 6.8 ns after their clock at the slow corner, and
+# the registers that take it bind setup. On ctsT's routed database lane 0's
+# access_half[11] missed by 0.53 ns, clocked at 2.56 ns against 2.87 ns at
+# coef_bank_2 and 3.17 ns at the latest sink, while the paths out of the lanes'
+# access_half registers had 3.4 ns in hand. So a leaf whose registers miss
+# setup as captures, and whose registers' own outputs have slack to give, gets
+# buf_2 stages ahead of it, as many as bring its captures to the margin, but
+# never more than the outputs can give or than leaves it later than the latest
+# core sink. SRAM leaves are left alone. The hold repair follows.
+set skew_margin 0.1
+set latest_sink [lindex [clock_sink_arrivals [$block findNet $distribution_net]] end]
+set skewed 0
+set skew_stages 0
+set leaf_nets $core_nets
+foreach net $core_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set gated [[[$iterm getInst] findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                lappend leaf_nets $gated
+            }
+        }
+    }
+}
+set candidates {}
+set worst_capture 1e30
+foreach net $leaf_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set node [$driver getInst]
+    set master [[$node getMaster] getName]
+    if {[string match sram_clock_leaf_* [$node getName]]
+            || !([string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1")} {
+        continue
+    }
+    # Registers on the node's output
+    set capture 1e30
+    set launch 1e30
+    set late -1e30
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+            continue
+        }
+        set name [$cell getName]
+        set d_pin [get_pins -quiet $name/D]
+        set q_pin [get_pins -quiet $name/Q]
+        if {$d_pin eq "" || $q_pin eq ""} {
+            continue
+        }
+        incr registers
+        foreach {pin variable} [list $d_pin capture $q_pin launch] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                set $variable [expr {min([set $variable], $slack)}]
+            }
+        }
+        set late [expr {max($late, [get_property [get_pins $name/CLK] arrival_max_rise])}]
+    }
+    if {$registers == 0} {
+        continue
+    }
+    set worst_capture [expr {min($worst_capture, $capture)}]
+    if {$capture >= $skew_margin} {
+        continue
+    }
+    set stages [expr {int(ceil(($skew_margin - $capture) / 0.15))}]
+    set stages [expr {min($stages, int(floor(($launch - $skew_margin) / 0.15)))}]
+    set stages [expr {min($stages, int(floor(($latest_sink - $late) / 0.15)))}]
+    if {$stages >= 1} {
+        lappend candidates [list $node $master $stages]
+        puts [format "useful skew: %s, captures %.3f ns, outputs %.3f ns, latest %.3f ns, %d stages" \
+            [$node getName] $capture $launch $late $stages]
+    }
+}
+puts [format "useful skew: worst capture slack on the leaves %.3f ns" $worst_capture]
+# insert_buffer on the global-route estimate stops with EST-0104 or crashes in
+# insertBufferPostProcess, so the placement estimate is taken first
+estimate_parasitics -placement
+if {[llength $candidates] > 0} {
+    global_route -start_incremental
+    set before [placed_masters]
+    foreach candidate $candidates {
+        lassign $candidate node master stages
+        set input [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+        lassign [[$node findITerm $input] getAvgXY] found x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$node getName]/$input] \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name useful_skew -net_name useful_skew_net
+        }
+        incr skewed
+        incr skew_stages $stages
+    }
+    legalize_changed $before
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
+    puts [format "core clock sinks after the useful skew, routed estimate: %d from %.3f to %.3f ns" \
+        [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+puts "useful skew: $skewed leaves, $skew_stages stages"
+report_clock_skew
 # The repairs below work on the placement estimate, as before
 estimate_parasitics -placement
 
