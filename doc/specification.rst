@@ -695,8 +695,8 @@ scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may 
 in its row's orientation, so each stage before routing mirrors again after it legalizes,
 a legalization inside an open global routing (tree balancing, global-route repair, the
 ECO's setup repair) moves only the cells that the step before it added or resized. The
-antenna repairs and the SRAM pin pass run with every placed cell locked, because they
-legalize every movable cell themselves.
+antenna repairs and the SRAM pin pass run with every placed cell locked, because each of
+them puts every movable cell back in its row's orientation.
 
 Wherever a chain passes from one clock domain to another, the script inserts an
 ``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the

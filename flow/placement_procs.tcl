@@ -34,11 +34,10 @@ proc legalize_changed {before} {
 }
 
 # A step with every placed cell locked
-# repair_antennas, and insert_buffer with a location as the SRAM pin pass uses
-# it, legalize every movable cell, and so put each one back in its row's
-# orientation: on a tree database of round ten the mirrored cells went from
-# 21,609 to 73 in the antenna repair and to 2 in the SRAM pin pass, and in that
-# run's global routing stage the chain links lost what the mirroring had
+# repair_antennas and the SRAM pin pass put every movable cell back in its
+# row's orientation: on a tree database of round ten the mirrored cells went
+# from 21,609 to 73 in the antenna repair and to 2 in the SRAM pin pass, and in
+# that run's global routing stage the chain links lost what the mirroring had
 # gained. On a routed database they would also move pins under their wires.
 # The placed cells are therefore locked around such a step, so only the cells
 # that it adds move.

@@ -239,5 +239,35 @@ named in the run's record.
      - 0
      - router 0 violations, antenna check 0
      - not read
+   * - round ten: the ECO of 1bde60f (clock-net diodes outside the incremental routing) on
+       ``runP``'s routed database (``runR``, 6969d6f, 6 threads)
+     - GDS, full sign-off run
+     - 34,379 after synthesis
+     - -0.435 (sign-off, func, slow, extracted)
+     - -12.3 (sign-off, func, slow)
+     - passes in every mode and corner (sign-off)
+     - 0
+     - routing, DRC and LVS clean (sign-off); rebuilt failed on the committed models
+     - 787,050 cell area (sign-off)
+   * - round ten on a clean clone, mirroring kept after the tree (``runS``, 45770b0, 8
+       threads), stopped in the ECO
+     - detailed routing, own extraction and timing
+     - 34,379 after synthesis
+     - -0.779 (own timing, func, slow, before the ECO)
+     - not read
+     - -0.199 fast (own timing, before the ECO)
+     - 0
+     - not checked
+     - not read
+   * - round ten's tree and wire resistance (4b43e0e) from global placement on ``runP``'s
+       synthesis (``ctsT``, 4 threads to detailed routing)
+     - detailed routing, own extraction and timing
+     - 34,379 after synthesis
+     - -0.526 (own timing, func, slow, before the ECO)
+     - not read
+     - -0.334 fast (own timing, before the ECO)
+     - 0
+     - not checked
+     - not read
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.
