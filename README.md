@@ -24,16 +24,16 @@ um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from round nine's run: `make signoff` on a clean clone of commit 88cf7aa with
-an empty build folder and `THREADS=8`, build folder `runP`, from 22:03 on 2026-12-24
-(runs/closure.rst, round nine). Its hand-off views equal those committed in 1bea0df, which
-came from `runO` (the same ECO on the same routed database), and its sign-off ran at commit
-0f66b6e, which removed the electrical row from signoff/pending; neither commit changes an
-input of the flow, so `make` rebuilt nothing for them. **The design is not signed off:
-the verdict was `SIGNOFF OPEN bobbinet (not signed off): 27 passed; open: slack, clocks`.** No check failed; the open ones fail only on items listed in
-signoff/pending. `make signoff` then failed on the own checks for clock insertion, clock
-skew and the scan share of wire, which signoff/pending also lists. runs/signoff.csv is
-that run's record.
+Figures come from round ten's sign-off run `runR`: the ECO stage of commit 1bde60f (in the
+checkout at 6969d6f) on the routed database of round nine's clean run `runP` (commit
+88cf7aa), with `make signoff` at `THREADS=6` (runs/closure.rst, round ten). It is not a
+run from a clean checkout; the last such run is `runP`, whose record runs/signoff.csv
+still is. **The design is not signed off: the verdict was `SIGNOFF FAIL bobbinet (not
+signed off): 26 passed; failed: rebuilt; open: slack, clocks`.** The rebuilt check failed
+on the three Liberty models, which were committed from round nine and differ by about
+0.02 ns; `runR`'s models are now committed (96eabbf). The open checks fail only on items
+listed in signoff/pending, and `make signoff` then failed on the own checks for clock
+insertion, clock skew and the scan share of wire, which signoff/pending also lists.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -45,67 +45,74 @@ that run's record.
 | mutants caught, all / control | 85% / 70% | 90.0% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -0.429 ns (func, mbist and jtag at slow, 95 endpoints; SRAM read data into the lanes) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | -0.100 ns at fast and -0.038 ns at typical in every mode, 35 to 45 endpoints; passes at slow | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.651 / 0.958 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 247 ps, 5 pins | sign-off `clocks` |
+| setup, every mode and corner | 0 ns | -0.435 ns (func, mbist and jtag at slow, 104 endpoints; hysteresis partial sums and SRAM read data into the lanes) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | passes | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.638 / 0.962 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 245 ps, 5 pins | sign-off `clocks` |
 | SRAM pin load / slew | 64 fF / Liberty | all within | sign-off `electrical` |
 | hold buffers | 10% of cell area | 2.89% | `scripts/hold_buffer_area.py` |
 | scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.78% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.170% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.110% / 0.106% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 37.89 mW | sign-off `power` |
+| scan nets share of wire | 5% | 5.77% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.169% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.110% / 0.108% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 37.90 mW | sign-off `power` |
 | antennas | none | none | sign-off `antenna` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in that run: rebuilt (the committed views), design, bench, coverage, mutants,
-gate-level bench (BIST and TAP on the final netlist), size, equivalence, RTL match,
-structure, crossings, placement, macros, routing, power, grid, IR, antennas, DRC, LVS,
-corners, parasitics, electrical (SRAM pin loads and slews included), SDC, constraint and
-exception checks, the goals (die area, no signal wire on the top metals), and the own
+Closed in that run: design, bench, coverage, mutants, gate-level bench (BIST and TAP on
+the final netlist), size, equivalence, RTL match, structure, crossings, placement,
+macros, routing, power, grid, IR, antennas, DRC, LVS, corners, parasitics, electrical
+(SRAM pin loads and slews included), SDC, constraint and exception checks, the goals (die
+area, no signal wire on the top metals), hold in every mode and corner, and the own
 checks for the four-state reset, the scan shift simulation, chain balance, hold-buffer
 area, IR in scan shift and MBIST, and the floorplan. Port budgets and port skew pass in
 every mode.
 
-Open, each in signoff/pending with its figure and cause: setup slack (SRAM read paths into
-the lanes and the hysteresis partial sums), hold at fast and typical (scan-data paths whose
-capture clock moves when the ECO's antenna diodes reroute the top of a clock tree after the
-hold repair), clock slew on 5 register pins, and the own checks for clock insertion, clock
-skew and the scan share of wire. runs/closure.rst lists the attempts on each of these.
-The scan share of wire has had two well-founded attempts, where the closure work calls for
-three before a target may stand as missed, so closure is not finished. No run with `--release` was made, since the design
-is not signed off; release 1.1 (runs/release_1.1.rst) is the last release.
+Open, each in signoff/pending with its figure and cause: setup slack, clock slew on 5
+register pins, and the own checks for clock insertion, clock skew and the scan share of
+wire. runs/closure.rst lists the attempts on each of these. The third attempt on the scan
+share of wire is in the flow but has not reached a routed run, and the changes below have
+no sign-off yet, so closure is not finished. No run with `--release` was
+made, since the design is not signed off; release 1.1 (runs/release_1.1.rst) is the last
+release.
 
-The runs of rounds seven to nine, all on 2026-12-24 (runs/closure.rst):
+The head of the repository changes the flow after `runR`, and no sign-off run has the
+whole of it yet:
+
+- mirroring kept after the tree (45770b0), with the antenna repairs and the SRAM pin pass
+  run with every placed cell locked (c48b398, f5cbf1e), and the scan-enable trunk on the
+  spanning tree of its heads (5321e2a), for the scan share of wire;
+- the technology LEF's wire resistance for the global-route estimate (6978cf6), and
+  `buf_16` on long tree nets with the registers moved off branch nets (4b43e0e), for the
+  clock targets and setup;
+- useful skew on the leaves that capture SRAM read data (532a7d9), for setup.
+
+`ctsT` ran the flow of 4b43e0e from global placement to detailed routing: on its own
+extraction before the ECO it reads clock insertion 3.171 ns and clock slew 147 ps at
+typical with no pin over 150 ps, against 3.626 ns and 250 ps on `runP`'s routed database
+read the same way, and setup -0.526 ns against -0.441 ns. After its ECO hold passes,
+insertion reads 3.165 ns and clock slew 157 ps on 2 pins, but setup fell to -0.763 ns,
+because the ECO's hold sessions put about 2 ns of delay cells on a hysteresis path; its
+sign-off had not finished when this was written. It has neither the locked steps and the
+new scan-enable trunk nor the useful skew, which was run at the tree stage only (TNS
+-0.40 ns against -2.83 ns on the placement estimate).
+
+The runs of rounds eight to ten (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | SRAM pins over | verdict |
 |---|---|---|---|---|---|
-| `runK`, release 1.1 | -0.666 ns, 158 endpoints | -0.019 ns fast, 1 endpoint | 221 ps, 38 pins | 3 | OPEN |
-| `runL`, cfcd097, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: routing, drc, rebuilt |
-| `runM`, db6ca92, clean | -0.469 ns, 121 endpoints | -0.209 ns slow, -0.138 ns fast | 295 ps, 6 pins | 2 | FAIL: rtl, rebuilt |
 | `runN`, e1808df from the ECO on | -0.436 ns, 98 endpoints | -0.060 ns slow, -0.119 ns fast | 244 ps, 5 pins | 4 | FAIL: rebuilt |
 | `runO`, 888b5aa from the ECO on | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | FAIL: electrical (row left in pending), rebuilt |
 | `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | OPEN |
+| `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0 | FAIL: rebuilt (models) |
 
-The head of the repository adds one ECO change after `runP`: the diodes that the routed
-antenna check asks for on clock nets are placed outside the incremental global routing, so
-the clock nets keep their routes. Its one run, `runQ` (the ECO's routing session on
-`runO`'s database, without sign-off), read hold at +0.082 ns at fast, +0.106 ns at typical
-and +0.122 ns at slow in func, against -0.100, -0.038 and +0.098 ns in `runP`, with setup
-at -0.435 ns, by the same timing session that gives sign-off's figure on `runO`'s database.
-It has not been through `make signoff`.
-
-`runM`'s `rtl` failure came with a second, optimised read of the RTL that the check made in
-that run alone (runs/closure.rst, round nine); `runN` to `runP` pass the check.
-
-`make test` passed through `.ci/run` on a fresh clone of 1bea0df with an empty home folder
-(6 of 6, 890 s, with sign-off runs beside it); later commits change the pending list, the
-documents and the ECO stage, which CI does not run.
+`make test` passed through `.ci/run` on a fresh clone of 532a7d9 with an empty home folder
+(6 of 6, 975 s, with other runs beside it); the later commits change documents, the
+pending list and a comment in a flow file that CI does not run.
 
 ## Layout of the repository
 
