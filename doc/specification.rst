@@ -986,12 +986,6 @@ board fixes the pad. We build the tree in four parts, each from a query on the d
   The arrivals come from a global routing of the placed design, with the technology
   LEF's resistance for Metal2 to Metal5 and their vias (the platform's fitted values
   read long branches up to 0.76 ns later than the extraction of the same routing).
-* Useful skew comes last. A leaf whose registers miss setup as captures (within 0.1 ns)
-  gets further ``buf_2`` stages ahead of it, as many as bring them to that margin, but
-  no more than the paths out of the same registers can give, and never so many that the
-  leaf comes after the latest core sink. The SRAM read data binds here: it leaves the
-  macro 6.8 ns after its clock at the slow corner, and the lane registers that take it
-  have more than 3 ns in hand on their own outputs. SRAM leaves take no such stages.
 
 The delay budget is set from the Liberty at the slow corner. The measured column comes
 from the placed tree of the trial build on the RTL-freeze netlist (placement parasitics,
