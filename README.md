@@ -88,8 +88,7 @@ whole of it yet:
   spanning tree of its heads (5321e2a), for the scan share of wire;
 - the technology LEF's wire resistance for the global-route estimate (6978cf6), and
   `buf_16` on long tree nets with the registers moved off branch nets (4b43e0e), for the
-  clock targets and setup;
-- useful skew on the leaves that capture SRAM read data (532a7d9), for setup.
+  clock targets and setup.
 
 `ctsT` ran the flow of 4b43e0e from global placement to detailed routing: on its own
 extraction before the ECO it reads clock insertion 3.171 ns and clock slew 147 ps at
@@ -97,9 +96,11 @@ typical with no pin over 150 ps, against 3.626 ns and 250 ps on `runP`'s routed 
 read the same way, and setup -0.526 ns against -0.441 ns. After its ECO hold passes,
 insertion reads 3.165 ns and clock slew 157 ps on 2 pins, but setup fell to -0.763 ns,
 because the ECO's hold sessions put about 2 ns of delay cells on a hysteresis path; its
-sign-off had not finished when this was written. It has neither the locked steps and the
-new scan-enable trunk nor the useful skew, which was run at the tree stage only (TNS
--0.40 ns against -2.83 ns on the placement estimate).
+sign-off had not finished when this was written. It does not have the locked steps or the
+new scan-enable trunk. A useful-skew pass on the leaves that capture SRAM read data
+(532a7d9) took the tree stage's TNS from -2.83 to -0.40 ns on the placement estimate, but
+the global routing stage then failed on its tree (GRT-0232, routing congestion too high,
+in the SRAM pin pass), so it was reverted (bd9d92f).
 
 The runs of rounds eight to ten (runs/closure.rst):
 
@@ -112,7 +113,7 @@ The runs of rounds eight to ten (runs/closure.rst):
 
 `make test` passed through `.ci/run` on a fresh clone of 532a7d9 with an empty home folder
 (6 of 6, 975 s, with other runs beside it); the later commits change documents, the
-pending list and a comment in a flow file that CI does not run.
+pending list, a comment in a flow file and the tree stage, none of which CI runs.
 
 ## Layout of the repository
 
