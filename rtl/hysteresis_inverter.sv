@@ -96,6 +96,7 @@ module hysteresis_inverter #(
     logic [1:0]           issue_group;
     logic [4:0]           issue_pass;
     logic                 issue_half;
+    logic [4:0]           pass_row_shift;
     logic [6:0]           issue_index;
 
     logic       tag_valid [SELECT:SUM];
@@ -207,10 +208,13 @@ module hysteresis_inverter #(
         end
     end
 
+    // ROW_SHIFT is taken once a pass, since every group of an actuator scales the same row
+    // result and a register write between two groups would give the actuator two x.
     always_ff @(posedge gated_clk) begin
         if (result_valid) begin
-            issue_pass <= result_pass;
-            issue_half <= result_half;
+            issue_pass     <= result_pass;
+            issue_half     <= result_half;
+            pass_row_shift <= row_shift;
         end
     end
 
@@ -250,7 +254,7 @@ module hysteresis_inverter #(
 
     always_ff @(posedge gated_clk) begin
         select_result <= results[issue_lane*40 +: 40];
-        x_shift       <= $signed({select_result, 1'b0}) >>> row_shift;
+        x_shift       <= $signed({select_result, 1'b0}) >>> pass_row_shift;
         if (!x_inside) begin
             scaled_x <= {x_shifted[39], {15{~x_shifted[39]}}};
         end else if (x_top && x_round) begin
