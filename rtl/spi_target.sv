@@ -103,24 +103,25 @@ module spi_target (
 
     // Request toggle and holding register
     // These sit outside the CSn reset so that a request raised on the last edge survives CSn rising.
-    // When rst_n is released in mid-burst they may miss recovery against SCLK, which is harmless
-    // because the framing stays in reset and their inputs equal their reset values.
-    always_ff @(posedge spi_sclk or negedge rst_n) begin
-        if (!rst_n) begin
-            req_toggle <= 1'b0;
-            req_write  <= 1'b0;
-            req_addr   <= '0;
-        end else if (request_edge) begin
-            req_toggle <= !req_toggle;
-            req_write  <= write_mode;
-            req_addr   <= request_address;
-        end
-    end
-
+    // When rst_n is released in mid-burst the toggle may miss recovery against SCLK, which is
+    // harmless because the framing stays in reset and its input equals its reset value.
     always_ff @(posedge spi_sclk or negedge rst_n) begin
         if (!rst_n)
-            req_wdata <= '0;
-        else if (write_edge)
+            req_toggle <= 1'b0;
+        else if (request_edge)
+            req_toggle <= !req_toggle;
+    end
+
+    // The holding register has no reset. rst_n reaches these flops and the core's reset
+    // synchronizer with some skew, and a toggle that the reset flips can still be copied by the
+    // core before mem_block rises, so the copy must find the last request unchanged. That copy
+    // repeats a finished access or is blocked.
+    always_ff @(posedge spi_sclk) begin
+        if (request_edge) begin
+            req_write <= write_mode;
+            req_addr  <= request_address;
+        end
+        if (write_edge)
             req_wdata <= incoming;
     end
 

@@ -93,19 +93,19 @@ reason = "event toggles and slow levels, each through a two-flop sync_bit in the
 scheme = "qualified"
 from = ["u_core.u_spi_target.req_addr*", "u_core.u_spi_target.req_wdata*", "u_core.u_spi_target.req_write*"]
 modes = ["func", "scan_capture", "mbist", "jtag"]
-reason = "the SPI holding register stays unchanged from its request toggle until the next request, and the register file loads it only on a synchronized toggle edge"
+reason = "the SPI holding register has no reset and stays unchanged from its request toggle until the next request, and the register file loads it only on a synchronized toggle edge; a toggle that rst_n flips back copies the unchanged last request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_register_file.ack_rdata*"]
 modes = ["func", "scan_capture", "mbist", "jtag"]
-reason = "read data is held from its acknowledge toggle until after the next request, and the SPI target loads it only when the synchronized acknowledge matches its request"
+reason = "read data is held from its acknowledge toggle until after the next request, and the SPI target loads it only when the synchronized acknowledge matches its request; the core reset clears it at least two clk_core cycles after rst_n has put the SPI framing that loads it in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist_controller.pass*", "u_core.u_mbist_controller.fail*"]
 modes = ["func", "scan_capture", "mbist", "jtag"]
-reason = "BIST results stay steady from done until the next start, and the TAP captures them only while its synchronized done is set and no run is pending"
+reason = "BIST results stay steady from done until the next start, and the TAP captures them only while its synchronized done is set and no run is pending; the core reset clears them at least two clk_core cycles after rst_n has reset the TAP"
 
 [[crossing]]
 scheme = "other"
