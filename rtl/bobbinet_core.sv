@@ -80,6 +80,7 @@ module bobbinet_core #(
     logic        bist_pass;
     logic [13:0] bist_fail_status;
     logic        bist_start_toggle;
+    logic        bist_start_ack;
     logic        bist_en;
     logic        bist_op_valid;
     logic        bist_op_write;
@@ -98,6 +99,7 @@ module bobbinet_core #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .start_toggle  (bist_start_toggle),
+        .start_ack     (bist_start_ack),
         .bist_active   (bist_active),
         .busy          (bist_busy),
         .done          (bist_done),
@@ -124,6 +126,7 @@ module bobbinet_core #(
         .tdo               (tdo),
         .cg_override       (cg_override),
         .bist_start_toggle (bist_start_toggle),
+        .bist_start_ack    (bist_start_ack),
         .bist_active       (bist_busy),
         .bist_done         (bist_done),
         .bist_pass         (bist_pass),

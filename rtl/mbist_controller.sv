@@ -8,6 +8,7 @@ module mbist_controller (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        start_toggle,
+    output logic        start_ack,
 
     output logic        bist_active,
     output logic        busy,
@@ -79,6 +80,16 @@ module mbist_controller (
     end
 
     assign start_event = start_sync ^ start_seen;
+
+    // The acknowledge returns the start toggle once the run has ended, a cycle after done rises,
+    // so the TAP reads busy until then even if TCK stopped for the whole run.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_ack <= 1'b0;
+        end else if (state == IDLE) begin
+            start_ack <= start_seen;
+        end
+    end
 
     // March C- decode
     logic element_two_ops;

@@ -1,7 +1,7 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS, SCAN and BIST data registers.
 // Everything runs on rising TCK except TDO, which is launched on falling TCK. A BIST start leaves
-// as a toggle that the core synchronizes, and the BIST status comes back as core levels that we
-// capture only while a synchronized done says they are stable.
+// as a toggle that the core synchronizes and returns when the run has ended, and the BIST status
+// comes back as core levels that we capture only while a synchronized done says they are stable.
 
 module tap_controller (
     input  logic        tck,
@@ -12,6 +12,7 @@ module tap_controller (
     output logic        tdo,
     output logic        cg_override,
     output logic        bist_start_toggle,
+    input  logic        bist_start_ack,
     input  logic        bist_active,
     input  logic        bist_done,
     input  logic        bist_pass,
@@ -52,6 +53,7 @@ module tap_controller (
     logic [31:0] dr_captured;
     logic        active_synced;
     logic        done_synced;
+    logic        ack_synced;
     logic        start_pending;
     logic        bist_busy;
     logic        bist_stable;
@@ -124,7 +126,17 @@ module tap_controller (
         .q     (done_synced)
     );
 
-    assign bist_busy   = start_pending || active_synced;
+    // A start is pending until the core returns the toggle at the end of its run. The
+    // acknowledge synchronizer is reset with the toggle, by rst_n alone.
+    sync_bit u_ack_sync (
+        .clk   (tck),
+        .rst_n (rst_n),
+        .d     (bist_start_ack),
+        .q     (ack_synced)
+    );
+
+    assign start_pending = bist_start_toggle != ack_synced;
+    assign bist_busy     = start_pending || active_synced;
     assign bist_stable = done_synced && !bist_busy;
     assign bist_status = {bist_fail & {14{bist_stable}}, bist_pass && bist_stable, bist_stable, bist_busy};
 
@@ -160,21 +172,12 @@ module tap_controller (
     assign bist_start = state == UPDATE_DR && instruction == INSTRUCTION_BIST && dr_shift[0] && !bist_busy;
 
     always_ff @(posedge tck or negedge tap_rst_n) begin
-        if (!tap_rst_n) begin
-            cg_override   <= 1'b0;
-            start_pending <= 1'b0;
-        end else if (state == TEST_LOGIC_RESET) begin
-            cg_override   <= 1'b0;
-            start_pending <= 1'b0;
-        end else begin
-            if (state == UPDATE_DR && instruction == INSTRUCTION_SCAN)
-                cg_override <= dr_shift[0];
-
-            if (bist_start)
-                start_pending <= 1'b1;
-            else if (active_synced)
-                start_pending <= 1'b0;
-        end
+        if (!tap_rst_n)
+            cg_override <= 1'b0;
+        else if (state == TEST_LOGIC_RESET)
+            cg_override <= 1'b0;
+        else if (state == UPDATE_DR && instruction == INSTRUCTION_SCAN)
+            cg_override <= dr_shift[0];
     end
 
     // The start toggle is reset by rst_n alone. A trst_n pulse after an odd number of runs would
