@@ -79,7 +79,9 @@ module frame_sequencer #(
                                 + WRITE_CYCLES - STREAM_READS;
 
     // We keep the lane clocks running this long after the last step, which covers the trip
-    // through the channel, the multiplier and the fall of result_valid.
+    // through the channel, the multiplier and the fall of result_valid. The registered sweeping
+    // keeps them on in the cycle before the count is loaded, for a clear or BIST that stops a
+    // sweep in its first cycle with its first bank read still on its way.
     localparam int DRAIN_CYCLES = 8;
 
     // Status ready follows core_ready by this much, which covers the receiver's reset release
@@ -311,7 +313,7 @@ module frame_sequencer #(
         end else begin
             sweeping     <= sweeping_next;
             stream_start <= sweeping_next & (step_next == STEP_BITS'(STREAM_STEP));
-            lane_enable  <= sweeping_next | (drain_count != 4'd0);
+            lane_enable  <= sweeping_next | sweeping | (drain_count != 4'd0);
 
             if (sweeping_next) begin
                 step <= step_next;
