@@ -247,7 +247,7 @@ module bobbinet_core #(
     logic        frame_toggle;
     logic        drop_toggle;
     logic        error_toggle;
-    logic        release_toggle;
+    logic [1:0]  release_toggle;
     logic        rx_buf_a_men;
     logic        rx_buf_a_wen;
     logic [7:0]  rx_buf_a_addr;

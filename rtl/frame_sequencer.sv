@@ -13,7 +13,7 @@ module frame_sequencer #(
     input  logic        frame_toggle,
     input  logic        drop_toggle,
     input  logic        error_toggle,
-    output logic        release_toggle,
+    output logic [1:0]  release_toggle,
     output logic        rx_hold,
     output logic        core_ready,
     output logic        ready,
@@ -88,10 +88,6 @@ module frame_sequencer #(
     // and its synchronizer for core_ready, so a host that waits for it loses no frame.
     localparam int READY_DELAY = 12;
 
-    // Spacing of release toggles. The receiver samples at rx_clk, half our rate, so each level
-    // is held for at least two rx periods to be seen.
-    localparam int RELEASE_GAP = 8;
-
     localparam int CLEAR_CYCLES = 512;
 
     logic                 frame_sync;
@@ -142,7 +138,6 @@ module frame_sequencer #(
     logic                 early_release;
     logic [1:0]           release_done;
     logic                 release_half;
-    logic [2:0]           release_wait;
     logic                 release_flip;
     logic [3:0]           ready_count;
 
@@ -383,21 +378,21 @@ module frame_sequencer #(
 
     // Half release, early at the start of the last pass or on a margin drop. The receiver
     // fills halves in turn, so halves go back in the order they were claimed. A frame dropped
-    // behind the sweep keeps its half until the swept frame releases its own.
+    // behind the sweep keeps its half until the swept frame releases its own. Each half has its
+    // own toggle, because the receiver may take no sample between two releases (a slow or
+    // stopped rx_clk) and two flips of one toggle would cancel.
     assign early_release = sweeping & ~stop & (step == STEP_BITS'(LAST_PASS_STEP));
-    assign release_flip  = release_done[release_half] & (release_wait == 3'd0);
+    assign release_flip  = release_done[release_half];
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            release_toggle <= 1'b0;
+            release_toggle <= '0;
             release_done   <= '0;
             release_half   <= 1'b0;
-            release_wait   <= '0;
         end else if (stop) begin
-            release_toggle <= 1'b0;
+            release_toggle <= '0;
             release_done   <= '0;
             release_half   <= 1'b0;
-            release_wait   <= '0;
         end else begin
             for (int h = 0; h < 2; h++) begin
                 if ((early_release && sweep_half == 1'(h)) || (margin_drop && head_half == 1'(h))) begin
@@ -408,11 +403,8 @@ module frame_sequencer #(
             end
 
             if (release_flip) begin
-                release_toggle <= ~release_toggle;
-                release_half   <= ~release_half;
-                release_wait   <= 3'(RELEASE_GAP - 1);
-            end else if (release_wait != 3'd0) begin
-                release_wait <= release_wait - 3'd1;
+                release_toggle[release_half] <= ~release_toggle[release_half];
+                release_half                 <= ~release_half;
             end
         end
     end

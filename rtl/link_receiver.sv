@@ -1,7 +1,8 @@
 // Writes each 128-word command frame from the link into a free half of the receive buffer.
 // A frame claims a half with its first word, and if no half is free or the core is not ready
 // the whole frame is dropped. Finished, dropped and broken frames are reported to the core by
-// toggles, and the core hands halves back one at a time with its release toggle.
+// toggles, and the core hands halves back with one release toggle per half, so that two releases
+// between two of our edges are both counted.
 
 module link_receiver (
     input  logic        clk_rx,
@@ -13,7 +14,7 @@ module link_receiver (
     input  logic [15:0] rx_data,
 
     input  logic        core_ready,
-    input  logic        release_toggle,
+    input  logic [1:0]  release_toggle,
     output logic        frame_toggle,
     output logic        drop_toggle,
     output logic        error_toggle,
@@ -28,9 +29,10 @@ module link_receiver (
     logic        rst_n;
 
     logic        ready_sync;
-    logic        release_sync;
-    logic        release_seen;
-    logic        release_event;
+    logic [1:0]  release_sync;
+    logic [1:0]  release_seen;
+    logic [1:0]  release_event;
+    logic [1:0]  released;
 
     logic        valid_q;
     logic        sof_q;
@@ -77,16 +79,19 @@ module link_receiver (
         .q     (ready_sync)
     );
 
-    sync_bit #(
-        .RESET_VALUE (1'b0)
-    ) u_release_sync (
-        .clk   (clk_rx),
-        .rst_n (rst_n),
-        .d     (release_toggle),
-        .q     (release_sync)
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_release
+        sync_bit #(
+            .RESET_VALUE (1'b0)
+        ) u_release_sync (
+            .clk   (clk_rx),
+            .rst_n (rst_n),
+            .d     (release_toggle[h]),
+            .q     (release_sync[h])
+        );
+    end
 
     assign release_event = release_sync ^ release_seen;
+    assign released      = {1'b0, release_event[0]} + {1'b0, release_event[1]};
 
     // Input registers
     always_ff @(posedge clk_rx or negedge rst_n) begin
@@ -121,7 +126,7 @@ module link_receiver (
             word_index   <= '0;
             write_half   <= 1'b0;
             free_halves  <= 2'd2;
-            release_seen <= 1'b0;
+            release_seen <= '0;
         end else begin
             release_seen <= release_sync;
 
@@ -138,7 +143,7 @@ module link_receiver (
                 write_half <= ~write_half;
             end
 
-            free_halves <= free_halves - {1'b0, claim} + {1'b0, release_event};
+            free_halves <= free_halves - {1'b0, claim} + released;
         end
     end
 
@@ -176,7 +181,7 @@ module link_receiver (
     // Checks
     always @(posedge clk_rx) begin
         if (rst_n) begin
-            assert (!(release_event && free_halves == 2'd2 && !claim))
+            assert (free_halves + released <= 3'd2 + {2'b0, claim})
                 else $error("link_receiver: half released while both are free");
             assert (!(claim && free_halves == 2'd0))
                 else $error("link_receiver: half claimed while none is free");
