@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Reset X-check of the chip top in Icarus Verilog
+# Four-state reset checks of the chip top in Icarus Verilog
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,12 +56,14 @@ models=(
 
 # Build
 mkdir -p "$out"
-if ! iverilog -g2012 -DFUNCTIONAL -s reset_xcheck_tb -o "$out/reset_xcheck.vvp" \
-        tests/cases/reset_xcheck_tb.sv "${rtl[@]}" "${models[@]}" > "$out/iverilog.log" 2>&1; then
-    grep -v "sorry: ifnone" "$out/iverilog.log" >&2
-    echo "reset_xcheck: build failed"
-    exit 1
-fi
+for bench in reset_xcheck reset_skew; do
+    if ! iverilog -g2012 -DFUNCTIONAL -s "${bench}_tb" -o "$out/$bench.vvp" \
+            "tests/cases/${bench}_tb.sv" "${rtl[@]}" "${models[@]}" > "$out/iverilog_$bench.log" 2>&1; then
+        grep -v "sorry: ifnone" "$out/iverilog_$bench.log" >&2
+        echo "reset_xcheck: build of $bench failed"
+        exit 1
+    fi
+done
 
 # Runs with TCK running and idle
 total=0
@@ -81,4 +83,16 @@ for run in running idle; do
 done
 
 echo "reset_xcheck: $total unknown samples"
-test "$total" -eq 0
+
+# Kept coefficients when rst_n reaches the SPI holding flops before the core
+vvp -n "$out/reset_skew.vvp" > "$out/reset_skew.log" 2>&1 || true
+cat "$out/reset_skew.log"
+
+failed=$(sed -n 's/^reset_skew_tb: \([0-9]*\) of [0-9]* cases failed$/\1/p' "$out/reset_skew.log")
+if [ -z "$failed" ]; then
+    echo "reset_xcheck: the skew run did not finish"
+    exit 1
+fi
+
+echo "reset_xcheck: $failed skew cases failed"
+test "$total" -eq 0 && test "$failed" -eq 0
