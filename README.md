@@ -143,7 +143,9 @@ The test command, which CI runs (`.ci/run`), is:
     make test
 
 It runs the model's self-checks, a docutils check of the documents, the
-four-state reset check (`scripts/reset_xcheck.sh`), `signoff run signoff/bobbinet.toml --only
+four-state reset checks (`scripts/reset_xcheck.sh`, which looks for unknown pins after
+reset and checks that kept coefficients survive an `rst_n` that reaches the SPI holding
+flops before the core), `signoff run signoff/bobbinet.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, unconnected
 supplies), `signoff run --early` on the placed database, and the floorplan check
