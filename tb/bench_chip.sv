@@ -173,16 +173,25 @@
         end
     end
 
+    // A run may change the rx_clk period between frames, and may hold rx_clk low for rx_pause_ns
+    // before its next rising edge
+    real rx_pause_ns = 0.0;
+
     initial begin
         int rx_ps;
         wait (clocks_set);
         rx_ps = int'(rx_period_ns * 1000.0);
         #($urandom_range(0, rx_ps) / 1000.0);
         forever begin
+            rx_ps = int'(rx_period_ns * 1000.0);
             rx_clk = 1'b1;
             #((rx_ps / 2) / 1000.0);
             rx_clk = 1'b0;
             #((rx_ps - rx_ps / 2) / 1000.0);
+            if (rx_pause_ns > 0.0) begin
+                #(rx_pause_ns);
+                rx_pause_ns = 0.0;
+            end
         end
     end
 

@@ -246,6 +246,7 @@
     int rx_frames;
     int rx_period;
     bit rx_trickle;
+    int rx_gaps = 0;
 
     task automatic rx_cycle(input logic valid, input logic sof, input logic [15:0] data);
         @(posedge rx_clk);
@@ -256,22 +257,27 @@
     endtask
 
     // Frames every rx_period rx cycles. A trickled frame spreads its words over the whole period, so the
-    // next first word follows its last word on the very next rx cycle. Between words, the data and sof
-    // pins carry noise that rx_valid low must hide.
+    // next first word follows its last word on the very next rx cycle. A plain frame takes 128 + rx_gaps
+    // cycles, with the idle ones spread evenly between its words. Between words, the data and sof pins
+    // carry noise that rx_valid low must hide.
     initial begin : link_engine
         int slot;
         int spacing;
         int word;
+        int next_word;
         forever begin
             wait (rx_request);
             rx_busy = 1'b1;
             spacing = rx_period / 128;
             for (int k = 0; k < rx_frames; k++) begin
                 slot = new_frame(k);
+                next_word = 0;
                 for (int c = 0; c < rx_period; c++) begin
                     word = -1;
-                    if (!rx_trickle && c < 128)
-                        word = c;
+                    if (!rx_trickle && next_word < 128 && c == next_word + next_word * rx_gaps / 127) begin
+                        word = next_word;
+                        next_word++;
+                    end
                     if (rx_trickle && c == rx_period - 1)
                         word = 127;
                     else if (rx_trickle && c % spacing == 0 && c / spacing < 127)
@@ -308,6 +314,12 @@
         rx_trickle = trickle;
         rx_request = 1'b1;
         wait (!rx_request);
+    endtask
+
+    // Delays the next rising edge of rx_clk by length_ns with rx_clk low, and returns as it rises
+    task automatic stop_rx_clk(input real length_ns);
+        rx_pause_ns = length_ns;
+        wait (rx_pause_ns == 0.0);
     endtask
 
     // Background traffic, slightly slower than the maximum rate so that no frame is lost to the overrun rule
