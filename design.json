@@ -47,7 +47,8 @@
       "+test=spi +seed=5",
       "+test=jtag +seed=6",
       "+test=clear +seed=7",
-      "+test=bist +seed=8"
+      "+test=bist +seed=8",
+      "+test=releases +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

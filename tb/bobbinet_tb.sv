@@ -19,6 +19,7 @@ module bobbinet_tb;
             "workload":  watchdog_ns = 16.0e6;
             "rates":     watchdog_ns = 3.0e6;
             "bist":      watchdog_ns = 3.0e6;
+            "releases":  watchdog_ns = 3.0e6;
             default:     watchdog_ns = 2.0e6;
         endcase
         $display("run %s, seed %0d, clk %0.3f ns, rx_clk %0.3f ns", test_name, seed, period_ns, rx_period_ns);
@@ -33,6 +34,7 @@ module bobbinet_tb;
             "jtag":       test_jtag();
             "clear":      test_clear();
             "bist":       test_bist();
+            "releases":   test_releases();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
         finish_run();
