@@ -48,7 +48,8 @@
       "+test=jtag +seed=6",
       "+test=clear +seed=7",
       "+test=bist +seed=8",
-      "+test=releases +seed=9"
+      "+test=releases +seed=9",
+      "+test=sweep_cut +seed=10 +rx_period_ns=16.666"
     ]
   },
   "spec": "doc/specification.rst",

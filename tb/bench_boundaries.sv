@@ -81,3 +81,80 @@
 
         expect_register(LINK_ERROR_COUNT, 16'h0000, "link errors");
     endtask
+
+    // Clear and BIST start around the first cycle of a sweep
+
+    // One frame to idle lanes, with a clear or BIST start timed from the rx_clk edge that takes its word
+    // 127, then a frame that must come out whole. The clear is timed by SCLK edge 40 of its write, the
+    // BIST start by the update of its scan.
+    task automatic cut_sweep(input bit bist, input int offset);
+        logic [16:0] status;
+        real last_edge;
+        real planned;
+        real done_time;
+        string what;
+        int slot;
+        what = $sformatf("%s %0d core cycles after word 127", bist ? "BIST start" : "clear", offset);
+        $display("sweep_cut: %s", what);
+
+        disrupt_begin();
+        if (bist)
+            tags_loaded = 1'b0;
+        @(posedge rx_clk);
+        last_edge = $realtime + 129.0 * rx_period_ns;
+        planned = last_edge + real'(offset) * period_ns;
+        slot = frames_sent;
+        fork
+            send_frames(1, 128, 1'b0);
+            begin
+                // SCLK edge 40 comes 79 half periods after CSn falls, the Update-DR falling TCK edge 42 after the scan starts
+                #(planned - (bist ? 42.0 * TCK_HALF_NS : 79.0 * spi_half_ns) - $realtime);
+                if (bist)
+                    bist_command(1'b1, status);
+                else
+                    spi_write(CONTROL, 16'h0001);
+            end
+        join
+        if (last_time[slot] > last_edge + 0.01 || last_time[slot] < last_edge - 0.01)
+            fail($sformatf("%s: word 127 taken at %0.3f ns, planned for %0.3f ns", what, last_time[slot], last_edge));
+        if (bist && (tap_update_time > planned + 0.01 || tap_update_time < planned - 0.01))
+            fail($sformatf("%s: scan updated at %0.3f ns, planned for %0.3f ns", what, tap_update_time, planned));
+
+        if (bist) begin
+            wait_ready_level(1'b0, 64, what);
+            fence();
+            bist_wait_done(status, done_time);
+            expect_bist_pass(status, what);
+            wait_ready_level(1'b1, CLEAR_CYCLES + 200, $sformatf("clear after %s", what));
+            disrupt_end();
+        end else begin
+            wait_clear(what);
+        end
+
+        slot = frames_sent;
+        send_frames(1, 128, 1'b0);
+        drain();
+        if (!delivered[slot])
+            fail($sformatf("%s: the next frame never came out", what));
+    endtask
+
+    task automatic test_sweep_cut();
+        logic [3:0] captured;
+        start_chip(1'b0);
+        if (int'(rx_period_ns * 1000.0) != 2 * int'(period_ns * 1000.0))
+            fail("sweep_cut needs rx_clk at exactly twice the core period");
+        load_light();
+        tap_reset();
+        tap_instruction(4'b1000, captured);
+
+        // With the two clocks locked, each step moves the request by exactly one core cycle against the
+        // sweep start, so exactly one step lands in its first cycle. The clear reaches it from about offset
+        // 4 and the BIST start from about offset 2, and the steps run a few cycles either side.
+        for (int offset = -1; offset <= 9; offset++)
+            cut_sweep(1'b0, offset);
+        for (int offset = -1; offset <= 5; offset++)
+            cut_sweep(1'b1, offset);
+
+        expect_register(OVERRUN_COUNT, 16'h0000, "overruns");
+        expect_register(LINK_ERROR_COUNT, 16'h0000, "link errors");
+    endtask

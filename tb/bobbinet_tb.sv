@@ -20,6 +20,7 @@ module bobbinet_tb;
             "rates":     watchdog_ns = 3.0e6;
             "bist":      watchdog_ns = 3.0e6;
             "releases":  watchdog_ns = 3.0e6;
+            "sweep_cut": watchdog_ns = 4.0e6;
             default:     watchdog_ns = 2.0e6;
         endcase
         $display("run %s, seed %0d, clk %0.3f ns, rx_clk %0.3f ns", test_name, seed, period_ns, rx_period_ns);
@@ -35,6 +36,7 @@ module bobbinet_tb;
             "clear":      test_clear();
             "bist":       test_bist();
             "releases":   test_releases();
+            "sweep_cut":  test_sweep_cut();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
         finish_run();
