@@ -47,7 +47,8 @@
       "+test=spi +seed=5",
       "+test=jtag +seed=6",
       "+test=clear +seed=7",
-      "+test=bist +seed=8"
+      "+test=bist +seed=8",
+      "+test=bist_stopped_tck +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

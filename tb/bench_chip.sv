@@ -133,6 +133,7 @@
 
     `include "tb/bench_host.sv"
     `include "tb/bench_tests.sv"
+    `include "tb/bench_corner_cases.sv"
 
     // Reporting
     task automatic fail(input string message);

@@ -33,6 +33,7 @@ module bobbinet_tb;
             "jtag":       test_jtag();
             "clear":      test_clear();
             "bist":       test_bist();
+            "bist_stopped_tck": test_bist_stopped_tck();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
         finish_run();
