@@ -48,7 +48,8 @@
       "+test=jtag +seed=6",
       "+test=clear +seed=7",
       "+test=bist +seed=8",
-      "+test=bist_stopped_tck +seed=11"
+      "+test=bist_stopped_tck +seed=11",
+      "+test=row_shift_write +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -210,6 +210,14 @@
         return actuator == 2 || actuator == 3 || actuator == 122 || actuator == 123;
     endfunction
 
+    // The spread set-up reaches every operator group. Each actuator gets C[a][a] = SPREAD_COEFFICIENT,
+    // and in group g the weight SPREAD_WEIGHT on operator 4g (threshold 0) and on operator 4g + 1
+    // (threshold SPREAD_THRESHOLD[g]). The creep coefficients stay zero.
+    localparam logic [15:0] SPREAD_COEFFICIENT = 16'h4000;
+    localparam logic [15:0] SPREAD_WEIGHT = 16'h0800;
+    localparam logic [14:0] SPREAD_THRESHOLD [0:3] = '{15'd2000, 15'd4000, 15'd8000, 15'd12000};
+    bit spread_loaded = 1'b0;
+
     function automatic longint saturate(input longint value);
         if (value > 32767)
             return 32767;
@@ -224,42 +232,59 @@
         return (value + (64'sd1 <<< (shift - 1))) >>> shift;
     endfunction
 
-    // Operator 1 and creep states of the light set-up, as the chip should hold them
+    function automatic longint play(input longint state, input longint x, input longint radius);
+        if (state < x - radius)
+            return x - radius;
+        if (state > x + radius)
+            return x + radius;
+        return state;
+    endfunction
+
+    // Operator and creep states, as the chip should hold them
     longint play_state [0:127];
     longint creep_state [0:127][0:1];
+    longint spread_state [0:127][0:3];
 
     task automatic clear_states();
         for (int a = 0; a < 128; a++) begin
             play_state[a] = 0;
             creep_state[a][0] = 0;
             creep_state[a][1] = 0;
+            for (int g = 0; g < 4; g++)
+                spread_state[a][g] = 0;
         end
     endtask
 
     // Code of one actuator for one command. With commit the states move on, as for a delivered frame.
-    function automatic logic [15:0] light_code(input int actuator, input logic [15:0] command, input bit commit);
+    function automatic logic [15:0] light_code(input int actuator, input logic [15:0] command, input logic [4:0] shift,
+                                               input bit commit);
         longint x;
-        longint radius;
-        longint play;
+        longint state;
         longint sum;
         longint v;
         longint y;
         longint errors [0:1];
         longint t;
         x = 0;
-        if (tags_loaded && unit_path(actuator))
-            x = saturate(round_shift(longint'($signed(command)), int'(row_shift)));
+        if (spread_loaded)
+            x = saturate(round_shift(longint'($signed(SPREAD_COEFFICIENT)) * longint'($signed(command)), int'(shift)));
+        else if (tags_loaded && unit_path(actuator))
+            x = saturate(round_shift(longint'($signed(command)), int'(shift)));
         sum = x;
         if (tags_loaded && has_play(actuator)) begin
-            radius = longint'(threshold_1);
-            play = play_state[actuator];
-            if (play < x - radius)
-                play = x - radius;
-            if (play > x + radius)
-                play = x + radius;
-            sum += play;
+            state = play(play_state[actuator], x, longint'(threshold_1));
+            sum += state;
             if (commit)
-                play_state[actuator] = play;
+                play_state[actuator] = state;
+        end
+        if (spread_loaded) begin
+            sum = 0;
+            for (int g = 0; g < 4; g++) begin
+                state = play(spread_state[actuator][g], x, longint'(SPREAD_THRESHOLD[g]));
+                sum += longint'($signed(SPREAD_WEIGHT)) * (x + state);
+                if (commit)
+                    spread_state[actuator][g] = state;
+            end
         end
         v = saturate(round_shift(sum, int'(hyst_shift)));
         y = v;
@@ -283,7 +308,35 @@
     function automatic logic [15:0] expected_code(input int slot, input int actuator, input bit commit);
         if (workload_frame[slot] >= 0)
             return workload_codes[workload_frame[slot] * 128 + actuator];
-        return light_code(actuator, frame_command[slot][actuator], commit);
+        return light_code(actuator, frame_command[slot][actuator], row_shift, commit);
+    endfunction
+
+    // While a ROW_SHIFT write is in flight, each actuator may use the old or the new value, and its
+    // states move on with the value that gave its code
+    bit         row_shift_either = 1'b0;
+    logic [4:0] row_shift_other;
+
+    function automatic bit other_shift_code(input int slot, input int actuator, input logic [15:0] code);
+        return row_shift_either && workload_frame[slot] < 0 && code !== expected_code(slot, actuator, 1'b0)
+            && code === light_code(actuator, frame_command[slot][actuator], row_shift_other, 1'b0);
+    endfunction
+
+    function automatic bit code_allowed(input int slot, input int actuator, input logic [15:0] code);
+        return code === expected_code(slot, actuator, 1'b0) || other_shift_code(slot, actuator, code);
+    endfunction
+
+    function automatic void commit_code(input int slot, input int actuator, input logic [15:0] code);
+        if (other_shift_code(slot, actuator, code))
+            void'(light_code(actuator, frame_command[slot][actuator], row_shift_other, 1'b1));
+        else
+            void'(expected_code(slot, actuator, 1'b1));
+    endfunction
+
+    function automatic string expected_text(input int slot, input int actuator);
+        if (!row_shift_either || workload_frame[slot] >= 0)
+            return $sformatf("%h", expected_code(slot, actuator, 1'b0));
+        return $sformatf("%h or %h", expected_code(slot, actuator, 1'b0),
+                         light_code(actuator, frame_command[slot][actuator], row_shift_other, 1'b0));
     endfunction
 
     task automatic registers_after_reset();
@@ -405,7 +458,7 @@
                 continue;
             mismatch = 0;
             for (int i = 0; i < 128; i++)
-                if (burst[i] !== expected_code(s, i, 1'b0))
+                if (!code_allowed(s, i, burst[i]))
                     mismatch++;
             if (mismatch == 0)
                 match = s;
@@ -426,14 +479,14 @@
         end
         if (match < 0) begin
             first_wrong = 0;
-            while (burst[first_wrong] === expected_code(closest, first_wrong, 1'b0))
+            while (code_allowed(closest, first_wrong, burst[first_wrong]))
                 first_wrong++;
-            fail($sformatf("frame %0d came out with %0d wrong drive codes, first code %0d is %h, expected %h",
-                           closest, fewest, first_wrong, burst[first_wrong], expected_code(closest, first_wrong, 1'b0)));
+            fail($sformatf("frame %0d came out with %0d wrong drive codes, first code %0d is %h, expected %s",
+                           closest, fewest, first_wrong, burst[first_wrong], expected_text(closest, first_wrong)));
             match = closest;
         end
         for (int i = 0; i < 128; i++)
-            void'(expected_code(match, i, 1'b1));
+            commit_code(match, i, burst[i]);
         delivered[match] = 1'b1;
         tx_time[match] = launch_time;
         frames_delivered++;

@@ -53,3 +53,95 @@
         disrupt_end();
         expect_register(STATUS, 16'h0031, "STATUS after the second BIST run");
     endtask
+
+    // ROW_SHIFT written during frames
+
+    // Commands of at least 1024 in magnitude, so that ROW_SHIFT 14 and 15 give clearly different x
+    task automatic draw_commands();
+        logic [15:0] magnitude;
+        for (int i = 0; i < 128; i++) begin
+            magnitude = 16'($urandom_range(1024, 32767));
+            directed_command[i] = $urandom_range(0, 1) ? -magnitude : magnitude;
+        end
+    endtask
+
+    // Frames at the maximum rate while ROW_SHIFT goes between 15 and 14 several times a frame. Each write
+    // lands one core cycle later in each frame, and the writes sit 512 + 128 / writes cycles apart, so
+    // together they step across a whole 128-cycle pass and some land between the operator groups of
+    // one actuator.
+    localparam int SHIFT_WRITE_START = 256;
+
+    task automatic test_row_shift_write();
+        int writes;
+        int spacing;
+        int frames;
+        int first;
+        real origin;
+        real edge_time;
+        real lead;
+        start_chip(1'b0);
+
+        // Spread set-up
+        disrupt_begin();
+        spi_write(CONTROL, 16'h0003);
+        wait_clear("clear_all");
+        row_shift = 5'd15;
+        hyst_shift = 5'd14;
+        out_offset = 16'h7FFF;
+        spi_data[0] = 16'(row_shift);
+        spi_data[1] = 16'(hyst_shift);
+        spi_data[2] = out_offset;
+        spi_write_burst(ROW_SHIFT, 3);
+        for (int g = 0; g < 4; g++)
+            spi_write(THRESHOLD + 16'(4 * g + 1), 16'(SPREAD_THRESHOLD[g]));
+        for (int a = 0; a < 128; a++)
+            spi_write(16'(a * 129), SPREAD_COEFFICIENT);
+        for (int n = 0; n < 2048; n++)
+            spi_data[n] = (n % 4 < 2) ? SPREAD_WEIGHT : 16'h0000;
+        spi_write_burst(WEIGHT_BASE, 2048);
+        spread_loaded = 1'b1;
+
+        // Stepped writes
+        writes = sweep_cycles / 512;
+        spacing = 512 + 128 / writes;
+        frames = 128 / writes + 2;
+        row_shift_other = 5'd14;
+        row_shift_either = 1'b1;
+        directed = 1'b1;
+        draw_commands();
+        first = frames_sent;
+        fork
+            send_frames(frames, sweep_cycles / 2, 1'b0);
+            for (int k = 0; k < frames; k++) begin
+                wait (frames_sent > first + k);
+                wait_cycles(4);
+                draw_commands();
+                origin = first_time[first + k];
+                for (int w = 0; w < writes; w++) begin
+                    // Edge 40 rises 79 half periods after CSn falls
+                    edge_time = origin + real'(SHIFT_WRITE_START + w * spacing + k) * period_ns;
+                    lead = edge_time - 79.0 * spi_half_ns - $realtime;
+                    if (lead < 0.0)
+                        fail($sformatf("ROW_SHIFT write %0d of frame %0d starts %0.1f ns late", w, k, -lead));
+                    else
+                        #(lead);
+                    spi_write(ROW_SHIFT, (w % 2 == 0) ? 16'd14 : 16'd15);
+                end
+            end
+        join
+        drain();
+        check_delivery(first, frames_sent - 1);
+
+        // Frames after the last write, from the states the stepped frames left
+        row_shift_either = 1'b0;
+        first = frames_sent;
+        for (int k = 0; k < 2; k++) begin
+            draw_commands();
+            send_frames(1, sweep_cycles / 2, 1'b0);
+        end
+        drain();
+        directed = 1'b0;
+        check_delivery(first, frames_sent - 1);
+        expect_register(ROW_SHIFT, 16'd15, "ROW_SHIFT after the stepped writes");
+        expect_register(OVERRUN_COUNT, 16'h0000, "overruns under the stepped writes");
+    endtask

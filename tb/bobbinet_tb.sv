@@ -19,6 +19,7 @@ module bobbinet_tb;
             "workload":  watchdog_ns = 16.0e6;
             "rates":     watchdog_ns = 3.0e6;
             "bist":      watchdog_ns = 3.0e6;
+            "row_shift_write": watchdog_ns = 4.0e6;
             default:     watchdog_ns = 2.0e6;
         endcase
         $display("run %s, seed %0d, clk %0.3f ns, rx_clk %0.3f ns", test_name, seed, period_ns, rx_period_ns);
@@ -34,6 +35,7 @@ module bobbinet_tb;
             "clear":      test_clear();
             "bist":       test_bist();
             "bist_stopped_tck": test_bist_stopped_tck();
+            "row_shift_write":  test_row_shift_write();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
         finish_run();
