@@ -49,7 +49,9 @@
       "+test=clear +seed=7",
       "+test=bist +seed=8",
       "+test=releases +seed=9",
-      "+test=sweep_cut +seed=10 +rx_period_ns=16.666"
+      "+test=sweep_cut +seed=10 +rx_period_ns=16.666",
+      "+test=bist_stopped_tck +seed=11",
+      "+test=row_shift_write +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
