@@ -51,7 +51,7 @@
         send_frames(3, sweep_cycles / 2, 1'b0);
         expect_frames(first, 5, 32'b11111, 32'b00000, "gapped_stop");
 
-        // Back-to-back pair, the second dropped on the start margin, so the two releases come 8 core cycles apart
+        // Back-to-back pair, the second dropped on the start margin, so the two releases come close together
         fresh_link("clear before the pair");
         first = frames_sent;
         send_frames(2, 128, 1'b0);
