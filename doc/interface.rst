@@ -73,7 +73,7 @@ Pins
      - in
      - west
      -
-     - Link-in clock, 60 MHz at most, free-running
+     - Link-in clock, 60 MHz, free-running while frames are sent
      - ``clk_rx`` scan clock, 25 MHz
    * - ``rx_valid``
      - in
@@ -186,7 +186,9 @@ low.
 The receiver treats irregular input as follows:
 
 * A word with ``rx_sof`` = 1 inside a frame discards the partial frame, counts one link
-  error and starts a new frame at word 0.
+  error and starts a new frame at word 0. The new frame takes the buffer half of the
+  discarded one. If that frame had none, the new one needs a free half like any start of
+  frame.
 * A valid word without ``rx_sof`` outside a frame is ignored and counts one link error. Each
   such word counts.
 * A frame whose ``rx_sof`` finds no free buffer half, or finds the core not ready, is
@@ -195,12 +197,14 @@ The receiver treats irregular input as follows:
 * The receiver is held in reset during ``rst_n``, the clear and BIST, and nothing is
   sampled then. A frame sent wholly inside that time leaves no trace and counts nothing.
   Each word that arrives after the release without its start of frame counts one link
-  error, as above.
+  error, as above. A link error or overrun that the receiver samples within 10 core cycles
+  before ``sts_ready`` falls for a clear or BIST may go uncounted.
 
 The receiver is released when the clear ends. It first passes its reset synchronizer and
 then the synchronizer of the core's ready level, so it accepts a start of frame from the
-fifth rising ``rx_clk`` edge after the release at the latest. A start of frame on an
-earlier edge is either not sampled or drops its frame as an overrun. ``sts_ready`` rises
+fourth rising ``rx_clk`` edge after the release, or from the fifth when the release falls
+close to the first edge. A start of frame on an earlier edge is either not sampled or drops
+its frame as an overrun. ``sts_ready`` rises
 12 core cycles (100 ns) after the release. With ``rx_clk`` at 60 MHz the fifth edge comes
 within 83 ns, so a host that waits for ``sts_ready`` before it starts a frame never loses
 one. For example, if a
@@ -217,7 +221,9 @@ Timing
    * - Item
      - Value
    * - ``rx_clk`` period
-     - 16.667 ns at least, free-running while frames are sent
+     - 16.667 ns (60 MHz) within the host crystal's tolerance. It may stop between frames
+       after two rising edges beyond the one that samples word 127, and it gives two rising
+       edges before the first start of frame after it starts again.
    * - ``rx_valid``, ``rx_sof``, ``rx_data`` at the pins
      - Change between 0 and 7.5 ns after a rising ``rx_clk``, so they are stable from
        7.5 ns after one rising edge until the next rising edge, which samples them
@@ -225,8 +231,9 @@ Timing
 Rate
 ~~~~
 
-The host must start at most one frame per frame period. Two consecutive ``rx_sof`` words
-must be at least ``P`` core cycles apart (34.13 us at 4 lanes with a 120 MHz core clock).
+The host must start at most one frame per frame period. Two consecutive ``rx_sof`` words,
+and the last words of two consecutive frames, must be at least ``P`` core cycles apart
+(34.13 us at 4 lanes with a 120 MHz core clock).
 With exact 60 MHz and 120 MHz clocks that is one frame every 2,048 ``rx_clk`` cycles. Since
 the two clocks come from different crystals, a host at that nominal rate is sometimes
 slightly fast. It then loses an occasional frame by the start-margin rule below and never
@@ -244,7 +251,8 @@ Each delivered frame is sent as one burst of 128 words, the drive codes of actua
 ``tx_data`` are 0. Bursts of consecutive frames start at least ``P`` core cycles apart, so
 at 4 lanes a burst of 256 core cycles is followed by at least 3,840 idle core cycles.
 
-A clear, a BIST start or ``rst_n`` ends a burst in progress. The words already sent are
+A clear, a BIST start or ``rst_n`` ends a burst in progress. A clear or a BIST start ends
+the burst within eight core cycles of ``sts_ready`` falling. The words already sent are
 correct, and the rest of that frame is never sent. The receiving side must discard a burst
 of fewer than 128 words.
 
@@ -686,7 +694,7 @@ the new value comes at a later rising edge.
      - 1
      - Captures the clock-gate override. Update sets it, and 1 holds every functional clock
        gate open. The override reaches the gates without a synchronizer, so it is set
-       before a test and held while the gated logic runs.
+       before a test and held while the gated logic runs. Test-Logic-Reset clears it.
    * - 0b1000
      - ``BIST``
      - 17
@@ -716,8 +724,11 @@ the new value comes at a later rising edge.
 
 Pass and the fail bits read 0 unless done is 1. From the Update-DR that starts a run, busy
 reads 1 until the run ends, so no capture after a start shows the previous run's result.
-Busy and done cross from the core through separate synchronizers, so one capture at the end
-of a run can show both at 0. The tester polls until done is 1.
+This holds also when ``tck`` stops in between, because the core returns the start to the
+TAP one core cycle after done rises. Busy therefore falls only after done has reached the
+TAP, and after a stop of ``tck`` the status is current from the second rising edge. Neither
+``trst_n`` nor Test-Logic-Reset ends busy while a run goes on. The tester polls until done
+is 1.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +835,10 @@ means that either order can happen and both results are correct.
        after the SPI edge that completes the write uses the new value.
    * - SPI write to a register used by the frame in progress (shifts, offset, clamps,
        thresholds)
-     - Order free per use, so one frame can mix old and new values across actuators. From
+     - Order free per use, so one frame can mix old and new values across actuators. A use
+       is one quantity of the arithmetic table for one actuator (``x_a`` for ``ROW_SHIFT``,
+       ``v_a`` for ``HYST_SHIFT``, ``R_i`` in ``y[a][i]``, ``t`` and ``code_a`` for
+       ``OUT_OFFSET`` and the clamps), and it takes the old or the new value. From
        the same point as above every frame uses the new value. To change settings at a frame
        boundary, write them between frames.
    * - ``CONTROL.clear`` during traffic

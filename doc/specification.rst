@@ -372,10 +372,12 @@ reset by ``trst_n`` and ``rst_n``.
 Hysteresis, creep and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On ``result_valid`` the hysteresis inverter takes the ``LANES`` results, scales each to
-``x_r`` and processes actuators ``a = p*LANES + L`` for ``L = 0`` to ``LANES-1`` in order,
+On ``result_valid`` the hysteresis inverter takes the ``LANES`` results and ``ROW_SHIFT``,
+scales each result to ``x_r`` and processes actuators ``a = p*LANES + L`` for ``L = 0`` to ``LANES-1`` in order,
 four cycles each, with operator group ``g`` (operators ``4g`` to ``4g+3``) in cycle ``g``.
-A pass of 4 actuators takes 16 cycles, well inside the 128 before the next pass. The states
+A pass of 4 actuators takes 16 cycles, well inside the 128 before the next pass. Each group
+scales the row result again, so ``ROW_SHIFT`` is registered once per pass and a write
+between two groups cannot give one actuator two values of ``x``. The states
 are read on port B of the two state memories and the new states are written back on port A,
 while the weights come from the single port of ``u_hyst_weights``, which is busy for the 16
 cycles of a pass.
@@ -405,8 +407,8 @@ alternately, and after reset both are free.
 A half goes back to the receiver when the sweep issues step ``(PASSES-1)*128``, the first
 step of the last pass (3,968 at 4 lanes), rather than at the end of the sweep. From then on
 the receiver cannot overtake the reads. Word ``k`` of the half is read at ``E_{3969+k}``.
-The release toggle flips at ``E_{3970}`` at the earliest, the receiver needs two or three
-``rx_clk`` edges to see it and one more to count the free half, and a new frame then needs
+The half's release toggle flips at ``E_{3970}`` at the earliest, the receiver needs two or
+three ``rx_clk`` edges to see it and one more to count the free half, and a new frame then needs
 one ``rx_clk`` cycle per word, so word ``k`` cannot be written again before about
 ``E_{3978+2k}``.
 
@@ -421,9 +423,13 @@ Halves go back to the receiver in the order in which they were claimed, because 
 receiver only counts free halves and always writes the next one in turn. A frame dropped on
 the margin while the frame ahead of it is still being swept therefore keeps its half until
 the swept frame has released its own. Otherwise the receiver would see one free half and
-write the next frame into the half under the sweep. Release toggles are also spaced at least
-8 core cycles apart, so that the receiver, which samples them at half our rate, sees each
-one.
+write the next frame into the half under the sweep.
+
+Each half has its own release toggle (``release_toggle[h]``), and the receiver synchronizes
+both and adds one free half for each that changed. Two releases can therefore fall between
+two receiver edges, which happens when ``rx_clk`` is stopped between frames or runs slowly,
+and both are counted. A half cannot be released again before the receiver has counted it and
+claimed it with a new frame, so one toggle never flips twice unseen.
 
 The sequencer keeps the hand-over state consistent through a clear. While the clear runs,
 the receiver is held in reset and its toggles fall to zero, so the sequencer tracks the
@@ -549,13 +555,17 @@ The other domains follow:
 * ``clk_spi``: ``rst_n`` reaches the SPI domain directly. The framing logic is reset by
   ``spi_csn`` high or by a clear ``armed`` flag. ``armed`` is cleared by ``rst_n`` low and set
   by ``spi_csn`` high while ``rst_n`` is high, both asynchronously, so after a reset SPI
-  starts again only with a new CSn assertion. The request toggle and holding register are
-  reset by ``rst_n`` only. The holding register resets to a read of address 0, so the toggle
-  edge that the reset itself can cause is a harmless read that ``mem_block`` then blocks.
+  starts again only with a new CSn assertion. The request toggle is reset by ``rst_n`` only,
+  and the holding register has no reset. ``rst_n`` reaches the SPI flops and the core's
+  reset synchronizer with some skew, so the core can still copy the request on a toggle edge
+  that the reset itself causes before ``mem_block`` rises. The copy then finds the last
+  request unchanged, so it repeats a finished access or is blocked by ``mem_block``.
 * ``clk_tck``: the TAP is reset by ``trst_n`` or ``rst_n``, so a board that leaves ``trst_n``
   high still starts with the TAP idle. The BIST start toggle is the exception and is reset by
   ``rst_n`` only, because a ``trst_n`` pulse that flipped it would start a BIST run on its
-  own.
+  own. The MBIST controller returns the toggle (``start_ack``) one core cycle after done
+  rises, and the TAP reads busy while the two differ. Busy therefore needs no ``tck`` edge
+  during the run, and its synchronizer is reset by ``rst_n`` only, like the toggle.
 
 Every release of ``core_rst_n`` starts the clear. A write of 1 to ``CONTROL.clear`` and the
 end of a BIST run start the same clear. For ``CLEAR_CYCLES`` = 512 cycles it holds the

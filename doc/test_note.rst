@@ -210,9 +210,10 @@ the standard names. Nothing at the pins shows the difference.
      - fail of one macro each, listed under BIST
 
 Pass and the fail bits read 0 unless done is 1. From the Update-DR that starts a run, busy
-reads 1 until the run ends. Busy and done cross from the core through separate
-synchronizers, so one capture at the end of a run can show both at 0, and the tester
-polls until done is 1.
+reads 1 until the run ends, also when ``tck`` is stopped in Run-Test/Idle for the whole
+run, because the core returns the start to the TAP one core cycle after done rises. Busy
+therefore falls only after done has reached the TAP, and after a stop of ``tck`` the status
+is current from the second rising edge. The tester polls until done is 1.
 
 .. list-table:: TAP timing
    :header-rows: 1

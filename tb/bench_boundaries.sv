@@ -58,7 +58,9 @@
         repeat (12)
             @(posedge rx_clk);
         stop_rx_clk(3.0 * real'(sweep_cycles) * period_ns);
-        repeat (10)
+
+        // The interface allows a start of frame on the third edge after a restart
+        repeat (2)
             @(posedge rx_clk);
         send_frames(3, sweep_cycles / 2, 1'b0);
         expect_frames(first, 5, 32'b11101, 32'b00010, "pair_stop");
