@@ -1,8 +1,9 @@
 Testbench, coverage and mutants
 ===============================
 
-The testbench (``bobbinet_tb``) has eight runs, named by their plusargs in
-design.json. We ran ``signoff run signoff/bobbinet.toml --only bench`` and then
+The testbench (``bobbinet_tb``) has twelve runs, named by their plusargs in
+design.json. The first eight are described here and the last four under "Runs at the
+hand-over and TAP edges" below. We ran ``signoff run signoff/bobbinet.toml --only bench`` and then
 ``--only mutants,coverage`` at commit c447b30 with ``LANES`` = 4.
 
 .. list-table::
@@ -34,6 +35,19 @@ design.json. We ran ``signoff run signoff/bobbinet.toml --only bench`` and then
      - pass
    * - ``bist``
      - BIST over the TAP, also started in mid-traffic, recovery afterwards
+     - pass
+   * - ``releases``
+     - both buffer halves released while ``rx_clk`` is stopped, after a gapped frame and after
+       a back-to-back pair, and the same pair near 10 MHz
+     - pass
+   * - ``sweep_cut``
+     - ``CONTROL.clear`` and a BIST start stepped across the first cycles of a sweep
+     - pass
+   * - ``bist_stopped_tck``
+     - a BIST run with ``tck`` held low from Update-DR until the run and its clear are over
+     - pass
+   * - ``row_shift_write``
+     - ``ROW_SHIFT`` written during frames, stepped across the operator groups of one actuator
      - pass
 
 The figures printed: ``lanes`` 4, ``frame_cycles`` 4096, ``latency_cycles`` 4155,
@@ -140,3 +154,68 @@ put a stuck bit on each of the 14 macros and on both read ports of the two-port 
 each set exactly the fail bit that the interface specification gives for it. The fault bench
 has not been run on the synthesized or final netlist, which ``gatesim`` leaves to the main
 bench.
+
+Runs at the hand-over and TAP edges
+-----------------------------------
+
+Four runs and one four-state case came in with the RTL changes of 25 December, one
+for each defect that they mend, each first seen to fail on the RTL before the change
+(3070096) and to pass after it. ``signoff run signoff/bobbinet.toml --only design,bench``
+on a copy of the head with the old RTL and crossing file (``oldrtl_bench``) gave:
+
+.. code-block:: text
+
+   fail run/test=releases,seed=9: BENCH FAIL (20 errors), after: ERROR at 377656.3 ns: rates
+     gapped_stop: frame 2 dropped, but it would have waited only 0.0 cycles against a margin of 187
+   fail run/test=sweep_cut,seed=10,rx_period_ns=16.666: %Error: mac_lane.sv:309: Assertion failed
+     in bobbinet_tb.dut.u_core.g_lane[2].u_lane: mac_lane: pipeline busy with its clock gated off
+   fail run/test=bist_stopped_tck,seed=11: BENCH FAIL (6 errors), after: ERROR at 147803.7 ns:
+     poll 1 after a BIST run with TCK stopped: BIST register 00001, expected 00006
+   fail run/test=row_shift_write,seed=12: BENCH FAIL (17 errors), after: ERROR at 1583105.2 ns:
+     frame 0 came out with 1 wrong drive codes, first code 13 is 6169, expected 69ba or 4a29
+
+and ``scripts/reset_xcheck.sh`` on the same copy ended with ``reset_skew_tb: 1 of 20 cases
+failed`` (case 11: ``req_addr`` reset 0.4 ns before the copy edge, the rest 0.3 ns after it,
+coefficient 0x0000 read 0xBEEF). On the head every run passes (``fn1``).
+
+- ``releases`` stops ``rx_clk`` for three frame periods 12 edges after a frame's word 127,
+  so that both halves are released while the receiver takes no sample, and then expects
+  every later frame delivered and ``OVERRUN_COUNT`` to count only the planned margin drop.
+  Its second part restarts with two edges before the next start of frame, the least that
+  the interface specification allows, and it also passed with seeds 21 and 22 in a scratch
+  copy that used two edges in both parts. The third part runs the back-to-back pair near
+  10 MHz over eight rounds whose rx_clk edges move 12.5 ns a round.
+- ``sweep_cut`` runs ``rx_clk`` at exactly twice the core period, so that each step moves
+  the clear write (by SCLK edge 40) or the BIST update one core cycle against the sweep
+  start; exactly one step lands in the first cycle of the sweep. Every step is followed by
+  a checked frame.
+- ``bist_stopped_tck`` checks ``STATUS`` 0x0031 after the run, BIST register 0x00006 on the
+  polls after ``tck`` starts again (the first poll may still read 0x00001 or 0x00000) and
+  200 ``tck`` cycles later, and that a further start runs and passes.
+- ``row_shift_write`` loads weights on two operators of every group and four thresholds,
+  writes ``ROW_SHIFT`` 14 and 15 eight times a frame, each write one core cycle later in the
+  next frame, and accepts for each actuator only the code and the states of one of the two
+  settings. Two frames after the writes check the states left behind.
+- ``tests/cases/reset_skew_tb.sv`` (run by ``scripts/reset_xcheck.sh``, part of ``make
+  test``) writes 0xBEEF to coefficient 0x0123 over SPI with ``rst_n`` falling at five points
+  around the register file's copy edge, each with every branch early, every branch late,
+  ``req_addr`` alone early and the whole holding register early. The early branch is a
+  second ``spi_target`` whose reset falls 0.4 ns before the edge and whose outputs are forced
+  onto the design's holding flops, so a flop without a reset keeps its value. After each
+  reset 0x0000 must read 0x1111 and 0x0123 0x2222 or 0xBEEF. It takes about 14 s.
+
+The bench's twelve runs took 43 s in sign-off's build (``fn1``, at 7e29b5e), against 40 s
+that the bench check advises for gatesim and mutants. ``--only
+lock,design,bench,coverage,mutants`` passed there: 98.5% of lines and 95.8% of branches with
+both benches (98.2% and 95.4% by the main bench alone), 26 of 30 mutants in the general draw
+(86.7%, bar 85%) and 20 of 20 in control logic (95% by the main bench alone). The survivors:
+
+- ``sram_1p_512x64`` ``check_issue`` without its reset, the ``armed`` flop's clock inverted
+  and a lane clock gate's test enable stuck at 1, as above.
+- ``mbist_controller``: ``start_event`` stuck at 0 in the logic of its ``busy`` level. This
+  one was caught before the change: the TAP then cleared its pending start only when it saw
+  ``busy``. The TAP now reads busy while its start toggle differs from the acknowledge, and
+  the acknowledge returns only at the end of the run, so the ``busy`` level adds nothing that
+  the pins can see. We found no test at the pins that catches it; the level stays in the TAP's
+  busy term as built.
+
