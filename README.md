@@ -22,6 +22,17 @@ adds about 1% of cell area, so the floorplan holds the die at 2,600 um and leave
 between core and pads to keep the 54% core: 1,848.00 x 1,848.42 um from (375.84, 374.22)
 um. A later RTL change needs a reason from a report, a review or a failing test.
 
+Five changes came after the freeze, each with a bench case that failed before it and
+passes after it (runs/bench.rst):
+
+| commit | change | failing case |
+|---|---|---|
+| e77308a | one release toggle per buffer half, each counted by the receiver | `releases`: both halves released while `rx_clk` is stopped, every later frame dropped |
+| 5b3c17d | TAP busy ends on a start acknowledge from the MBIST controller | `bist_stopped_tck`: BIST run with `tck` stopped reads busy for ever |
+| e3c73c1 | `ROW_SHIFT` registered once per pass in the hysteresis inverter | `row_shift_write`: a write between operator groups gives one actuator two `x` |
+| 40560b2 | no reset on the SPI holding register, `rst_n` on its toggle only | `reset_skew_tb`: `rst_n` skew lets a copy write 0xBEEF to coefficient 0x0000 |
+| d643667 | lane clock gate held open by the registered sweep | `sweep_cut`: a clear or BIST start in a sweep's first cycle gates a busy lane |
+
 ## Targets and results
 
 Figures come from round ten's sign-off run `runR`: the ECO stage of commit 1bde60f (in the
