@@ -22,6 +22,17 @@
 # set_layer_rc also writes its values into the database's layers, so the
 # kit's figures are read from the technology LEF itself. The extraction reads
 # neither (round nine's routed database gave the same SPEF with either set).
+#
+# The platform's capacitance of Metal5 is half of what the extraction gives,
+# and that of Metal4 15% short. On round eleven's routed database (runU), a
+# fit of the extracted slow-corner wire capacitance of 282 nets to their
+# routed length on each layer gave 0.185, 0.201, 0.222 and 0.200 fF/um on
+# Metal2 to Metal5, against 0.189, 0.209, 0.189 and 0.097 on the global-route
+# estimate. Long nets run mostly on Metal5, so the estimate put the nets over
+# 1 mm at 0.72 of their extracted load (median), and the worst setup slack
+# read -0.40 ns there against -1.04 ns extracted. Metal4 and Metal5 therefore
+# take the fitted values, here at the typical corner.
+set fitted_capacitance {Metal4 1.986E-04 Metal5 1.787E-04}
 proc kit_resistance {name} {
     set file [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
     set text [read $file]
@@ -51,12 +62,17 @@ proc source_wire_rc {corner} {
     close $file
     set scaled 0
     set from_kit 0
+    set fitted 0
     foreach line [split $text \n] {
         if {[regexp {^\s*(#.*)?$} $line]} {
             continue
         }
         if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
             error "setRC.tcl: unexpected line '$line'"
+        }
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(Metal[45])\s} $line -> name]} {
+            set line [regsub -- {-capacitance\s+\S+} $line "-capacitance [dict get $::fitted_capacitance $name]"]
+            incr fitted
         }
         if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head capacitance tail]} {
             set line "$head[expr {$capacitance * $scale}]$tail"
@@ -71,9 +87,13 @@ proc source_wire_rc {corner} {
     if {$from_kit != 8} {
         error "setRC.tcl: $from_kit of the 8 layers Metal2 to Metal5 and Via1 to Via4 found"
     }
+    if {$fitted != 2} {
+        error "setRC.tcl: $fitted of the 2 layers Metal4 and Metal5 found"
+    }
     if {$scaled == 0} {
         error "setRC.tcl: no capacitance found to scale"
     }
     puts "wire RC: $scaled capacitances of setRC.tcl scaled by $scale for the $corner corner,\
-        resistances of Metal2 to Metal5 and Via1 to Via4 from the technology LEF"
+        Metal4 and Metal5 from the fit to the extraction, resistances of Metal2 to Metal5 and\
+        Via1 to Via4 from the technology LEF"
 }
