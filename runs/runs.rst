@@ -269,5 +269,25 @@ named in the run's record.
      - 0
      - not checked
      - not read
+   * - round eleven: the five RTL changes and round ten's flow, ``make signoff`` on a clean
+       clone (``runU``, e77308a, 10 threads)
+     - GDS, full sign-off run
+     - 35,796 after synthesis
+     - -1.107 (sign-off, func, slow, extracted)
+     - -38.6 (sign-off, func, slow)
+     - passes in every mode and corner (sign-off, +0.027)
+     - 0
+     - routing, DRC and LVS clean (sign-off); rebuilt failed on the committed views
+     - 796,451 cell area (sign-off)
+   * - round eleven: Metal4 and Metal5 capacitance fitted to the extraction (``runV``,
+       1d7fd31, 4 threads, through detailed routing)
+     - global routing when recorded
+     - 35,796 after synthesis
+     - -0.57 (global-route estimate, fitted)
+     - -6.25 (global-route estimate)
+     - -0.25 (global-route estimate, before the ECO)
+     - 0
+     - not checked
+     - not read
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

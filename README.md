@@ -11,7 +11,7 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of round nine's clean run (`runP`, commit 88cf7aa): the 14 SRAM macros in
+The routed die of round eleven's clean run (`runU`, commit e77308a): the 14 SRAM macros in
 three two-row groups, cells coloured by unit, and the ring of 72 pads.
 
 ## RTL freeze
@@ -35,96 +35,70 @@ passes after it (runs/bench.rst):
 
 ## Targets and results
 
-Figures come from round ten's sign-off run `runR`: the ECO stage of commit 1bde60f (in the
-checkout at 6969d6f) on the routed database of round nine's clean run `runP` (commit
-88cf7aa), with `make signoff` at `THREADS=6` (runs/closure.rst, round ten). It is not a
-run from a clean checkout; the last such run is `runP`, whose record runs/signoff.csv
-still is. **The design is not signed off: the verdict was `SIGNOFF FAIL bobbinet (not
-signed off): 26 passed; failed: rebuilt; open: slack, clocks`.** The rebuilt check failed
-on the three Liberty models, which were committed from round nine and differ by about
-0.02 ns; `runR`'s models are now committed (96eabbf). The open checks fail only on items
-listed in signoff/pending, and `make signoff` then failed on the own checks for clock
-insertion, clock skew and the scan share of wire, which signoff/pending also lists.
+Figures come from round eleven's sign-off run `runU`: `make signoff` on a clean clone of
+commit e77308a (the RTL with the five changes above) at `THREADS=10` (runs/closure.rst,
+round eleven). **The design is not signed off: the verdict was `SIGNOFF FAIL bobbinet (not
+signed off): 26 passed; failed: clocks, rebuilt; open: slack`.** The clocks check failed
+only because nothing failed under its pending row any more, which is now removed. The
+rebuilt check failed on the hand-off views committed from round ten (the Liberty models and
+the chain file); `runU`'s views are now committed. `make signoff` then failed on the own
+check for clock skew, which signoff/pending lists. `runU`'s checkout has the bench before
+its four new runs. The head's twelve runs passed on the same RTL, and on `runU`'s
+synthesized and final netlists `signoff run --only design,bench,gatesim` passed every run
+from three random starts and from all ones (runs/closure.rst, round eleven).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | latency beyond one frame (core cycles) | 250 | 59 | bench `workload` |
 | BIST start to done (core cycles) | 20,000 | 15,423 | bench `bist` |
-| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 34,317 | sign-off `size` |
-| lines / branches covered | 90% / 90% | 98.6% / 95.8% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 90.0% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
+| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 35,796 | sign-off `size` |
+| lines / branches covered | 90% / 90% | 98.5% / 95.8% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 86.7% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -0.435 ns (func, mbist and jtag at slow, 104 endpoints; hysteresis partial sums and SRAM read data into the lanes) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | passes | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.638 / 0.962 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 245 ps, 5 pins | sign-off `clocks` |
+| setup, every mode and corner | 0 ns | -1.107 ns (func and jtag at slow, 233 endpoints; -0.712 ns in mbist; the bank enable to the SRAM `A_MEN` pins and SRAM read data into lane 0) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | passes (+0.027 ns) | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.241 / 1.078 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 128 ps, no pin over | sign-off `clocks` |
 | SRAM pin load / slew | 64 fF / Liberty | all within | sign-off `electrical` |
-| hold buffers | 10% of cell area | 2.89% | `scripts/hold_buffer_area.py` |
-| scan chains | 8, within 1% | 600 to 601 flops (0.17%) | `scripts/check_chains.py` |
+| hold buffers | 10% of cell area | 2.90% | `scripts/hold_buffer_area.py` |
+| scan chains | 8, within 1% | 601 flops each (0.00%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.77% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.789% / 1.169% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.110% / 0.108% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 37.90 mW | sign-off `power` |
+| scan nets share of wire | 5% | 4.91% | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.916% / 1.417% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.108% / 0.131% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 38.67 mW | sign-off `power` |
 | antennas | none | none | sign-off `antenna` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in that run: design, bench, coverage, mutants, gate-level bench (BIST and TAP on
-the final netlist), size, equivalence, RTL match, structure, crossings, placement,
-macros, routing, power, grid, IR, antennas, DRC, LVS, corners, parasitics, electrical
-(SRAM pin loads and slews included), SDC, constraint and exception checks, the goals (die
-area, no signal wire on the top metals), hold in every mode and corner, and the own
-checks for the four-state reset, the scan shift simulation, chain balance, hold-buffer
-area, IR in scan shift and MBIST, and the floorplan. Port budgets and port skew pass in
-every mode.
+Closed in `runU`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
+RTL match, structure, crossings, placement, macros, routing, power, grid, IR, antennas, DRC,
+LVS, corners, parasitics, electrical, SDC, constraint and exception checks, the goals, hold
+in every mode and corner, clock slew, and the own checks for the four-state reset checks,
+the scan shift simulation, the chains and their share of wire, clock insertion,
+hold-buffer area, IR in scan shift and MBIST, and the floorplan. Clock slew, clock
+insertion and the scan share of wire were open in round ten and are met here.
 
-Open, each in signoff/pending with its figure and cause: setup slack, clock slew on 5
-register pins, and the own checks for clock insertion, clock skew and the scan share of
-wire. runs/closure.rst lists the attempts on each of these. The third attempt on the scan
-share of wire is in the flow but has not reached a routed run, and the changes below have
-no sign-off yet, so closure is not finished. No run with `--release` was
-made, since the design is not signed off; release 1.1 (runs/release_1.1.rst) is the last
-release.
+Open, each in signoff/pending with its figure and cause: setup slack, and the own check
+for clock skew. Setup is worse than round ten's -0.435 ns: the global-route estimate that
+every repair reads put Metal5 at half its extracted capacitance, which the platform's
+higher wire resistance had offset until round ten took the LEF's (runs/closure.rst, round
+eleven). Metal4 and Metal5 now take capacitances fitted to `runU`'s extraction (1d7fd31),
+which no sign-off run has yet. No run with `--release` was made, since the design is not
+signed off; release 1.1 (runs/release_1.1.rst) is the last release. The RTL changes needed
+no ECO script or metal patch, so there is none in the tree.
 
-The head of the repository changes the flow after `runR`, and no sign-off run has the
-whole of it yet:
+The runs of rounds nine to eleven (runs/closure.rst):
 
-- mirroring kept after the tree (45770b0), with the antenna repairs and the SRAM pin pass
-  run with every placed cell locked (c48b398, f5cbf1e), and the scan-enable trunk on the
-  spanning tree of its heads (5321e2a), for the scan share of wire;
-- the technology LEF's wire resistance for the global-route estimate (6978cf6), and
-  `buf_16` on long tree nets with the registers moved off branch nets (4b43e0e), for the
-  clock targets and setup.
-
-`ctsT` ran the flow of 4b43e0e from global placement to detailed routing: on its own
-extraction before the ECO it reads clock insertion 3.171 ns and clock slew 147 ps at
-typical with no pin over 150 ps, against 3.626 ns and 250 ps on `runP`'s routed database
-read the same way, and setup -0.526 ns against -0.441 ns. After its ECO hold passes,
-insertion reads 3.165 ns and clock slew 157 ps on 2 pins, but setup fell to -0.763 ns,
-because the ECO's hold sessions put about 2 ns of delay cells on a hysteresis path; its
-sign-off had not finished when this was written. It does not have the locked steps or the
-new scan-enable trunk. A useful-skew pass on the leaves that capture SRAM read data
-(532a7d9) took the tree stage's TNS from -2.83 to -0.40 ns on the placement estimate, but
-the global routing stage then failed on its tree (GRT-0232, routing congestion too high,
-in the SRAM pin pass), so it was reverted (bd9d92f).
-
-The runs of rounds eight to ten (runs/closure.rst):
-
-| run | setup (func, slow) | hold, worst | clock slew (typical) | SRAM pins over | verdict |
+| run | setup (func, slow) | hold, worst | clock slew (typical) | skew / scan share | verdict |
 |---|---|---|---|---|---|
-| `runN`, e1808df from the ECO on | -0.436 ns, 98 endpoints | -0.060 ns slow, -0.119 ns fast | 244 ps, 5 pins | 4 | FAIL: rebuilt |
-| `runO`, 888b5aa from the ECO on | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | FAIL: electrical (row left in pending), rebuilt |
-| `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.038 ns typical, -0.100 ns fast | 247 ps, 5 pins | 0 | OPEN |
-| `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0 | FAIL: rebuilt (models) |
-
-`make test` passed through `.ci/run` on a fresh clone of 532a7d9 with an empty home folder
-(6 of 6, 975 s, with other runs beside it); the later commits change documents, the
-pending list, a comment in a flow file and the tree stage, none of which CI runs.
+| `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.100 ns fast | 247 ps, 5 pins | 0.958 ns / 5.78% | OPEN |
+| `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0.962 ns / 5.77% | FAIL: rebuilt (models) |
+| `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
 
 ## Layout of the repository
 
