@@ -281,13 +281,13 @@ named in the run's record.
      - 796,451 cell area (sign-off)
    * - round eleven: Metal4 and Metal5 capacitance fitted to the extraction (``runV``,
        1d7fd31, 4 threads, through detailed routing)
-     - global routing when recorded
+     - detailed routing, own extraction and timing
      - 35,796 after synthesis
-     - -0.57 (global-route estimate, fitted)
-     - -6.25 (global-route estimate)
+     - -0.48 (own timing, func, slow, extracted, before the ECO)
+     - -7.4 (own timing, func, slow, extracted)
      - -0.25 (global-route estimate, before the ECO)
      - 0
-     - not checked
+     - router 0 violations
      - not read
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

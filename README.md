@@ -87,8 +87,10 @@ Open, each in signoff/pending with its figure and cause: setup slack, and the ow
 for clock skew. Setup is worse than round ten's -0.435 ns: the global-route estimate that
 every repair reads put Metal5 at half its extracted capacitance, which the platform's
 higher wire resistance had offset until round ten took the LEF's (runs/closure.rst, round
-eleven). Metal4 and Metal5 now take capacitances fitted to `runU`'s extraction (1d7fd31),
-which no sign-off run has yet. No run with `--release` was made, since the design is not
+eleven). Metal4 and Metal5 now take capacitances fitted to `runU`'s extraction (1d7fd31).
+With them, `runV` (the flow of 1d7fd31, through detailed routing only) reads -0.48 ns and
+-7.4 ns of TNS on its routed database's extraction before the ECO, where `runU` read -1.04
+and -32.8 ns at the same stage; no run has taken it through the ECO and sign-off yet. No run with `--release` was made, since the design is not
 signed off; release 1.1 (runs/release_1.1.rst) is the last release. The RTL changes needed
 no ECO script or metal patch, so there is none in the tree.
 
