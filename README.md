@@ -102,6 +102,10 @@ The runs of rounds nine to eleven (runs/closure.rst):
 | `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0.962 ns / 5.77% | FAIL: rebuilt (models) |
 | `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
 
+`make test` passed through `.ci/run` on a fresh clone of 3b7662e with an empty home folder
+(6 of 6, 741 s, with other runs beside it); the later commits change documents and the
+pending list only.
+
 ## Layout of the repository
 
 | folder | contents |
