@@ -47,6 +47,14 @@ hierarchy -check -top $top
 # each instance's module apart (sram_1p_512x64$bobbinet.u_core.u_hyst_weights).
 setattr -mod -set keep_hierarchy 1 sram_*
 
+# Channels and lanes kept apart
+# The same merge took the south channel's register stage into the north one's,
+# and the lanes' own pipeline control into lane 0's registers: in round eleven
+# u_command_north's bank_rd drove the enables of every bank over 2.7 mm of
+# repeaters (-1.107 ns at coef_bank_6 A_MEN). Each channel and lane keeps its
+# registers until the netlist is mapped.
+setattr -mod -set keep_hierarchy 1 command_channel* mac_lane*
+
 # Generic synthesis, flattened
 # Registers and macros keep their instance path (u_core.u_coef_bank_0.u_macro),
 # which the floorplan and scan scripts rely on. ABC's gates come out as _N_.
@@ -74,7 +82,7 @@ close $constraints
 abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use_args \
     -constr $build/abc.constr -D $core_period_ps
 
-setattr -mod -unset keep_hierarchy sram_*
+setattr -mod -unset keep_hierarchy sram_* command_channel* mac_lane*
 flatten
 splitnets
 opt_clean -purge
