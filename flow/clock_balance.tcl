@@ -120,8 +120,9 @@ proc balance_clock_tree {block root target buffer_cell stage_delay} {
     puts [format "clock balance: target %.3f ns, %d stages added" $target $inserted]
 }
 
-# Rising arrivals of the sinks below a root, sorted
-proc clock_sink_arrivals {root} {
+# Rising arrivals of the sinks below a root, sorted; macro pins are left out
+# when registers_only is set
+proc clock_sink_arrivals {root {registers_only 0}} {
     set arrivals {}
     set queue [list $root]
     while {[llength $queue] > 0} {
@@ -137,7 +138,7 @@ proc clock_sink_arrivals {root} {
             if {([string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1") \
                     && $output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
-            } else {
+            } elseif {!$registers_only || ![[$inst getMaster] isBlock]} {
                 set late [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
                 if {[string is double -strict $late] && abs($late) < 1e6} {
                     lappend arrivals $late

@@ -519,12 +519,19 @@ report_clock_skew
 
 # Skew balancing
 # The builder's branches reach their registers up to 1.2 ns apart. We delay
-# every early branch towards the 95th percentile of the core clock's sink
-# arrivals, from the top of the tree down: a node whose latest sink is early
-# by more than a stage gets that many buf_2 stages ahead of its input, and the
-# nodes below it only what is left. A stage is taken at 0.15 ns, the upper end
-# of what a buf_2 adds here, so the first pass never overshoots and the second
+# every early branch towards the latest arrival at the core clock's registers,
+# from the top of the tree down: a node whose latest sink is early by more
+# than a stage gets that many buf_2 stages ahead of its input, and the nodes
+# below it only what is left. A stage is taken at 0.15 ns, the upper end of
+# what a buf_2 adds here, so the first pass never overshoots and the second
 # fills in.
+#
+# Round eleven balanced to the 95th percentile and left the last 5% of the
+# sinks where the builder put them. At sign-off (runU) lane 0's product and
+# accumulator registers were clocked 0.17 ns after the 99th percentile and
+# 0.37 ns after the median, and that tail alone took half of the 0.6 ns skew
+# limit. The latest sink stays within the 3.5 ns insertion limit (3.24 ns in
+# runU), so every branch is now brought up to it.
 #
 # The arrivals come from a global routing of the whole placed design, not from
 # the placement estimate. In the closing run of round five the placement estimate
@@ -542,7 +549,7 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
-set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+set target [lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end]
 puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 foreach pass {1 2} {
     global_route -start_incremental
@@ -563,11 +570,17 @@ report_clock_skew
 # clock at the slow corner. The macros' input paths have nanoseconds in hand. So
 # each SRAM leaf of the core clock now hangs on the tree net, within reach of its
 # macro and with room under the fanout limit of 8, whose arrival brings the
-# macro's clock pins nearest the 10th percentile of the core clock's sinks, and
-# never ahead of the earliest sink, so that the skew stays what the registers
-# give. The added wire is taken at 0.3 ns a millimetre. The other SRAM leaves
-# are no candidates, nor a parent that the new branch would load past 20 fF
-# for each unit of its drive.
+# macro's clock pins nearest a target 0.40 ns ahead of the latest register, and
+# never more than 0.55 ns ahead of it, so that the skew stays inside its limit
+# of 0.6 ns. The added wire is taken at 0.3 ns a millimetre. The other SRAM
+# leaves are no candidates, nor a parent that the new branch would load past
+# 20 fF for each unit of its drive. A second pass moves the leaves that the
+# first left more than 0.1 ns off the target.
+#
+# A move is taken back when it leaves the macro further from the target than
+# before. Round eleven took back every move that made a macro later, and so
+# kept the creep memory 0.6 ns ahead of the registers (runV: sram_clock_leaf_8
+# at 2.496 ns against a target of 2.972 ns).
 proc pin_late {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -580,99 +593,103 @@ proc leaf_pins_late {net} {
     }
     return $late
 }
-set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
-set sram_target [lindex $arrivals [expr {int(0.10 * ([llength $arrivals] - 1))}]]
-set sram_floor [lindex $arrivals 0]
+set latest [lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end]
+set sram_target [expr {$latest - 0.40}]
+set sram_floor [expr {$latest - 0.55}]
 set wire_ns_per_dbu [expr {0.0003 / $micron}]
 set reach [expr {700 * $micron}]
 set core_nets [tree_nets_below [$block findNet $distribution_net]]
-puts [format "SRAM leaves: target %.3f ns, earliest core sink %.3f ns" $sram_target $sram_floor]
-set moved {}
-global_route -start_incremental
-foreach leaf [$block getInsts] {
-    if {![string match sram_clock_leaf_* [$leaf getName]]} {
-        continue
-    }
-    set input [$leaf findITerm A]
-    set parent [$input getNet]
-    if {[lsearch -exact $core_nets $parent] < 0} {
-        puts "[$leaf getName]: not on the core clock, left as it is"
-        continue
-    }
-    lassign [$input getAvgXY] found leaf_x leaf_y
-    set old_late [leaf_pins_late [[$leaf findITerm X] getNet]]
-    set old_driver [$parent getFirstOutput]
-    lassign [$old_driver getAvgXY] found x y
-    set offset [expr {$old_late - [pin_late $old_driver] - $wire_ns_per_dbu * (abs($x - $leaf_x) + abs($y - $leaf_y))}]
-    set best ""
-    set best_estimate $old_late
-    set best_error [expr {abs($old_late - $sram_target)}]
-    foreach net $core_nets {
-        if {$net eq $parent || [net_loads $net] >= 8} {
+puts [format "SRAM leaves: target %.3f ns, floor %.3f ns" $sram_target $sram_floor]
+foreach pass {1 2} {
+    set moved {}
+    global_route -start_incremental
+    foreach leaf [$block getInsts] {
+        if {![string match sram_clock_leaf_* [$leaf getName]]} {
             continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+        set input [$leaf findITerm A]
+        set parent [$input getNet]
+        if {[lsearch -exact $core_nets $parent] < 0} {
+            puts "[$leaf getName]: not on the core clock, left as it is"
             continue
         }
-        # Another SRAM leaf is no parent: the search for it may move it later
-        # (in round six sram_clock_leaf_10 chose sram_clock_leaf_net_5)
-        if {[string match sram_clock_leaf_* [[$driver getInst] getName]]} {
+        lassign [$input getAvgXY] found leaf_x leaf_y
+        set old_late [leaf_pins_late [[$leaf findITerm X] getNet]]
+        if {$pass > 1 && abs($old_late - $sram_target) <= 0.1} {
             continue
         }
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$distance > $reach} {
+        set old_driver [$parent getFirstOutput]
+        lassign [$old_driver getAvgXY] found x y
+        set offset [expr {$old_late - [pin_late $old_driver] - $wire_ns_per_dbu * (abs($x - $leaf_x) + abs($y - $leaf_y))}]
+        set best ""
+        set best_estimate $old_late
+        set best_error [expr {abs($old_late - $sram_target)}]
+        foreach net $core_nets {
+            if {$net eq $parent || [net_loads $net] >= 8} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+                continue
+            }
+            # Another SRAM leaf is no parent: the search for it may move it later
+            # (in round six sram_clock_leaf_10 chose sram_clock_leaf_net_5)
+            if {[string match sram_clock_leaf_* [[$driver getInst] getName]]} {
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance > $reach} {
+                continue
+            }
+            # The parent's load with the new branch stays within 20 fF for each
+            # unit of drive (160 fF on a buf_8): a branch of 700 um adds about
+            # 130 fF, and round six's worst clock slew, 221 ps at the typical
+            # corner, was a buf_8 into 317 fF on a net that clocks registers
+            regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive
+            set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] \
+                + $distance / double($micron) * 0.19e-15 + 10e-15}]
+            if {$load > $drive * 20e-15} {
+                continue
+            }
+            set estimate [expr {[pin_late $driver] + $offset + $wire_ns_per_dbu * $distance}]
+            if {$estimate < $sram_floor} {
+                continue
+            }
+            if {abs($estimate - $sram_target) < $best_error} {
+                set best $net
+                set best_estimate $estimate
+                set best_error [expr {abs($estimate - $sram_target)}]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "%s: %.3f ns, no nearer tree net" [$leaf getName] $old_late]
             continue
         }
-        # The parent's load with the new branch stays within 20 fF for each
-        # unit of drive (160 fF on a buf_8): a branch of 700 um adds about
-        # 130 fF, and round six's worst clock slew, 221 ps at the typical
-        # corner, was a buf_8 into 317 fF on a net that clocks registers
-        regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive
-        set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] \
-            + $distance / double($micron) * 0.19e-15 + 10e-15}]
-        if {$load > $drive * 20e-15} {
-            continue
-        }
-        set estimate [expr {[pin_late $driver] + $offset + $wire_ns_per_dbu * $distance}]
-        if {$estimate < $sram_floor} {
-            continue
-        }
-        if {abs($estimate - $sram_target) < $best_error} {
-            set best $net
-            set best_estimate $estimate
-            set best_error [expr {abs($estimate - $sram_target)}]
-        }
-    }
-    if {$best eq ""} {
-        puts [format "%s: %.3f ns, no nearer tree net" [$leaf getName] $old_late]
-        continue
-    }
-    $input disconnect
-    $input connect $best
-    lappend moved [list $leaf $parent $old_late $best_estimate]
-}
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental
-foreach entry $moved {
-    lassign $entry leaf parent old_late estimate
-    set input [$leaf findITerm A]
-    set new_parent [$input getNet]
-    set new_late [leaf_pins_late [[$leaf findITerm X] getNet]]
-    set kept "moved"
-    # A move that leaves the macro later than before is taken back
-    if {$new_late > $old_late} {
         $input disconnect
-        $input connect $parent
-        set kept "taken back"
+        $input connect $best
+        lappend moved [list $leaf $parent $old_late $best_estimate]
     }
-    puts [format "%s: %.3f ns on %s, estimate %.3f, %.3f ns on %s, %s" [$leaf getName] $old_late \
-        [$parent getName] $estimate $new_late [$new_parent getName] $kept]
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    foreach entry $moved {
+        lassign $entry leaf parent old_late estimate
+        set input [$leaf findITerm A]
+        set new_parent [$input getNet]
+        set new_late [leaf_pins_late [[$leaf findITerm X] getNet]]
+        set kept "moved"
+        if {abs($new_late - $sram_target) > abs($old_late - $sram_target)} {
+            $input disconnect
+            $input connect $parent
+            set kept "taken back"
+        }
+        puts [format "pass %d, %s: %.3f ns on %s, estimate %.3f, %.3f ns on %s, %s" $pass [$leaf getName] $old_late \
+            [$parent getName] $estimate $new_late [$new_parent getName] $kept]
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
 }
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 report_clock_skew
 # The repairs below work on the placement estimate, as before
 estimate_parasitics -placement
