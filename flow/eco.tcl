@@ -135,11 +135,21 @@ foreach net [$block getNets] {
 puts "nets changed by the ECO: $changed"
 puts "pins of changed nets outside their guides: $outside"
 
-# Setup repair on the global routes
+# Setup repair on the routed extraction
 # The resizer cannot work on a detailed-routed database here (it crashes in
 # the global router's net callback), but it can inside this session's
 # incremental global routing, as in the global routing stage. Buffer removal
 # stays off, so the hold buffers of the sessions before stay in.
+#
+# Round eleven repaired on the global-route estimate, which read +0.03 ns
+# after the repair while sign-off read -1.107 ns at 233 endpoints on the
+# result (runU). Under the functional constraints the estimate read -0.70 ns
+# and -16.5 ns of TNS on that session's input, where the extraction reads
+# -1.04 ns and -34.7 ns, because it took Metal5 at half its extracted
+# capacitance. With the fitted Metal4 and Metal5 values it reads -1.24 ns and
+# -40.0 ns there, now on the safe side but still 0.2 ns off. The repair
+# therefore reads the extraction of the routed database, scaled to the slow
+# corner, and only the nets that it changes take the estimate.
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
@@ -156,9 +166,23 @@ read_spef $build/9_1_eco_routed_slow.spef
 with_placed_cells_locked {
     source $::env(FLOW_DIR)/sram_pins.tcl
 }
-estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
 
+# The SRAM pin buffers may be sized up here, since buffer removal is off. In
+# runU the buf_2 after coef_bank_0 A_DOUT[13] drove 121 fF with 0.39 ns of
+# slew on the worst read path into lane 0.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 legalize_changed $before
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
