@@ -2,6 +2,14 @@ source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/9_1_eco_work.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
+
+# Clocks as built
+# Until round eleven this session timed with ideal clocks, so its setup repair
+# saw neither the tree's skew nor the port budgets that follow the tree (runU:
+# -1.25 ns at tx_data[0] on its estimate, +4.5 ns there at sign-off).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/placement_procs.tcl
 set block [ord::get_db_block]
 
@@ -86,7 +94,7 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 puts "antenna diodes on other nets: [place_diodes 0]"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion.rpt
@@ -141,18 +149,22 @@ puts "pins of changed nets outside their guides: $outside"
 # incremental global routing, as in the global routing stage. Buffer removal
 # stays off, so the hold buffers of the sessions before stay in.
 #
-# Round eleven repaired on the global-route estimate, which read +0.03 ns
-# after the repair while sign-off read -1.107 ns at 233 endpoints on the
-# result (runU). Under the functional constraints the estimate read -0.70 ns
-# and -16.5 ns of TNS on that session's input, where the extraction reads
-# -1.04 ns and -34.7 ns, because it took Metal5 at half its extracted
-# capacitance. With the fitted Metal4 and Metal5 values it reads -1.24 ns and
-# -40.0 ns there, now on the safe side but still 0.2 ns off. The repair
-# therefore reads the extraction of the routed database, scaled to the slow
-# corner, and only the nets that it changes take the estimate.
+# Round eleven repaired on the global-route estimate with ideal clocks, which
+# read +0.03 ns after the repair while sign-off read -1.107 ns at 233
+# endpoints on the result (runU). With propagated clocks and the functional
+# constraints the estimate read -0.70 ns and -16.5 ns of TNS on that session's
+# input, where the extraction reads -1.04 ns and -34.7 ns, because it took
+# Metal5 at half its extracted capacitance. With the fitted Metal4 and Metal5
+# values it reads -1.24 ns and -40.0 ns there, now on the safe side but still
+# 0.2 ns off. The repair therefore reads the extraction of the routed
+# database, scaled to the slow corner, and only the nets that it changes take
+# the estimate.
+#
+# Rebuffering stops here on nets whose kept guides miss a pin (RSZ-0074 on
+# runV's database), so the repair sizes gates and swaps pins only.
 estimate_parasitics -global_routing
 report_worst_slack -max
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # SRAM pins again
 # The pass of the global routing stage works on estimates, and the routed
@@ -179,7 +191,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
