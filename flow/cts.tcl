@@ -530,8 +530,10 @@ report_clock_skew
 # sinks where the builder put them. At sign-off (runU) lane 0's product and
 # accumulator registers were clocked 0.17 ns after the 99th percentile and
 # 0.37 ns after the median, and that tail alone took half of the 0.6 ns skew
-# limit. The latest sink stays within the 3.5 ns insertion limit (3.24 ns in
-# runU), so every branch is now brought up to it.
+# limit. Every branch is now brought up to one stage short of the latest
+# register, so that no stage carries a branch past it and the insertion delay
+# stays that of the latest branch (3.241 ns in runU against 3.5 ns). Balanced
+# to the latest register itself, runX's estimate went from 3.903 to 4.028 ns.
 #
 # The arrivals come from a global routing of the whole placed design, not from
 # the placement estimate. In the closing run of round five the placement estimate
@@ -549,10 +551,10 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
-set target [lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end]
+set target [expr {[lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end] - 0.15}]
 puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 foreach pass {1 2} {
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set before [placed_masters]
     balance_clock_tree $block [$block findNet $distribution_net] $target sg13g2_buf_2 0.15
     legalize_changed $before
@@ -602,7 +604,7 @@ set core_nets [tree_nets_below [$block findNet $distribution_net]]
 puts [format "SRAM leaves: target %.3f ns, floor %.3f ns" $sram_target $sram_floor]
 foreach pass {1 2} {
     set moved {}
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     foreach leaf [$block getInsts] {
         if {![string match sram_clock_leaf_* [$leaf getName]]} {
             continue
@@ -672,7 +674,7 @@ foreach pass {1 2} {
     }
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     foreach entry $moved {
         lassign $entry leaf parent old_late estimate
         set input [$leaf findITerm A]

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/7_hold.odb
+# Port budgets follow the built tree, as in the clock tree stage
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing_setup.tcl
 source $::env(FLOW_DIR)/placement_procs.tcl
 set_propagated_clock [all_clocks]
@@ -40,7 +42,11 @@ repair_design
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
-global_route -start_incremental
+# An incremental routing stops on congestion unless it is allowed (GRT-0232
+# in runX, on the first update after repair_design's 210 buffers, where the
+# full routing had no overflow). The final congestion report after the repair
+# is what the make rule checks.
+global_route -start_incremental -allow_congestion
 with_placed_cells_locked {
     source $::env(FLOW_DIR)/sram_pins.tcl
 }
@@ -49,7 +55,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set before [placed_masters]
 repair_timing -setup -setup_margin 0.0
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 legalize_changed $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 

@@ -72,7 +72,7 @@ if {[info exists ::env(ECO)]} {
     set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4 0.1
     set_global_routing_layer_adjustment Metal5 0.1
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
 }
 repair_timing -hold -hold_margin $hold_margin
 foreach inst $kept {
