@@ -992,10 +992,15 @@ board fixes the pad. We build the tree in four parts, each from a query on the d
   nearest register leaf, at the macro's pin edge.
 * The builder's branches arrive up to 1.2 ns apart, so every branch that is early by
   more than one stage gets ``buf_2`` stages ahead of it, from the top of the tree down,
-  until its latest sink is within a stage of the 95th percentile of all sink arrivals.
-  The arrivals come from a global routing of the placed design, with the technology
-  LEF's resistance for Metal2 to Metal5 and their vias (the platform's fitted values
-  read long branches up to 0.76 ns later than the extraction of the same routing).
+  until its latest sink is within a stage of a target one stage (0.15 ns) short of the
+  latest register. The arrivals come from a global routing of the placed design, with the
+  technology LEF's resistance for Metal2 to Metal5 and their vias (the platform's fitted
+  values read long branches up to 0.76 ns later than the extraction of the same routing)
+  and Metal4 and Metal5 capacitances fitted to the extraction.
+* The SRAM read data leaves a macro 6.8 ns after its clock at the slow corner, so each
+  SRAM leaf is then hung on the tree net whose arrival brings the macro nearest 0.40 ns
+  ahead of the latest register, and never more than 0.55 ns ahead, which keeps the skew
+  within its 0.6 ns.
 
 The delay budget is set from the Liberty at the slow corner. The measured column comes
 from the placed tree of the trial build on the RTL-freeze netlist (placement parasitics,
