@@ -56,7 +56,32 @@ estimate_parasitics -global_routing
 set before [placed_masters]
 repair_timing -setup -setup_margin 0.0
 global_route -start_incremental -allow_congestion
-legalize_changed $before
+# Legalization with a wider reach
+# In runY four of the repair's 481 new or resized cells (repeaters in a full
+# stretch of rows) found no site within the legalizer's default reach of 500
+# sites and 100 rows, and the stage stopped (DPL-0036). The cells that
+# legalize_changed locked are still locked after such a failure, so only the
+# changed cells are placed again, with a wider reach.
+set locked_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        lappend locked_before $inst
+    }
+}
+if {[catch {legalize_changed $before} message]} {
+    puts "legalization of the repaired cells failed: $message"
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && $inst ni $locked_before} {
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {2000 400}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "legalized again with a reach of 2000 sites and 400 rows, [llength $locked] cells locked"
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas
