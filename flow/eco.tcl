@@ -195,7 +195,33 @@ repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -ski
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
-legalize_changed $before
+
+# Legalization with a wider reach
+# In runY some of the 395 cells that the repair sized up found no site within
+# the legalizer's default reach with every other cell locked (DPL-0036), as in
+# that run's global routing stage. The cells that legalize_changed locked are
+# still locked after such a failure, so only the changed cells are placed
+# again, with a wider reach; every net is routed again below.
+set locked_before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        lappend locked_before $inst
+    }
+}
+if {[catch {legalize_changed $before} message]} {
+    puts "legalization of the repaired cells failed: $message"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && $inst ni $locked_before} {
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {2000 400}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "legalized again with a reach of 2000 sites and 400 rows, [llength $locked] cells locked"
+}
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing
