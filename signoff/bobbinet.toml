@@ -85,9 +85,11 @@ from = [
     "u_core.u_frame_sequencer.release_toggle*", "u_core.u_frame_sequencer.core_ready*",
     "u_core.u_spi_target.req_toggle*", "u_core.u_register_file.ack_toggle*",
     "u_core.u_tap_controller.bist_start_toggle*", "u_core.u_mbist_controller.start_ack*",
-    "u_core.u_mbist_controller.busy*", "u_core.u_mbist_controller.done*",
+    "u_core.u_mbist_controller.bist_active*", "u_core.u_mbist_controller.done*",
 ]
 modes = ["func", "scan_capture", "mbist", "jtag"]
+# busy and bist_active are equal registers, and synthesis merges them under the
+# name bist_active now that synthesis keeps the lanes and channels apart
 reason = "event toggles and slow levels, each through a two-flop sync_bit in the receiving domain"
 
 [[crossing]]
@@ -162,7 +164,7 @@ from = [
     "u_core.u_frame_sequencer.release_toggle*", "u_core.u_frame_sequencer.core_ready*",
     "u_core.u_spi_target.req_toggle*", "u_core.u_register_file.ack_toggle*",
     "u_core.u_tap_controller.bist_start_toggle*", "u_core.u_mbist_controller.start_ack*",
-    "u_core.u_mbist_controller.busy*", "u_core.u_mbist_controller.done*",
+    "u_core.u_mbist_controller.bist_active*", "u_core.u_mbist_controller.done*",
 ]
 modes = ["scan_transition"]
 reason = "on the tester one functional clock is pulsed per capture and the scan clocks shift in phase, so each synchronizer's first stage holds a tested value rather than a metastable one; its scan link to the next chain flop is a plain shift path"
