@@ -289,5 +289,25 @@ named in the run's record.
      - 0
      - router 0 violations
      - not read
+   * - round twelve: channels and lanes kept apart in synthesis, balancing to the latest
+       register, ECO on propagated clocks and the extraction (``runX``, b8a7690, 10 threads)
+     - global routing, stopped on GRT-0232 in an incremental update
+     - 35,530 after synthesis
+     - not reached
+     - not reached
+     - not reached
+     - 0 (full routing)
+     - not reached
+     - not read
+   * - round twelve: ``make signoff`` on a clean clone of c28b4b6, continued from the
+       global routing stage at a4c1856 and from the ECO at a649d90 (``runY``, 10 threads)
+     - GDS, full sign-off run
+     - 35,530 after synthesis
+     - -0.820 (sign-off, func, slow, extracted)
+     - -18.48 (sign-off, func, slow)
+     - passes in every mode and corner (sign-off, +0.050)
+     - 0
+     - DRC and LVS clean (sign-off); 1 antenna net
+     - 809,631 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

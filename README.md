@@ -11,7 +11,7 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of round eleven's clean run (`runU`, commit e77308a): the 14 SRAM macros in
+The routed die of round twelve's run (`runY`, commit a649d90): the 14 SRAM macros in
 three two-row groups, cells coloured by unit, and the ring of 72 pads.
 
 ## RTL freeze
@@ -35,76 +35,79 @@ passes after it (runs/bench.rst):
 
 ## Targets and results
 
-Figures come from round eleven's sign-off run `runU`: `make signoff` on a clean clone of
-commit e77308a (the RTL with the five changes above) at `THREADS=10` (runs/closure.rst,
-round eleven). **The design is not signed off: the verdict was `SIGNOFF FAIL bobbinet (not
-signed off): 26 passed; failed: clocks, rebuilt; open: slack`.** The clocks check failed
-only because nothing failed under its pending row any more, which is now removed. The
-rebuilt check failed on the hand-off views committed from round ten (the Liberty models and
-the chain file); `runU`'s views are now committed. `make signoff` then failed on the own
-check for clock skew, which signoff/pending lists. `runU`'s checkout has the bench before
-its four new runs. The head's twelve runs passed on the same RTL, and on `runU`'s
-synthesized and final netlists `signoff run --only design,bench,gatesim` passed every run
-from three random starts and from all ones (runs/closure.rst, round eleven).
+Figures come from round twelve's sign-off run `runY`: `make signoff` at `THREADS=10` on a
+clean clone of c28b4b6, which stopped twice on a legalization failure (global routing and
+the ECO) and went on each time from the stage that changed, in the same checkout moved to
+a4c1856 and then a649d90. The stages before each restart had the same inputs, so the
+figures are those of a clean checkout of a649d90, whose RTL, constraints and flow are the
+head's (runs/closure.rst, round twelve). **The design is not signed off: the verdict was
+`SIGNOFF FAIL bobbinet (not signed off): 23 passed; failed: crossings, antenna, clocks, electrical, rebuilt; open: slack`.** Two of the failures are mended in the tree since: the crossings check
+failed on the name that synthesis now keeps for the MBIST active level (the crossing list
+names it now, and `signoff run --only crossings` on `runY`'s build passes), and the rebuilt
+check failed on the views committed from round eleven (`runY`'s are now committed).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | latency beyond one frame (core cycles) | 250 | 59 | bench `workload` |
 | BIST start to done (core cycles) | 20,000 | 15,423 | bench `bist` |
-| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 35,796 | sign-off `size` |
+| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 35,530 | sign-off `size` |
 | lines / branches covered | 90% / 90% | 98.5% / 95.8% | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | 86.7% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
-| signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -1.107 ns (func and jtag at slow, 233 endpoints; -0.712 ns in mbist; the bank enable to the SRAM `A_MEN` pins and SRAM read data into lane 0) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | passes (+0.027 ns) | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.241 / 1.078 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 128 ps, no pin over | sign-off `clocks` |
-| SRAM pin load / slew | 64 fF / Liberty | all within | sign-off `electrical` |
-| hold buffers | 10% of cell area | 2.90% | `scripts/hold_buffer_area.py` |
-| scan chains | 8, within 1% | 601 flops each (0.00%) | `scripts/check_chains.py` |
+| setup, every mode and corner | 0 ns | -0.820 ns (func, jtag and mbist at slow, 116 endpoints, -18.48 ns; -0.173 ns at typical on one scan path) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | passes (+0.050 ns) | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.494 / 0.612 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | 156.9 ps, 4 pins over | sign-off `clocks` |
+| SRAM pin load / slew | 64 fF / Liberty | 168.3 fF at `coef_bank_6` `A_DOUT[18]` (7 pins over), `A_WEN` 0.620 ns (2 pins over) | sign-off `electrical` |
+| hold buffers | 10% of cell area | 3.52% | `scripts/hold_buffer_area.py` |
+| scan chains | 8, within 1% | 607 to 608 flops (0.16%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 4.91% | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.916% / 1.417% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.108% / 0.131% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 38.67 mW | sign-off `power` |
-| antennas | none | none | sign-off `antenna` |
+| scan nets share of wire | 5% | 5.00% (180.9 of 3,618.5 mm) | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.851% / 1.235% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.14% / 0.13% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 39.69 mW | sign-off `power` |
+| antennas | none | 1 net (ratio 296.6 against 200 on Metal2) | sign-off `antenna` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in `runU`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
-RTL match, structure, crossings, placement, macros, routing, power, grid, IR, antennas, DRC,
-LVS, corners, parasitics, electrical, SDC, constraint and exception checks, the goals, hold
-in every mode and corner, clock slew, and the own checks for the four-state reset checks,
-the scan shift simulation, the chains and their share of wire, clock insertion,
-hold-buffer area, IR in scan shift and MBIST, and the floorplan. Clock slew, clock
-insertion and the scan share of wire were open in round ten and are met here.
+Closed in `runY`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
+RTL match, structure, placement, macros, grid, routing, power, IR, LVS, DRC, corners,
+parasitics, SDC, constraint and exception checks, hold in every mode and corner, and the
+own checks for the four-state reset checks, the scan shift simulation, the chains and
+their share of wire, clock insertion, hold-buffer area, IR in scan shift and MBIST, and the
+floorplan.
 
-Open, each in signoff/pending with its figure and cause: setup slack, and the own check
-for clock skew. Setup is worse than round ten's -0.435 ns: the global-route estimate that
-every repair reads put Metal5 at half its extracted capacitance, which the platform's
-higher wire resistance had offset until round ten took the LEF's (runs/closure.rst, round
-eleven). Metal4 and Metal5 now take capacitances fitted to `runU`'s extraction (1d7fd31).
-With them, `runV` (the flow of 1d7fd31, through detailed routing only) reads -0.48 ns and
--7.4 ns of TNS on its routed database's extraction before the ECO, where `runU` read -1.04
-and -32.8 ns at the same stage; no run has taken it through the ECO and sign-off yet. No run with `--release` was made, since the design is not
-signed off; release 1.1 (runs/release_1.1.rst) is the last release. The RTL changes needed
-no ECO script or metal patch, so there is none in the tree.
+Open, each in signoff/pending with its figure and cause: setup slack, the SRAM pin limits
+(electrical), one antenna net, clock slew on 4 pins, and the own check for clock skew.
+Against the figures listed before round eleven's RTL changes, skew (0.612 ns) is now better
+than 0.962 ns and setup (-0.820 ns) is still worse than -0.435 ns. This round found and
+mended three causes: synthesis had merged the south lane channel's registers into the north
+ones, so one bank enable register drove all eight banks; the ECO's setup repair timed ideal
+clocks on a global-route estimate; and the clock tree left its last 5% of sinks unbalanced
+and kept the creep memory's leaf 0.6 ns early. Two faults of the new flow then showed in
+`runY`: the SRAM leaves aim 0.40 ns ahead of the latest register, which on the extraction is
+near the median register, and the ECO's fallback legalization moved 142 buffers
+that its setup repair had sized up to `buf_16` by up to 1 mm, which broke the SRAM pin
+limits and lies on the worst setup path. Clock slew (4 pins) and the antenna net
+are new misses of this run. No run with `--release` was made, since the design is not
+signed off; release 1.1 (runs/release_1.1.rst) is the last release. No ECO script or metal
+patch outside the make flow exists, so none is in the tree.
 
-The runs of rounds nine to eleven (runs/closure.rst):
+The runs of rounds nine to twelve (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | skew / scan share | verdict |
 |---|---|---|---|---|---|
 | `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.100 ns fast | 247 ps, 5 pins | 0.958 ns / 5.78% | OPEN |
 | `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0.962 ns / 5.77% | FAIL: rebuilt (models) |
 | `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
+| `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 
-`make test` passed through `.ci/run` on a fresh clone of 3b7662e with an empty home folder
-(6 of 6, 741 s, with other runs beside it); the later commits change documents and the
-pending list only.
+`make test` passed through `.ci/run` on a fresh clone of a4c1856 with an empty home folder
+(6 of 6, 960 s, with other runs beside it); the later commits change the ECO stage, the
+crossing list, documents, the hand-off views and the pending list, none of which CI runs.
 
 ## Layout of the repository
 
