@@ -55,6 +55,7 @@ check failed on the views committed from round eleven (`runY`'s are now committe
 | lines / branches covered | 90% / 90% | 98.5% / 95.8% | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | 86.7% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
+| signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
 | setup, every mode and corner | 0 ns | -0.820 ns (func, jtag and mbist at slow, 116 endpoints, -18.48 ns; -0.173 ns at typical on one scan path) | sign-off `slack` |
 | hold, every mode and corner | 0 ns | passes (+0.050 ns) | sign-off `slack` |
 | clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.494 / 0.612 ns | `scripts/clock_tree_check.tcl` |
