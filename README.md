@@ -106,9 +106,8 @@ The runs of rounds nine to twelve (runs/closure.rst):
 | `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
 | `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 
-`make test` passed through `.ci/run` on a fresh clone of a4c1856 with an empty home folder
-(6 of 6, 960 s, with other runs beside it); the later commits change the ECO stage, the
-crossing list, documents, the hand-off views and the pending list, none of which CI runs.
+`make test` passed through `.ci/run` on a fresh clone of 0e7df48 with an empty home folder
+(6 of 6, 967 s); the later commits change the README only.
 
 ## Layout of the repository
 
