@@ -88,10 +88,9 @@ $(STAGES)/cts: FORCE
 # Hold repair, one session for each mode and corner
 HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:fast \
 	scan_capture:slow scan_transition:fast scan_transition:slow mbist:fast jtag:fast
-# The routed database is also repaired at the typical corner. In round eight
-# sign-off read 11 hold misses there (-0.053 ns, command_north op_half to lane 0
-# row_half) on paths that passed at fast, since the clock wires' share of the
-# skew changes with the corner.
+# The routed database is also repaired at the typical corner. Sign-off read 11
+# hold misses there (-0.053 ns) on paths that passed at fast, since the clock
+# wires' share of the skew changes with the corner.
 ECO_HOLD_STEPS := $(HOLD_STEPS) func:typ
 
 $(STAGES)/hold: FORCE

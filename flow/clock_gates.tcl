@@ -4,11 +4,10 @@
 # tree below it, which came out 1.2 ns late against the free registers. We
 # split every gate into clones of at most gate_loads registers, each placed
 # at its own cluster, so a gated register sits one cell below a leaf of the
-# main tree, as a free register sits one wire below it. A clone of
-# sg13g2_slgcp_1 with five flop clock pins over up to 60 um drove 35 to 40 fF
-# in round six and its registers' clock slew reached 151 to 168 ps at the
-# typical corner (limit 150 ps), so a clone now takes at most four registers
-# within 45 um.
+# main tree, as a free register sits one wire below it. A clone with five
+# registers over 60 um drove 35 to 40 fF and their clock slew reached 151 to
+# 168 ps at the typical corner (limit 150 ps), so a clone takes at most four
+# registers within 45 um.
 set gate_loads 4
 set gate_span [expr {45 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set block [ord::get_db_block]

@@ -195,8 +195,8 @@ puts "fanout splits: $split_count buffers"
 
 # Registers on branch nets
 # The builder's clustering leaves some registers over, and it hangs them on
-# the branch nets of its H-tree beside the leaf buffers. In round nine lane 2's
-# coef_acc_rdata[9] sat so on a level-6 net with 1.5 mm of wire and saw 247 ps
+# the branch nets of its H-tree beside the leaf buffers. A lane register
+# (coef_acc_rdata[9]) sat so on a level-6 net with 1.5 mm of wire and saw 247 ps
 # of clock slew at typical. Each such register, or clock gate, moves to the
 # leaf net nearest to it that has room, and so gets the depth and the short
 # wire of the registers around it.
@@ -263,7 +263,7 @@ puts "registers moved from branch nets to leaves: $branch_moves, left: $branch_l
 # Buffer placement
 # The builder puts each of its buffers at its H-tree point, and where that
 # point falls on a macro it moves the buffer out, often to the central channel.
-# In the closing run that left last-level buffers 800 um and leaf buffers up to
+# That left last-level buffers 800 um and leaf buffers up to
 # 350 um from what they drive, behind up to 489 ps of clock slew at typical.
 # Each of the builder's buffers that stands more than 40 um from the centre of
 # its loads (dummy loads left out) moves to that centre, clear of the macros,
@@ -272,11 +272,10 @@ puts "registers moved from branch nets to leaves: $branch_moves, left: $branch_l
 #
 # The builder's long-wire repair (wire*) buffers stay where the repair put
 # them, beside the driver of a long branch, and move here like the builder's
-# own. In round seven wire10912 and wire10913 stood at their drivers and fed
-# leaves up to 900 um away over star nets, and the balancing, read on the
-# global routes of such nets, came apart on the final routes: lane 3's
-# coef_word, below wire10912, was clocked 0.88 ns after access_half, below
-# wire10913, and missed hold by 0.21 ns at the slow corner.
+# own. Left at their drivers, two of them fed leaves up to 900 um away over
+# star nets, and the balancing, read on the global routes of such nets, came
+# apart on the final routes: lane 3's coef_word was clocked 0.88 ns after
+# access_half and missed hold by 0.21 ns at the slow corner.
 set tree_net_names_below [dict create]
 foreach root $tree_nets {
     foreach net [tree_nets_below [$block findNet [$root getName]]] {
@@ -333,9 +332,9 @@ puts "tree buffer moves towards their loads: $tree_moves"
 
 # Dummy loads follow their drivers
 # The builder's dummy loads (clkload*) even out a net's load beside its driver.
-# The moves above leave them at the driver's old H-tree point: in the round-four
-# closing run clkload23 stood 800 um from clkbuf_6_22__f_clk_p2c_regs, whose net
-# then carried 781 fF and clocked the coef_bank_2 SRAM 1 ns late. Each one now
+# The moves above leave them at the driver's old H-tree point, where one stood
+# 800 um from its driver, whose net then carried 781 fF and clocked the
+# coef_bank_2 SRAM 1 ns late. Each one now
 # goes back beside its driver.
 set load_moves 0
 foreach inst [$block getInsts] {
@@ -456,8 +455,8 @@ dict for {key iterms} $pins_by_macro {
 
 # Tree buffer sizes
 # The builder drives every level with a buf_8, and its upper levels span up to
-# 1.6 mm. In round nine clkbuf_4_3_0_clk_p2c_regs drove 604 fF with a slew of
-# 0.44 ns at the slow corner, the buffer below it then took 0.70 ns, and the
+# 1.6 mm. A level-4 buffer drove 604 fF with a slew of 0.44 ns at the slow
+# corner, the buffer below it then took 0.70 ns, and the
 # worst path's clock reached its register at 3.70 ns. Every tree buffer whose
 # net spans more than 300 um (half perimeter of its pins) becomes a buf_16.
 set upsized 0
@@ -526,19 +525,17 @@ report_clock_skew
 # what a buf_2 adds here, so the first pass never overshoots and the second
 # fills in.
 #
-# Round eleven balanced to the 95th percentile and left the last 5% of the
-# sinks where the builder put them. At sign-off (runU) lane 0's product and
-# accumulator registers were clocked 0.17 ns after the 99th percentile and
-# 0.37 ns after the median, and that tail alone took half of the 0.6 ns skew
-# limit. Every branch is now brought up to one stage short of the latest
-# register, so that no stage carries a branch past it and the insertion delay
-# stays that of the latest branch (3.241 ns in runU against 3.5 ns). Balanced
-# to the latest register itself, runX's estimate went from 3.903 to 4.028 ns.
+# Every branch is brought up to one stage short of the latest register, so
+# that no stage carries a branch past it and the insertion delay stays that of
+# the latest branch. Balanced to the 95th percentile, the last 5% of the
+# sinks stayed where the builder put them, and that tail alone took half of
+# the 0.6 ns skew limit. Balanced to the latest register itself, the
+# estimate of the insertion delay grew by 0.13 ns.
 #
 # The arrivals come from a global routing of the whole placed design, not from
-# the placement estimate. In the closing run of round five the placement estimate
-# put the tree's level-6 outputs at 2.69 to 2.79 ns and global routing at 2.92
-# to 3.34 ns, by how far and around which macros each branch runs, so a tree
+# the placement estimate. The placement estimate put the tree's level-6
+# outputs at 2.69 to 2.79 ns and global routing at 2.92 to 3.34 ns, by how
+# far and around which macros each branch runs, so a tree
 # balanced on the estimate came apart on the routes: coef_bank_2 was clocked at
 # 3.49 ns and the lane 0 registers that take its read data at 2.75 ns. Each
 # pass routes what it changed again.
@@ -567,22 +564,22 @@ report_clock_skew
 
 # SRAM leaves by arrival
 # A leaf hung beside the nearest register leaf clocked coef_bank_2 at 3.49 ns at
-# global routing in the closing run of round five, 0.73 ns after the lane registers
-# that take its read data, and the read data leaves the macro 6.85 ns after its
+# global routing, 0.73 ns after the lane registers that take its read data, and the read data leaves the macro 6.85 ns after its
 # clock at the slow corner. The macros' input paths have nanoseconds in hand. So
 # each SRAM leaf of the core clock now hangs on the tree net, within reach of its
 # macro and with room under the fanout limit of 8, whose arrival brings the
-# macro's clock pins nearest a target 0.40 ns ahead of the latest register, and
-# never more than 0.55 ns ahead of it, so that the skew stays inside its limit
-# of 0.6 ns. The added wire is taken at 0.3 ns a millimetre. The other SRAM
+# macro's clock pins nearest a target 0.30 ns ahead of the latest register, and
+# never more than 0.42 ns ahead of it. The leaves land up to 0.2 ns either side
+# of the global-route estimate on the extraction, and the registers alone
+# spread over 0.56 ns there, so the macros are kept inside the registers'
+# spread rather than ahead of it, for the skew limit of 0.6 ns. The added wire is taken at 0.3 ns a millimetre. The other SRAM
 # leaves are no candidates, nor a parent that the new branch would load past
 # 20 fF for each unit of its drive. A second pass moves the leaves that the
 # first left more than 0.1 ns off the target.
 #
 # A move is taken back when it leaves the macro further from the target than
-# before. Round eleven took back every move that made a macro later, and so
-# kept the creep memory 0.6 ns ahead of the registers (runV: sram_clock_leaf_8
-# at 2.496 ns against a target of 2.972 ns).
+# before. Taking back every move that made a macro later kept the creep
+# memory 0.6 ns ahead of the registers.
 proc pin_late {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -596,8 +593,8 @@ proc leaf_pins_late {net} {
     return $late
 }
 set latest [lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end]
-set sram_target [expr {$latest - 0.40}]
-set sram_floor [expr {$latest - 0.55}]
+set sram_target [expr {$latest - 0.30}]
+set sram_floor [expr {$latest - 0.42}]
 set wire_ns_per_dbu [expr {0.0003 / $micron}]
 set reach [expr {700 * $micron}]
 set core_nets [tree_nets_below [$block findNet $distribution_net]]
@@ -634,8 +631,8 @@ foreach pass {1 2} {
             if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
                 continue
             }
-            # Another SRAM leaf is no parent: the search for it may move it later
-            # (in round six sram_clock_leaf_10 chose sram_clock_leaf_net_5)
+            # Another SRAM leaf is no parent, since the search for it may move
+            # it later
             if {[string match sram_clock_leaf_* [[$driver getInst] getName]]} {
                 continue
             }
@@ -646,8 +643,8 @@ foreach pass {1 2} {
             }
             # The parent's load with the new branch stays within 20 fF for each
             # unit of drive (160 fF on a buf_8): a branch of 700 um adds about
-            # 130 fF, and round six's worst clock slew, 221 ps at the typical
-            # corner, was a buf_8 into 317 fF on a net that clocks registers
+            # 130 fF, and a buf_8 into 317 fF on a net that clocks registers
+            # gave 221 ps of clock slew at the typical corner
             regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive
             set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] \
                 + $distance / double($micron) * 0.19e-15 + 10e-15}]

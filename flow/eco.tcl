@@ -4,9 +4,9 @@ read_db $build/9_1_eco_work.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
 
 # Clocks as built
-# Until round eleven this session timed with ideal clocks, so its setup repair
-# saw neither the tree's skew nor the port budgets that follow the tree (runU:
-# -1.25 ns at tx_data[0] on its estimate, +4.5 ns there at sign-off).
+# With ideal clocks the setup repair would see neither the tree's skew nor
+# the port budgets that follow the tree (-1.25 ns at tx_data[0] where
+# sign-off reads +4.5 ns).
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -27,17 +27,15 @@ close $channel
 #
 # The global routing of the routed database is kept, and only the nets that
 # the ECO changes get new guides: each hold session repairs inside an
-# incremental global routing, and so are the diodes placed here. Round seven
-# cleared every wire and routed the whole design again from a new global
-# routing, and the clock nets came out on other routes: the hold session had
-# left lane 3's coef_word at +0.12 ns on the routed wires, and sign-off read
-# -0.21 ns there after the new routing.
+# incremental global routing, and so are the diodes placed here. From a new
+# global routing the clock nets come out on other routes, and a path that the
+# hold session left at +0.12 ns read -0.21 ns at sign-off.
 #
 # Clock nets take their diodes before the incremental global routing opens, so
 # they keep their guides and the router lays them again where the hold
-# sessions measured them. In round nine the 10 diodes for clock nets were
-# placed inside the window, those nets got new routes, and lane 0's gated
-# registers were clocked 0.24 ns later at sign-off than in the hold session.
+# sessions measured them. Placed inside the window, diodes on clock nets gave
+# those nets new routes, and gated registers were clocked 0.24 ns later at
+# sign-off than in the hold session.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_pins {}
 set net NULL
@@ -149,41 +147,37 @@ puts "pins of changed nets outside their guides: $outside"
 # incremental global routing, as in the global routing stage. Buffer removal
 # stays off, so the hold buffers of the sessions before stay in.
 #
-# Round eleven repaired on the global-route estimate with ideal clocks, which
-# read +0.03 ns after the repair while sign-off read -1.107 ns at 233
-# endpoints on the result (runU). With propagated clocks and the functional
-# constraints the estimate read -0.70 ns and -16.5 ns of TNS on that session's
-# input, where the extraction reads -1.04 ns and -34.7 ns, because it took
-# Metal5 at half its extracted capacitance. With the fitted Metal4 and Metal5
-# values it reads -1.24 ns and -40.0 ns there, now on the safe side but still
-# 0.2 ns off. The repair therefore reads the extraction of the routed
-# database, scaled to the slow corner, and only the nets that it changes take
-# the estimate.
+# The global-route estimate reads a routed database up to 0.3 ns away from
+# its extraction (-0.70 ns with the platform's layer values and -1.24 ns
+# with the fitted ones, where the extraction reads -1.04 ns). The repair
+# therefore reads the extraction of the routed database, scaled to the slow
+# corner, and only the nets that it changes take the estimate.
 #
-# Rebuffering stops here on nets whose kept guides miss a pin (RSZ-0074 on
-# runV's database), so the repair sizes gates and swaps pins only.
+# Rebuffering stops here on nets whose kept guides miss a pin (RSZ-0074), so
+# the repair sizes gates and swaps pins only.
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental -allow_congestion
 
 # SRAM pins again
 # The pass of the global routing stage works on estimates, and the routed
-# wires of some SRAM nets come out longer. In round eight sign-off read
-# 94.6 fF on coef_bank_1 A_DOUT[39] against 64 fF, and 0.60 ns of slew on
-# coef_bank_4 A_MEN, which that pass had left alone. The same pass therefore
-# runs again on the routed extraction of the slow corner; the estimates take
-# over again for the setup repair.
+# wires of some SRAM nets come out longer (94.6 fF on a coef_bank_1 A_DOUT
+# pin against 64 fF, 0.60 ns of slew on a coef_bank_4 A_MEN). The same pass
+# therefore runs again on the routed extraction of the slow corner, which
+# the setup repair below reads too. Only the nets that they change take the
+# estimate.
 set before [placed_masters]
 read_spef $build/9_1_eco_routed_slow.spef
 with_placed_cells_locked {
     source $::env(FLOW_DIR)/sram_pins.tcl
 }
+legalize_repair $before
 report_worst_slack -max
 report_tns
 
-# The SRAM pin buffers may be sized up here, since buffer removal is off. In
-# runU the buf_2 after coef_bank_0 A_DOUT[13] drove 121 fF with 0.39 ns of
-# slew on the worst read path into lane 0.
+# The SRAM pin buffers may be sized up here, since buffer removal is off: a
+# buf_2 after a coef_bank_0 read data pin drove 121 fF with 0.39 ns of slew on
+# the worst read path into lane 0.
 set kept {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -191,37 +185,12 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
+set before [placed_masters]
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
-
-# Legalization with a wider reach
-# In runY some of the 395 cells that the repair sized up found no site within
-# the legalizer's default reach with every other cell locked (DPL-0036), as in
-# that run's global routing stage. The cells that legalize_changed locked are
-# still locked after such a failure, so only the changed cells are placed
-# again, with a wider reach; every net is routed again below.
-set locked_before {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        lappend locked_before $inst
-    }
-}
-if {[catch {legalize_changed $before} message]} {
-    puts "legalization of the repaired cells failed: $message"
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && $inst ni $locked_before} {
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {2000 400}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    puts "legalized again with a reach of 2000 sites and 400 rows, [llength $locked] cells locked"
-}
+legalize_repair $before
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -229,8 +198,8 @@ report_worst_slack -max
 report_tns
 
 # Antennas of the new routing
-# A margin of 20% left 25 nets over the ratio after detailed routing in the
-# closing run (worst 223 on Metal3), so the estimate keeps a margin of 40%.
+# A margin of 20% left 25 nets over the ratio after detailed routing (worst
+# 223 on Metal3), so the estimate keeps a margin of 40%.
 with_placed_cells_locked {
     repair_antennas sg13g2_antennanp -iterations 8 -ratio_margin 40
 }
@@ -256,12 +225,15 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 # Antennas of the detailed routing
 # The margin at global routing does not reach every net that detailed routing
-# breaks: the round-three closing run kept 32 nets over the ratio, worst 438 on
-# Metal3. Twice at most, the routed check drives a diode repair on the routed
-# wires, with the fillers out so that the diodes find room, and an incremental
-# route of what changed.
-for {set round 1} {$round <= 2} {incr round} {
-    set violations [check_antennas -report_file $build/reports/eco_antenna_routed_$round.rpt]
+# breaks (32 nets over the ratio, worst 438 on Metal3, without this step). Up
+# to three times, the routed check drives a diode repair on the routed wires,
+# with the fillers out so that the diodes find room. The nets that the check
+# names lose their wires and are routed again whole. Patched onto the old
+# route, a diode a few rows from its gate was joined through Metal3, so the
+# gate's Metal2 run stayed unprotected (ratio 296.6 after two rounds).
+for {set round 1} {$round <= 3} {incr round} {
+    set report $build/reports/eco_antenna_routed_$round.rpt
+    set violations [check_antennas -report_file $report]
     if {![string is integer -strict $violations]} {
         error "check_antennas returned '$violations', not a count of nets"
     }
@@ -269,24 +241,38 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$violations == 0} {
         break
     }
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net:\s*(\S+)} $line -> name]} {
+            lappend nets [$block findNet $name]
+        }
+    }
+    close $channel
+    if {[llength $nets] == 0 || "NULL" in $nets} {
+        error "antenna report $report names no known net"
+    }
     remove_fillers
     with_placed_cells_locked {
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     }
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     check_placement
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     detailed_route -output_drc $build/reports/eco_drc_antenna_$round.rpt -verbose 1
 }
 
 # No extraction here
-# Round seven extracted the routed wires in this session to report the slack
-# that sign-off would read, and then wrote the database: the router's last
-# pass had ended with no violation, and sign-off found 16,494 Min_Area markers
-# on Metal2, 2,502 on Metal3 and 681 on Metal4 in it (run runL). The
-# extraction rewrites the wires in memory: on runJ's ECO database, write_def
-# before and after extract_parasitics gave 75,335 and 238 RECT entries, so the
-# router's minimum-area patches are gone after it. Extraction therefore stays
-# out of every session that writes a routed database; final.tcl writes its
+# The extraction rewrites the wires in memory and drops the router's
+# minimum-area patches (write_def gave 75,335 RECT entries before
+# extract_parasitics and 238 after), and a database written after it had
+# 16,494 Min_Area markers on Metal2 at sign-off. Extraction therefore stays
+# out of every session that writes a routed database. final.tcl writes its
 # database before it extracts, and the hand-off SPEF is extracted in a
 # session of its own.
 

@@ -9,10 +9,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/9_1_eco_routed.spef
 
 # A copy for each corner
-# The hold sessions of round eight read this nominal extraction at both
-# corners, while sign-off reads the slow corner with 12% more capacitance and
-# the fast one with 12% less (wire_rc.tcl scales the estimates alike). The
-# copies scale the SPEF's capacitance unit, so every value scales with it.
+# Sign-off reads the slow corner with 12% more capacitance and the fast one
+# with 12% less, as wire_rc.tcl does for the estimates. The hold sessions read
+# the same scaling, which each copy applies through the SPEF's capacitance unit.
 set channel [open $build/9_1_eco_routed.spef]
 set text [read $channel]
 close $channel

@@ -1,21 +1,21 @@
 # Clock gate enable trees
 # Each unit's clock gate is split into clones at the register clusters
 # (clock_gates.tcl), and every clone's GATE pin hangs on the unit's one enable
-# net: in round six 247 pins for the hysteresis inverter, 109 for the creep
-# compensator, 275 for the four lanes, which share one enable. The
-# fanout repair built that net as a chain of small buffers, six deep on the
-# hysteresis net, buf_1 and buf_2 into up to 340 fF (3.4 ns from the enable
-# logic to the GATE pins, the worst setup path of round six at -0.67 ns), and
-# the clones' clock comes 0.9 ns ahead of the registers' clock, so the enable
-# has less than a cycle. Each such net now gets a planned tree instead: the
-# fanout buffers come out, the GATE pins and other loads are split by location
-# into groups of at most eight (the Liberty fanout limit), each group gets a
-# buffer at its centre sized for its load, the buffers are grouped the same
-# way level by level, and a root buffer at the centre of the top level takes
-# them, with a buffer beside a far driver and repeaters on the way. The tree
-# is not dont_touch: the electrical repair that follows cannot buffer in front
-# of a dont_touch pin (RSZ-3006) and stops, and so it may still add repeaters
-# on the longest branches, where its wire length limit asks for them.
+# net, with 247 pins for the hysteresis inverter, 109 for the creep
+# compensator and 275 for the four lanes, which share one enable. The fanout
+# repair builds such a net as a chain of small buffers, six deep on the
+# hysteresis net into up to 340 fF, which took 3.4 ns from the enable logic to
+# the GATE pins (worst setup path at -0.67 ns). The clones' clock also comes
+# 0.9 ns ahead of the registers' clock, so the enable has less than a cycle.
+# Each such net gets a planned tree instead. The fanout buffers come out, the
+# GATE pins and other loads are split by location into groups of at most eight
+# (the Liberty fanout limit), each group gets a buffer at its centre sized for
+# its load, the buffers are grouped the same way level by level, and a root
+# buffer at the centre of the top level takes them, with a buffer beside a far
+# driver and repeaters on the way. The tree is not dont_touch: the electrical
+# repair that follows cannot buffer in front of a dont_touch pin (RSZ-3006)
+# and stops, and so it may still add repeaters on the longest branches, where
+# its wire length limit asks for them.
 set enable_fanout 8
 set enable_wire_cap_per_um 0.19e-15
 set enable_pin_cap 5e-15

@@ -28,8 +28,8 @@ global_route -congestion_iterations 30 -allow_congestion \
 estimate_parasitics -global_routing
 # The SRAM pin buffers are dont_touch against later buffer removal, and a net
 # into one of them then stops repair_design outright (RSZ-3006, "load pin is
-# dont_touch", in the first run of round five), so the mark is lifted for this
-# repair only, as in the hold sessions.
+# dont_touch"), so the mark is lifted for this repair only, as in the hold
+# sessions.
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -43,45 +43,20 @@ foreach inst $kept {
     $inst setDoNotTouch 1
 }
 # An incremental routing stops on congestion unless it is allowed (GRT-0232
-# in runX, on the first update after repair_design's 210 buffers, where the
-# full routing had no overflow). The final congestion report after the repair
-# is what the make rule checks.
+# on the first update after repair_design's buffers, where the full routing
+# had no overflow). The final congestion report after the repair is what the
+# make rule checks.
 global_route -start_incremental -allow_congestion
 with_placed_cells_locked {
     source $::env(FLOW_DIR)/sram_pins.tcl
 }
-legalize_changed $before
+legalize_repair $before
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set before [placed_masters]
 repair_timing -setup -setup_margin 0.0
 global_route -start_incremental -allow_congestion
-# Legalization with a wider reach
-# In runY four of the repair's 481 new or resized cells (repeaters in a full
-# stretch of rows) found no site within the legalizer's default reach of 500
-# sites and 100 rows, and the stage stopped (DPL-0036). The cells that
-# legalize_changed locked are still locked after such a failure, so only the
-# changed cells are placed again, with a wider reach.
-set locked_before {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        lappend locked_before $inst
-    }
-}
-if {[catch {legalize_changed $before} message]} {
-    puts "legalization of the repaired cells failed: $message"
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && $inst ni $locked_before} {
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {2000 400}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    puts "legalized again with a reach of 2000 sites and 400 rows, [llength $locked] cells locked"
-}
+legalize_repair $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas

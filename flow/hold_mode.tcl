@@ -60,10 +60,9 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-# The routed database gets a wider margin: the ECO routes every net again after
-# this repair. From a new global routing that took up to 0.28 ns of a 0.05 ns
-# margin back in round three, and 0.33 ns of this one in round seven; inside
-# the kept guides it should take far less.
+# The routed database gets a wider margin, since the ECO routes every net again
+# after this repair. A new global routing took up to 0.33 ns of hold margin,
+# and inside the kept guides it should take far less.
 set hold_margin [expr {[info exists ::env(ECO)] ? 0.12 : 0.05}]
 # On the routed database the repair runs inside an incremental global routing,
 # so that the nets it changes get new guides and the rest keep theirs.

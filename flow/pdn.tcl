@@ -220,10 +220,10 @@ proc link_straps {side pieces} {
 
 # Straps kept clear of the net's own wider shapes on the same layer
 # Where a link strap ends short of a grid stripe of its own net, the gap
-# between them broke TM2.b (0.42 um at the west and east VDD links of the
-# closing run). A strap that comes closer to such a shape than the 5 um of
-# TM2.bR, without overlapping it, is cut back to 5 um from it; a strap that
-# overlaps it simply joins it.
+# between them can break TM2.b (0.42 um at the west and east VDD links). A
+# strap that comes closer to such a shape than the 5 um of TM2.bR, without
+# overlapping it, is cut back to 5 um from it; a strap that overlaps it
+# simply joins it.
 proc keep_off_own {side straps shapes layer} {
     global minimum_width
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -351,8 +351,8 @@ foreach inst [$block getInsts] {
     set link [side_box $side [pad_along $inst $side 0.0] [pad_along $inst $side 80.0] $vss_inner $rail_far]
     if {$upright} {
         set cover_near [expr {$side eq "north" ? $vdd_outer + $clearance : $vdd_outer - $clearance}]
-        # The TopMetal1 straps keep off the VSS stripes as the TopMetal2 ones do:
-        # a south strap ended 1.63 um from one in the round-four closing run (TM1.b)
+        # The TopMetal1 straps keep off the VSS stripes as the TopMetal2 ones do.
+        # A south strap can otherwise end 1.63 um from one and break TM1.b.
         foreach piece [keep_off_own $side [link_straps $side [clear_pieces $side $link [concat $outside(VDD) $corners] TopMetal1 $clearance $minimum_width]] $outside(VSS) TopMetal1] {
             add_link VSS TopMetal1 $piece
             add_link_vias VSS $side [overlap $piece [side_band $side $vss_inner $vss_outer]]

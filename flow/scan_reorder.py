@@ -602,9 +602,9 @@ for part in range(len(tops)):
 
 # Trunk
 # The heads hang on a spanning tree from the root, with a trunk buffer at each
-# head that drives the head and the trunk buffers below it. In round ten the
-# heads were fed by two levels of clustered buffers, and those star nets took
-# 15.3 mm, against 8.4 mm for the spanning tree of the root and the heads.
+# head that drives the head and the trunk buffers below it. Two levels of
+# clustered buffers would take 15.3 mm of star nets, against 8.4 mm for the
+# spanning tree of the root and the heads.
 root_location = point(root)
 trunk_points = numpy.vstack([root_location] + [points[tops[part]] for part in heads_list])
 _, trunk_parent = spanning_tree(trunk_points)

@@ -1,7 +1,7 @@
 # Supply pins of every cell on their nets
 # global_connect passes over dont_touch instances, so the SRAM pin buffers and
-# the hold buffers that the stages after the grid add kept their VDD and VSS
-# pins on no net (824 pins in the closing run). Their dont_touch is lifted for
+# the hold buffers that the stages after the grid add keep their VDD and VSS
+# pins on no net (824 pins on a full build). Their dont_touch is lifted for
 # the connection and set again after it, and any supply pin still on no net
 # stops the stage.
 proc connect_supplies {} {

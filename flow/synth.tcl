@@ -49,7 +49,7 @@ setattr -mod -set keep_hierarchy 1 sram_*
 
 # Channels and lanes kept apart
 # The same merge took the south channel's register stage into the north one's,
-# and the lanes' own pipeline control into lane 0's registers: in round eleven
+# and the lanes' pipeline control into lane 0's registers, so that
 # u_command_north's bank_rd drove the enables of every bank over 2.7 mm of
 # repeaters (-1.107 ns at coef_bank_6 A_MEN). Each channel and lane keeps its
 # registers until the netlist is mapped.

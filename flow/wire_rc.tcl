@@ -1,16 +1,15 @@
 # Wire RC by corner
 # The platform's wire RC is one nominal set. Sign-off extracts the slow corner
 # with 12% more capacitance and the fast one with 12% less, resistance nominal.
-# On the closing database of round six (runJ) the extracted slow-corner load
-# stood at 1.15 times the flow's global-route estimate (median of the 5,227
-# nets over 50 fF, 1.09 over all 47,092 signal nets), and the worst setup
-# slack read -0.33 ns on the estimate against -0.67 ns extracted. So each
-# session scales the platform's capacitances by its corner's factor, as
-# sign-off does.
+# The extracted slow-corner load stood at 1.15 times the flow's global-route
+# estimate (median of the 5,227 nets over 50 fF, 1.09 over all 47,092 signal
+# nets), and the worst setup slack read -0.33 ns on the estimate against
+# -0.67 ns extracted. So each session scales the platform's capacitances by
+# its corner's factor, as sign-off does.
 #
 # The platform's layer resistances are fitted values, 4.9 times the kit's sheet
-# resistance on Metal2 and 3.0 times on Metal3. On round nine's routed database
-# the global-route estimate put the clock sinks 0.13 to 0.70 ns (5th to 95th
+# resistance on Metal2 and 3.0 times on Metal3. On a routed database the
+# global-route estimate put the clock sinks 0.13 to 0.70 ns (5th to 95th
 # percentile) after the extraction, the most on the longest branches
 # (clknet_1_1_0_clk_p2c_regs: 0.89 ns of wire delay against 0.55 ns). The
 # SRAM leaves, placed early on that estimate, came out late: at sign-off
@@ -21,12 +20,12 @@
 # (set_wire_rc) keeps the platform's value.
 # set_layer_rc also writes its values into the database's layers, so the
 # kit's figures are read from the technology LEF itself. The extraction reads
-# neither (round nine's routed database gave the same SPEF with either set).
+# neither, and the SPEF comes out the same with either set.
 #
 # The platform's capacitance of Metal5 is half of what the extraction gives,
-# and that of Metal4 15% short. On round eleven's routed database (runU), a
-# fit of the extracted slow-corner wire capacitance of 282 nets to their
-# routed length on each layer gave 0.185, 0.201, 0.222 and 0.200 fF/um on
+# and that of Metal4 15% short. On a routed database, a fit of the extracted
+# slow-corner wire capacitance of 282 nets to their routed length on each
+# layer gave 0.185, 0.201, 0.222 and 0.200 fF/um on
 # Metal2 to Metal5, against 0.189, 0.209, 0.189 and 0.097 on the global-route
 # estimate. Long nets run mostly on Metal5, so the estimate put the nets over
 # 1 mm at 0.72 of their extracted load (median), and the worst setup slack
