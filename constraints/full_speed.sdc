@@ -87,10 +87,9 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
 
 # clk_rx and clk_spi share no functional path. Their flops meet only where a
-# scan chain passes from one domain to the other through a lockup latch into
-# a scan data pin, which the scan modes time at the tester clock. Here such a
-# link gets the same bound as the other crossings, and no hold check.
+# scan chain passes from the clk_rx flops to the clk_spi flops through a
+# lockup latch into a scan data pin, which the scan modes time at the tester
+# clock. Here that link gets the same bound as the other crossings, and no
+# hold check. No chain passes the other way.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_rx] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_spi]
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_spi] -to [get_clocks clk_rx]
-set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_rx]

@@ -704,7 +704,10 @@ from this (on round nine's tree database it took the links from 103 to 81 mm and
 scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may move back
 in its row's orientation, so each stage before routing mirrors again after it legalizes,
 a legalization inside an open global routing (tree balancing, global-route repair, the
-ECO's setup repair) moves only the cells that the step before it added or resized. The
+ECO's setup repair) moves only the cells that the step before it added or resized. After
+a repair, a resized cell that cannot be placed within 20 um of its old site takes its old
+master back, and a new buffer that cannot is removed, because a cell placed far from the
+pins that it drives loads its driver with the wire instead of serving them. The
 antenna repairs and the SRAM pin pass run with every placed cell locked, because each of
 them puts every movable cell back in its row's orientation.
 
@@ -998,8 +1001,10 @@ board fixes the pad. We build the tree in four parts, each from a query on the d
   values read long branches up to 0.76 ns later than the extraction of the same routing)
   and Metal4 and Metal5 capacitances fitted to the extraction.
 * The SRAM read data leaves a macro 6.8 ns after its clock at the slow corner, so each
-  SRAM leaf is then hung on the tree net whose arrival brings the macro nearest 0.40 ns
-  ahead of the latest register, and never more than 0.55 ns ahead, which keeps the skew
+  SRAM leaf is then hung on the tree net whose arrival brings the macro nearest 0.30 ns
+  ahead of the latest register, and never more than 0.42 ns ahead. The registers alone
+  spread over about 0.56 ns on the extraction, and a leaf lands up to 0.2 ns either side
+  of its estimate, so the macros are kept inside the registers' spread to hold the skew
   within its 0.6 ns.
 
 The delay budget is set from the Liberty at the slow corner. The measured column comes
