@@ -705,7 +705,7 @@ scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may 
 in its row's orientation, so each stage before routing mirrors again after it legalizes,
 a legalization inside an open global routing (tree balancing, global-route repair, the
 ECO's setup repair) moves only the cells that the step before it added or resized. After
-a repair, a resized cell that cannot be placed within 20 um of its old site takes its old
+a repair, a resized cell that cannot be placed within 50 um of its old site takes its old
 master back, and a new buffer that cannot is removed, because a cell placed far from the
 pins that it drives loads its driver with the wire instead of serving them. The
 antenna repairs and the SRAM pin pass run with every placed cell locked, because each of

@@ -53,8 +53,9 @@ proc legalize_failures {} {
 # cell that the legalizer cannot place, or places further than `limit_um`
 # from where the repair put it, is taken back: a resized cell gets its old
 # master at its old place, and a new buffer is removed. The rest is
-# legalized again, up to four times.
-proc legalize_repair {before {limit_um 20}} {
+# legalized again, up to four times. The default of 50 um adds about 9 fF of
+# wire, the input load of one buf_8.
+proc legalize_repair {before {limit_um 50}} {
     set block [ord::get_db_block]
     set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
     set masters $before
@@ -85,7 +86,10 @@ proc legalize_repair {before {limit_um 20}} {
                 }
                 lassign $origin x y
                 lassign [$inst getLocation] new_x new_y
-                if {abs($new_x - $x) + abs($new_y - $y) > $limit} {
+                set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                if {$distance > $limit} {
+                    puts [format "legalized %.1f um away: %s (%s)" [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+                        $name [[$inst getMaster] getName]]
                     lappend drop $name
                 }
             }
@@ -116,7 +120,7 @@ proc legalize_repair {before {limit_um 20}} {
                 # Left movable, in case a changed neighbour took its old site
                 dict set before $name {}
                 incr taken_back
-            } elseif {[[$inst getMaster] isBuffer]} {
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 lappend buffers $name
             }
             lappend settled $name
