@@ -54,7 +54,7 @@ proc legalize_failures {} {
 # from where the repair put it, is taken back: a resized cell gets its old
 # master at its old place, and a new buffer is removed. The rest is
 # legalized again, up to four times. The default of 50 um adds about 9 fF of
-# wire, the input load of one buf_8.
+# wire, the input load of one buf_8. Returns the cells that were taken back.
 proc legalize_repair {before {limit_um 50}} {
     set block [ord::get_db_block]
     set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
@@ -68,7 +68,7 @@ proc legalize_repair {before {limit_um 50}} {
         }
     }
     set settled {}
-    set taken_back 0
+    set taken_back {}
     set removed 0
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set drop {}
@@ -119,7 +119,7 @@ proc legalize_repair {before {limit_um 50}} {
                 $inst setOrient $orient
                 # Left movable, in case a changed neighbour took its old site
                 dict set before $name {}
-                incr taken_back
+                lappend taken_back $name
             } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 lappend buffers $name
             }
@@ -134,7 +134,8 @@ proc legalize_repair {before {limit_um 50}} {
             }
         }
     }
-    puts "repair legalized: $taken_back resized cells taken back, $removed new buffers removed"
+    puts "repair legalized: [llength $taken_back] resized cells taken back, $removed new buffers removed"
+    return $taken_back
 }
 
 # A step with every placed cell locked
