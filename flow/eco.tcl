@@ -187,10 +187,25 @@ foreach inst [$block getInsts] {
 }
 set before [placed_masters]
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+set taken_back [legalize_repair $before]
+
+# Second repair
+# The cells whose sizing was taken back for want of room stay as they are,
+# and the repair works on the other cells of the same paths.
+if {[llength $taken_back] > 0} {
+    foreach name $taken_back {
+        [$block findInst $name] setDoNotTouch 1
+    }
+    set before [placed_masters]
+    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    legalize_repair $before
+    foreach name $taken_back {
+        [$block findInst $name] setDoNotTouch 0
+    }
+}
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
-legalize_repair $before
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -226,11 +241,19 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 # Antennas of the detailed routing
 # The margin at global routing does not reach every net that detailed routing
 # breaks (32 nets over the ratio, worst 438 on Metal3, without this step). Up
-# to three times, the routed check drives a diode repair on the routed wires,
-# with the fillers out so that the diodes find room. The nets that the check
-# names lose their wires and are routed again whole. Patched onto the old
-# route, a diode a few rows from its gate was joined through Metal3, so the
-# gate's Metal2 run stayed unprotected (ratio 296.6 after two rounds).
+# to three times, the routed check drives a repair on the routed wires, with
+# the fillers out so that the new cells find room, and the nets that the
+# check names lose their wires and are routed again whole.
+#
+# The first round places diodes. A diode that finds no site beside its gate
+# can be joined to it through Metal3, and then leaves the gate's Metal2 run
+# unprotected (ratio 296.6 after two diode rounds on a 330 um Metal2 run into
+# a flop's D pin). Later rounds therefore give each gate still named a buf_8
+# beside it: the long run then ends on the buffer's input, whose gate area is
+# 3.2 times a flop's D input, and the short net to the gate has the buffer's
+# output diffusion on it. Clock nets keep to diodes.
+set antenna_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set antenna_index 0
 for {set round 1} {$round <= 3} {incr round} {
     set report $build/reports/eco_antenna_routed_$round.rpt
     set violations [check_antennas -report_file $report]
@@ -242,10 +265,21 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     set nets {}
+    set gates {}
+    set net NULL
     set channel [open $report]
     while {[gets $channel line] >= 0} {
         if {[regexp {^Net:\s*(\S+)} $line -> name]} {
-            lappend nets [$block findNet $name]
+            set net [$block findNet $name]
+            lappend nets $net
+            continue
+        }
+        if {[regexp {^\s*Pin:\s*(\S+)/(\S+)\s} $line -> inst_name pin_name] && $net ne "NULL"} {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "antenna report names an unknown instance $inst_name"
+            }
+            lappend gates [list $net [$inst findITerm $pin_name]]
         }
     }
     close $channel
@@ -253,8 +287,46 @@ for {set round 1} {$round <= 3} {incr round} {
         error "antenna report $report names no known net"
     }
     remove_fillers
-    with_placed_cells_locked {
-        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    if {$round == 1} {
+        with_placed_cells_locked {
+            repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        }
+    } else {
+        set clock_gates 0
+        foreach entry $gates {
+            if {[[lindex $entry 0] getSigType] eq "CLOCK"} {
+                incr clock_gates
+            }
+        }
+        if {$clock_gates > 0} {
+            with_placed_cells_locked {
+                repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+            }
+        }
+        global_route -start_incremental -allow_congestion
+        set before [placed_masters]
+        set buffered 0
+        foreach entry $gates {
+            lassign $entry net iterm
+            if {[$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set buffer [odb::dbInst_create $block $antenna_buffer eco_antenna_buffer_$antenna_index]
+            set gate_net [odb::dbNet_create $block eco_antenna_net_$antenna_index]
+            incr antenna_index
+            $iterm disconnect
+            $iterm connect $gate_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $gate_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend nets $gate_net
+            incr buffered
+        }
+        puts "antenna buffers beside their gates: $buffered"
+        legalize_changed $before
+        global_route -end_incremental -allow_congestion
     }
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     check_placement
