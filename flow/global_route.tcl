@@ -50,18 +50,12 @@ global_route -start_incremental -allow_congestion
 with_placed_cells_locked {
     source $::env(FLOW_DIR)/sram_pins.tcl
 }
-# Removing a buffer inside the incremental routing stops the resizer on the
-# global-route estimate of the merged net (GRT-0703), so the legalization
-# runs on the placement estimate. The routed estimate is taken again after
-# the routing is updated.
-estimate_parasitics -placement
 legalize_repair $before
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set before [placed_masters]
 repair_timing -setup -setup_margin 0.0
 global_route -start_incremental -allow_congestion
-estimate_parasitics -placement
 legalize_repair $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 

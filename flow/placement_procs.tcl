@@ -46,95 +46,109 @@ proc legalize_failures {} {
     return [lsort -unique $names]
 }
 
-# Legalization of a repair's cells, near their loads or not at all
-# With every other cell locked, a cell that a repair sized up can find its
-# nearest free site hundreds of microns away, where it no longer serves the
-# pins that it drives and loads the driver with the wire instead. Each changed
-# cell that the legalizer cannot place, or places further than `limit_um`
-# from where the repair put it, is taken back: a resized cell gets its old
-# master at its old place, and a new buffer is removed. The rest is
-# legalized again, up to four times. The default of 50 um adds about 9 fF of
-# wire, the input load of one buf_8. Returns the cells that were taken back.
+# Legalization of a repair's cells, with room made beside them
+# With every other cell locked, a cell that a repair sized up or added can
+# find its nearest free site hundreds of microns away, where it no longer
+# serves the pins that it drives and loads its driver with the wire instead.
+# So the neighbours may move aside: every cell but the clock tree's is
+# legalized, and each cell gets its mirroring back afterwards, since the
+# legalizer puts every cell that it may move in its row's orientation. A
+# resized cell that still lands more than `limit_um` from its place, or
+# that the legalizer cannot place, gets its old master back at its old
+# place. The default of 50 um adds about 9 fF of wire, the input load of one
+# buf_8. Returns the cells that were taken back.
 proc legalize_repair {before {limit_um 50}} {
     set block [ord::get_db_block]
-    set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
-    set masters $before
+    set micron [$block getDbUnitsPerMicron]
+    set limit [expr {$limit_um * $micron}]
     set origins [dict create]
+    set mirrored [dict create]
+    set clock_cells {}
     foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED"
-                && !([dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName])} {
+        if {!([dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName])} {
             dict set origins $name [list {*}[$inst getLocation] [$inst getOrient]]
         }
+        if {[$inst getOrient] in {MY R180}} {
+            dict set mirrored $name 1
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend clock_cells $inst
+        }
     }
-    set settled {}
     set taken_back {}
-    set removed 0
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set far {}
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        foreach inst $clock_cells {
+            $inst setPlacementStatus LOCKED
+        }
+        set failed [catch {detailed_placement -report_file_name $::env(BUILD_DIR)/reports/legalize_failures.json} message]
+        foreach inst $clock_cells {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst [$block getInsts] {
+            if {[dict exists $mirrored [$inst getName]]} {
+                switch [$inst getOrient] {
+                    R0 { $inst setOrient MY }
+                    MX { $inst setOrient R180 }
+                }
+            }
+        }
+
+        # Cells to take back
         set drop {}
-        if {[catch {legalize_changed $before} message]} {
+        set far {}
+        if {$failed} {
             set drop [legalize_failures]
             puts "legalization attempt $attempt failed ($message) on [llength $drop] cells"
-            if {[llength $drop] == 0 || $attempt == 4} {
-                error "legalization of the repaired cells failed: $message"
-            }
         } else {
             dict for {name origin} $origins {
                 set inst [$block findInst $name]
-                if {$inst eq "NULL" || $name in $settled} {
+                if {$inst eq "NULL"} {
                     continue
                 }
                 lassign $origin x y
                 lassign [$inst getLocation] new_x new_y
                 set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
                 if {$distance > $limit} {
-                    puts [format "legalized %.1f um away: %s (%s)" [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+                    puts [format "legalized %.1f um away: %s (%s)" [expr {$distance / double($micron)}] \
                         $name [[$inst getMaster] getName]]
                     lappend drop $name
                 }
             }
-            if {[llength $drop] == 0} {
-                break
-            }
-            if {$attempt == 4} {
-                puts "changed cells still more than $limit_um um from where the repair put them: [join $drop { }]"
-                break
-            }
         }
-
-        # Take the changes back
-        set buffers {}
+        set reverted 0
         foreach name $drop {
-            set inst [$block findInst $name]
-            if {$name in $settled} {
+            if {![dict exists $before $name] || $name in $taken_back} {
+                lappend far $name
                 continue
             }
-            if {[dict exists $masters $name]} {
-                set touch [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-                $inst setDoNotTouch $touch
-                lassign [dict get $origins $name] x y orient
-                $inst setLocation $x $y
-                $inst setOrient $orient
-                # Left movable, in case a changed neighbour took its old site
-                dict set before $name {}
-                lappend taken_back $name
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend buffers $name
-            }
-            lappend settled $name
+            set inst [$block findInst $name]
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+            $inst setDoNotTouch $touch
+            lassign [dict get $origins $name] x y orient
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            lappend taken_back $name
+            incr reverted
         }
-        if {[llength $buffers] > 0} {
-            remove_buffers {*}$buffers
-            foreach name $buffers {
-                if {[$block findInst $name] eq "NULL"} {
-                    incr removed
-                }
-            }
+        if {!$failed && $reverted == 0} {
+            break
+        }
+        if {$failed && ($reverted == 0 || $attempt == 3)} {
+            error "legalization of the repaired cells failed: $message"
         }
     }
-    puts "repair legalized: [llength $taken_back] resized cells taken back, $removed new buffers removed"
+    puts "repair legalized: [llength $taken_back] resized cells taken back"
+    if {[llength $far] > 0} {
+        puts "new cells more than $limit_um um from where the repair put them: [llength $far]"
+    }
     return $taken_back
 }
 
