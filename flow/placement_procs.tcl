@@ -90,12 +90,13 @@ proc legalize_repair {before {limit_um 50}} {
         foreach inst $clock_cells {
             $inst setPlacementStatus PLACED
         }
+        # setOrient keeps the origin, so the cell's corner is set again
         foreach inst [$block getInsts] {
-            if {[dict exists $mirrored [$inst getName]]} {
-                switch [$inst getOrient] {
-                    R0 { $inst setOrient MY }
-                    MX { $inst setOrient R180 }
-                }
+            set orient [$inst getOrient]
+            if {[dict exists $mirrored [$inst getName]] && $orient in {R0 MX}} {
+                lassign [$inst getLocation] x y
+                $inst setOrient [dict get {R0 MY MX R180} $orient]
+                $inst setLocation $x $y
             }
         }
 
@@ -133,8 +134,8 @@ proc legalize_repair {before {limit_um 50}} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
             $inst setDoNotTouch $touch
             lassign [dict get $origins $name] x y orient
-            $inst setLocation $x $y
             $inst setOrient $orient
+            $inst setLocation $x $y
             lappend taken_back $name
             incr reverted
         }
