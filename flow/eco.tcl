@@ -264,9 +264,12 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$violations == 0} {
         break
     }
+    # The report lists every pin of a named net, and the violated layers
+    # under the pins that break the rule
     set nets {}
     set gates {}
     set net NULL
+    set iterm NULL
     set channel [open $report]
     while {[gets $channel line] >= 0} {
         if {[regexp {^Net:\s*(\S+)} $line -> name]} {
@@ -279,7 +282,13 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$inst eq "NULL"} {
                 error "antenna report names an unknown instance $inst_name"
             }
-            lappend gates [list $net [$inst findITerm $pin_name]]
+            set iterm [$inst findITerm $pin_name]
+            continue
+        }
+        if {[string match *VIOLATED* $line] && $iterm ne "NULL"} {
+            if {[lsearch -exact $gates [list $net $iterm]] < 0} {
+                lappend gates [list $net $iterm]
+            }
         }
     }
     close $channel
@@ -305,6 +314,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         global_route -start_incremental -allow_congestion
         set before [placed_masters]
+        set inserted [dict create]
         set buffered 0
         foreach entry $gates {
             lassign $entry net iterm
@@ -322,10 +332,37 @@ for {set round 1} {$round <= 3} {incr round} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             lappend nets $gate_net
+            dict set inserted [$buffer getName] [list $buffer $iterm $net $gate_net]
             incr buffered
         }
         puts "antenna buffers beside their gates: $buffered"
-        legalize_changed $before
+
+        # A buffer that finds no site is taken out again, and its gate is
+        # left to the next round
+        for {set attempt 1} {$attempt <= 3} {incr attempt} {
+            if {![catch {legalize_changed $before} message]} {
+                break
+            }
+            set failed [legalize_failures]
+            set undone 0
+            foreach name $failed {
+                if {![dict exists $inserted $name]} {
+                    continue
+                }
+                lassign [dict get $inserted $name] buffer iterm net gate_net
+                $iterm disconnect
+                $iterm connect $net
+                odb::dbInst_destroy $buffer
+                set nets [lsearch -all -inline -not -exact $nets $gate_net]
+                odb::dbNet_destroy $gate_net
+                dict unset inserted $name
+                incr undone
+            }
+            puts "antenna buffers without a site, taken out: $undone"
+            if {$undone == 0 || $attempt == 3} {
+                error "legalization of the antenna buffers failed: $message"
+            }
+        }
         global_route -end_incremental -allow_congestion
     }
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
