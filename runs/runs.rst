@@ -309,5 +309,16 @@ named in the run's record.
      - 0
      - DRC and LVS clean (sign-off); 1 antenna net
      - 809,631 cell area (sign-off)
+   * - round thirteen: ``make signoff`` on a clean clone of 8ba22d7, continued from the
+       global routing stage at ad6aeff and 50415cc (``runZ``, 10 threads)
+     - ECO, stopped in its second routed antenna round (DPL-0036)
+     - 35,530 after synthesis
+     - -0.86 before the ECO's repair, -0.769 after it (ECO's extraction, slow); -0.62 at
+       global routing (estimate)
+     - -22.14 before the ECO's repair, -6.3 after it (ECO's extraction, slow)
+     - +0.12 after the ECO's hold sessions (their estimate)
+     - 0
+     - 0 after detailed routing; 55 antenna nets after the ECO's routing
+     - not read
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -39,12 +39,17 @@ Figures come from round twelve's sign-off run `runY`: `make signoff` at `THREADS
 clean clone of c28b4b6, which stopped twice on a legalization failure (global routing and
 the ECO) and went on each time from the stage that changed, in the same checkout moved to
 a4c1856 and then a649d90. The stages before each restart had the same inputs, so the
-figures are those of a clean checkout of a649d90, whose RTL, constraints and flow are the
-head's (runs/closure.rst, round twelve). **The design is not signed off: the verdict was
-`SIGNOFF FAIL bobbinet (not signed off): 23 passed; failed: crossings, antenna, clocks, electrical, rebuilt; open: slack`.** Two of the failures are mended in the tree since: the crossings check
-failed on the name that synthesis now keeps for the MBIST active level (the crossing list
-names it now, and `signoff run --only crossings` on `runY`'s build passes), and the rebuilt
-check failed on the views committed from round eleven (`runY`'s are now committed).
+figures are those of a clean checkout of a649d90 (runs/closure.rst, round twelve). The RTL
+is the head's. The head's flow and functional constraints differ from a649d90's: the repair
+stages keep their cells near their loads, the SRAM clock leaves aim later, the ECO repairs
+setup twice and buffers the gates that a diode round leaves over the antenna ratio, and the
+scan link from `clk_rx` to `clk_spi` has a bound in the functional modes. Their layout run,
+`runZ`, stopped in the ECO, so **no sign-off run of the head exists, and the design is not
+signed off**. `runY`'s verdict was
+`SIGNOFF FAIL bobbinet (not signed off): 23 passed; failed: crossings, antenna, clocks, electrical, rebuilt; open: slack`.
+The crossings failure is mended in the tree (the crossing list names the register that
+synthesis now keeps, and `signoff run --only crossings` on `runY`'s build passes), and so is
+the rebuilt one (`runY`'s views are committed).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -83,21 +88,33 @@ floorplan.
 
 Open, each in signoff/pending with its figure and cause: setup slack, the SRAM pin limits
 (electrical), one antenna net, clock slew on 4 pins, and the own check for clock skew.
-Against the figures listed before round eleven's RTL changes, skew (0.612 ns) is now better
-than 0.962 ns and setup (-0.820 ns) is still worse than -0.435 ns. This round found and
-mended three causes: synthesis had merged the south lane channel's registers into the north
-ones, so one bank enable register drove all eight banks; the ECO's setup repair timed ideal
-clocks on a global-route estimate; and the clock tree left its last 5% of sinks unbalanced
-and kept the creep memory's leaf 0.6 ns early. Two faults of the new flow then showed in
-`runY`: the SRAM leaves aim 0.40 ns ahead of the latest register, which on the extraction is
-near the median register, and the ECO's fallback legalization moved 142 buffers
-that its setup repair had sized up to `buf_16` by up to 1 mm, which broke the SRAM pin
-limits and lies on the worst setup path. Clock slew (4 pins) and the antenna net
-are new misses of this run. No run with `--release` was made, since the design is not
-signed off; release 1.1 (runs/release_1.1.rst) is the last release. No ECO script or metal
-patch outside the make flow exists, so none is in the tree.
+Against the figures listed before round eleven's RTL changes, skew (0.612 ns) is better
+than 0.962 ns and setup (-0.820 ns) is still worse than -0.435 ns.
 
-The runs of rounds nine to twelve (runs/closure.rst):
+Round thirteen traced the last four misses to the flow and mended each in it, but its run
+`runZ` stopped in the ECO (DPL-0036 in the second routed antenna round, since mended and
+tried on `runY`'s database only), so none of these is shown closed by a sign-off run:
+
+- The SRAM pin limits, the clock slew misses and part of the worst setup path came from the
+  ECO's wide fallback legalization, which moved sized-up cells up to 1 mm. The repair
+  stages now let neighbours move aside, restore every cell's mirroring, and give a resized
+  cell its old master back when it still lands more than 50 um away.
+- The skew's earliest sink was an SRAM clock pin: the SRAM leaves now aim 0.30 ns rather than
+  0.40 ns ahead of the latest register. On the routed database before the ECO, `runZ` read
+  0.489 ns of skew and 3.513 ns of insertion where `runY` read 0.620 ns and 3.591 ns.
+- The antenna net was a 330 um Metal2 run whose diodes the router joined through Metal3:
+  later routed rounds now put a `buf_8` beside such a gate.
+- The -0.173 ns at typical was a scan-only link between `clk_rx` and `clk_spi` with no
+  exception in the functional modes. With the head's constraints, sign-off on `runY`'s build
+  passes every mode at typical and the exceptions check.
+
+Setup itself is not mended: on the ECO's extraction `runZ` read -0.86 ns before the ECO's
+repair and -0.769 ns after it (`runY`: -0.823 and -0.674 ns), on SRAM read paths into the
+lanes. No run with `--release` was made, since the design is not signed off; release 1.1
+(runs/release_1.1.rst) is the last release. No ECO script or metal patch outside the make
+flow exists, so none is in the tree.
+
+The runs of rounds nine to thirteen (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | skew / scan share | verdict |
 |---|---|---|---|---|---|
@@ -105,6 +122,7 @@ The runs of rounds nine to twelve (runs/closure.rst):
 | `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0.962 ns / 5.77% | FAIL: rebuilt (models) |
 | `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
 | `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
+| `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
 
 `make test` passed through `.ci/run` on a fresh clone of 0e7df48 with an empty home folder
 (6 of 6, 967 s); the later commits change the README only.
