@@ -702,14 +702,14 @@ The placer then mirrors cells about their vertical axis wherever that shortens t
 A scan flop's ``Q`` and ``SCD`` sit on opposite sides of the cell, so the chains gain most
 from this (on round nine's tree database it took the links from 103 to 81 mm and the
 scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may move back
-in its row's orientation, so each stage before routing mirrors again after it legalizes,
-a legalization inside an open global routing (tree balancing, global-route repair, the
-ECO's setup repair) moves only the cells that the step before it added or resized. After
-a repair, a resized cell that cannot be placed within 50 um of its old site takes its old
-master back, and a new buffer that cannot is removed, because a cell placed far from the
-pins that it drives loads its driver with the wire instead of serving them. The
-antenna repairs and the SRAM pin pass run with every placed cell locked, because each of
-them puts every movable cell back in its row's orientation.
+in its row's orientation, so each stage before routing mirrors again after it legalizes.
+The tree balancing inside an open global routing moves only the stages that it added. After
+a repair in the global routing stage or the ECO, every cell but the clock tree's may move
+aside to make room, and each cell's mirroring is restored afterwards. A resized cell that
+still lands more than 50 um from its site then takes its old master back, because a cell
+placed far from the pins that it drives loads its driver with the wire instead of serving
+them. The antenna repairs and the SRAM pin pass run with every placed cell locked, because
+each of them puts every movable cell back in its row's orientation.
 
 Wherever a chain passes from one clock domain to another, the script inserts an
 ``sg13g2_dllrq_1`` lockup latch whose ``GATE_N`` is the clock of the launching domain, so the
