@@ -124,8 +124,8 @@ The runs of rounds nine to thirteen (runs/closure.rst):
 | `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 | `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
 
-`make test` passed through `.ci/run` on a fresh clone of 0e7df48 with an empty home folder
-(6 of 6, 967 s); the later commits change the README only.
+`make test` passed through `.ci/run` on a fresh clone of 4dde8fa with an empty home folder
+(6 of 6, about 11 minutes); the later commits change documents only.
 
 ## Layout of the repository
 
