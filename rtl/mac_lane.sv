@@ -76,7 +76,7 @@ module mac_lane #(
     logic               access_sent_read;
     logic               access_back;
     logic               access_back_read;
-    logic [31:0]        access_half;
+    logic [63:0]        access_word;
 
     logic               capture;
     logic               capture_bank;
@@ -167,15 +167,16 @@ module mac_lane #(
     end
 
     // Access completion. A request caught by a clear or BIST is finished without touching the
-    // bank, a write is lost and a read returns 0. The half-word register loads on every edge,
-    // so macro data meets only its select mux, and we use it the cycle after a read.
+    // bank, a write is lost and a read returns 0. The word register loads the whole bank word on
+    // every edge and the field is picked a cycle later. Bits of one field lie up to 400 um apart
+    // along the macro edge, and the SRAM read leaves no time for a mux across them.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             access_sent      <= 1'b0;
             access_sent_read <= 1'b0;
             access_back      <= 1'b0;
             access_back_read <= 1'b0;
-            access_half      <= '0;
+            access_word      <= '0;
             coef_acc_done    <= 1'b0;
             coef_acc_rdata   <= '0;
         end else begin
@@ -183,11 +184,11 @@ module mac_lane #(
             access_sent_read <= access_issue & ~access_write;
             access_back      <= access_sent;
             access_back_read <= access_sent_read;
-            access_half      <= mem_dout[64 * access_bank + 32 * access_field[1] +: 32];
+            access_word      <= mem_dout[64 * access_bank +: 64];
             coef_acc_done    <= access_back;
 
             if (access_back) begin
-                coef_acc_rdata <= access_back_read ? (access_field[0] ? access_half[31:16] : access_half[15:0]) : 16'd0;
+                coef_acc_rdata <= access_back_read ? access_word[16 * access_field +: 16] : 16'd0;
             end
         end
     end
