@@ -564,20 +564,24 @@ report_clock_skew
 
 # SRAM leaves by arrival
 # A leaf hung beside the nearest register leaf clocked coef_bank_2 at 3.49 ns at
-# global routing, 0.73 ns after the lane registers that take its read data, and the read data leaves the macro 6.85 ns after its
-# clock at the slow corner. The macros' input paths have nanoseconds in hand. So
-# each SRAM leaf of the core clock now hangs on the tree net, within reach of its
-# macro and with room under the fanout limit of 8, whose arrival brings the
-# macro's clock pins nearest a target 0.30 ns ahead of the latest register, and
-# never more than 0.42 ns ahead of it. The leaves land up to 0.2 ns either side
-# of the global-route estimate on the extraction, and the registers alone
-# spread over 0.56 ns there, so the macros are kept inside the registers'
-# spread rather than ahead of it, for the skew limit of 0.6 ns. The added wire is taken at 0.3 ns a millimetre. The other SRAM
-# leaves are no candidates, nor a parent that the new branch would load past
-# 20 fF for each unit of its drive. A second pass moves the leaves that the
-# first left more than 0.1 ns off the target.
+# global routing, 0.73 ns after the lane registers that take its read data, and
+# the read data leaves the macro 6.8 ns after its clock at the slow corner. The
+# macros' input paths have nanoseconds in hand. So each SRAM leaf of the core
+# clock now hangs on the tree net, within reach of its macro and with room under
+# the fanout limit of 8, whose arrival brings the macro's clock pins nearest a
+# target of its own: 0.10 ns ahead of the earliest register that takes the
+# macro's read data, and never later than 0.30 ns ahead of the latest register
+# nor earlier than 0.42 ns ahead of it. With one target for all macros,
+# coef_bank_3 was clocked 0.16 ns after the earliest lane register that it
+# feeds. The leaves land up to 0.2 ns either side of the global-route estimate
+# on the extraction, and the registers alone spread over 0.56 ns there, so the
+# macros are kept inside the registers' spread rather than ahead of it, for the
+# skew limit of 0.6 ns. The added wire is taken at 0.3 ns a millimetre. The
+# other SRAM leaves are no candidates, nor a parent that the new branch would
+# load past 20 fF for each unit of its drive. A second pass moves the leaves
+# that the first left more than 0.05 ns off their targets.
 #
-# A move is taken back when it leaves the macro further from the target than
+# A move is taken back when it leaves the macro further from its target than
 # before. Taking back every move that made a macro later kept the creep
 # memory 0.6 ns ahead of the registers.
 proc pin_late {iterm} {
@@ -593,12 +597,44 @@ proc leaf_pins_late {net} {
     return $late
 }
 set latest [lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end]
-set sram_target [expr {$latest - 0.30}]
+set sram_ceiling [expr {$latest - 0.30}]
 set sram_floor [expr {$latest - 0.42}]
+
+# Target of each leaf, from the core clock registers that its macro's read
+# data reaches. The path ends are read before any arrival, which would
+# invalidate them.
+set sram_targets [dict create]
+foreach leaf [$block getInsts] {
+    if {![string match sram_clock_leaf_* [$leaf getName]]} {
+        continue
+    }
+    set outputs {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend outputs {*}[get_pins -quiet [[$iterm getInst] getName]/*_DOUT*]
+        }
+    }
+    set capture_pins {}
+    if {[llength $outputs] > 0} {
+        foreach path [find_timing_paths -from $outputs -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if {[get_name [get_property $path endpoint_clock]] eq "clk_core"} {
+                lappend capture_pins [get_full_name [get_property $path endpoint_clock_pin]]
+            }
+        }
+    }
+    set earliest 1e30
+    foreach pin [lsort -unique $capture_pins] {
+        set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    set target [expr {max($sram_floor, min($sram_ceiling, $earliest - 0.10))}]
+    dict set sram_targets [$leaf getName] $target
+    puts [format "%s: %d registers take the read data, earliest %.3f ns, target %.3f ns" [$leaf getName] \
+        [llength [lsort -unique $capture_pins]] [expr {$earliest < 1e29 ? $earliest : 0}] $target]
+}
 set wire_ns_per_dbu [expr {0.0003 / $micron}]
 set reach [expr {700 * $micron}]
 set core_nets [tree_nets_below [$block findNet $distribution_net]]
-puts [format "SRAM leaves: target %.3f ns, floor %.3f ns" $sram_target $sram_floor]
+puts [format "SRAM leaves: targets from %.3f to %.3f ns" $sram_floor $sram_ceiling]
 foreach pass {1 2} {
     set moved {}
     global_route -start_incremental -allow_congestion
@@ -614,7 +650,8 @@ foreach pass {1 2} {
         }
         lassign [$input getAvgXY] found leaf_x leaf_y
         set old_late [leaf_pins_late [[$leaf findITerm X] getNet]]
-        if {$pass > 1 && abs($old_late - $sram_target) <= 0.1} {
+        set sram_target [dict get $sram_targets [$leaf getName]]
+        if {$pass > 1 && abs($old_late - $sram_target) <= 0.05} {
             continue
         }
         set old_driver [$parent getFirstOutput]
@@ -677,6 +714,7 @@ foreach pass {1 2} {
         set input [$leaf findITerm A]
         set new_parent [$input getNet]
         set new_late [leaf_pins_late [[$leaf findITerm X] getNet]]
+        set sram_target [dict get $sram_targets [$leaf getName]]
         set kept "moved"
         if {abs($new_late - $sram_target) > abs($old_late - $sram_target)} {
             $input disconnect
