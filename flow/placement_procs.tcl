@@ -50,55 +50,37 @@ proc legalize_failures {} {
 # With every other cell locked, a cell that a repair sized up or added can
 # find its nearest free site hundreds of microns away, where it no longer
 # serves the pins that it drives and loads its driver with the wire instead.
-# So the neighbours may move aside: every cell but the clock tree's is
-# legalized, and each cell gets its mirroring back afterwards, since the
-# legalizer puts every cell that it may move in its row's orientation. A
-# resized cell that still lands more than `limit_um` from its place, or
+# So the cells within `window_um` of a repaired cell, but not the clock
+# tree's, are legalized with it, and each gets its mirroring back afterwards,
+# since the legalizer puts every cell that it may move in its row's
+# orientation. The rest of the placement, and the nets that the routing has
+# already laid to it, stay as they are.
+#
+# A resized cell that still lands more than `limit_um` from its place, or
 # that the legalizer cannot place, gets its old master back at its old
 # place. The default of 50 um adds about 9 fF of wire, the input load of one
-# buf_8. Returns the cells that were taken back.
-proc legalize_repair {before {limit_um 50}} {
+# buf_8. A new buffer that lands that far has mostly been put over a macro,
+# on the straight line between its driver and its loads, and the legalizer
+# then found room for it up to 240 um away, with up to 900 um of detour. It
+# is put again on that line clear of the macros and legalized once more, and
+# taken out if it still lands far. Returns the cells that were taken back.
+proc legalize_repair {before {limit_um 50} {window_um 30}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set limit [expr {$limit_um * $micron}]
     set origins [dict create]
-    set mirrored [dict create]
-    set clock_cells {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
         set name [$inst getName]
-        if {!([dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName])} {
+        if {[$inst getPlacementStatus] eq "PLACED"
+                && !([dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName])} {
             dict set origins $name [list {*}[$inst getLocation] [$inst getOrient]]
         }
-        if {[$inst getOrient] in {MY R180}} {
-            dict set mirrored $name 1
-        }
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-            lappend clock_cells $inst
-        }
     }
+
     set taken_back {}
     set far {}
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        foreach inst $clock_cells {
-            $inst setPlacementStatus LOCKED
-        }
-        set failed [catch {detailed_placement -report_file_name $::env(BUILD_DIR)/reports/legalize_failures.json} message]
-        foreach inst $clock_cells {
-            $inst setPlacementStatus PLACED
-        }
-        # setOrient keeps the origin, so the cell's corner is set again
-        foreach inst [$block getInsts] {
-            set orient [$inst getOrient]
-            if {[dict exists $mirrored [$inst getName]] && $orient in {R0 MX}} {
-                lassign [$inst getLocation] x y
-                $inst setOrient [dict get {R0 MY MX R180} $orient]
-                $inst setLocation $x $y
-            }
-        }
+        set failed [catch {legalize_window $origins $window_um} message]
 
         # Cells to take back
         set drop {}
@@ -107,20 +89,7 @@ proc legalize_repair {before {limit_um 50}} {
             set drop [legalize_failures]
             puts "legalization attempt $attempt failed ($message) on [llength $drop] cells"
         } else {
-            dict for {name origin} $origins {
-                set inst [$block findInst $name]
-                if {$inst eq "NULL"} {
-                    continue
-                }
-                lassign $origin x y
-                lassign [$inst getLocation] new_x new_y
-                set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-                if {$distance > $limit} {
-                    puts [format "legalized %.1f um away: %s (%s)" [expr {$distance / double($micron)}] \
-                        $name [[$inst getMaster] getName]]
-                    lappend drop $name
-                }
-            }
+            set drop [cells_moved_over $origins $limit]
         }
         set reverted 0
         foreach name $drop {
@@ -139,6 +108,9 @@ proc legalize_repair {before {limit_um 50}} {
             lappend taken_back $name
             incr reverted
         }
+        if {$failed && $reverted == 0 && [llength $far] > 0} {
+            break
+        }
         if {!$failed && $reverted == 0} {
             break
         }
@@ -147,10 +119,248 @@ proc legalize_repair {before {limit_um 50}} {
         }
     }
     puts "repair legalized: [llength $taken_back] resized cells taken back"
+
+    # New cells that landed far, put on their driver's line
+    set removed 0
     if {[llength $far] > 0} {
         puts "new cells more than $limit_um um from where the repair put them: [llength $far]"
+        set targets [dict create]
+        foreach name $far {
+            set inst [$block findInst $name]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                puts "new cell [[$inst getMaster] getName] $name left where it landed"
+                continue
+            }
+            lassign [line_place $inst] x y
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+            $inst setPlacementStatus PLACED
+            dict set targets $name [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+        set drop {}
+        for {set attempt 1} {$attempt <= 3} {incr attempt} {
+            if {![catch {legalize_window $targets $window_um} message]} {
+                set drop [concat $drop [cells_moved_over $targets $limit]]
+                break
+            }
+            set failures [legalize_failures]
+            set undone 0
+            foreach name $failures {
+                if {[dict exists $targets $name]} {
+                    remove_new_buffer [$block findInst $name]
+                    dict unset targets $name
+                    incr undone
+                    incr removed
+                }
+            }
+            puts "new cells without a site on their line, taken out: $undone"
+            if {$undone == 0 || $attempt == 3} {
+                error "legalization of the new cells failed: $message"
+            }
+        }
+        foreach name $drop {
+            remove_new_buffer [$block findInst $name]
+            incr removed
+        }
+        puts "new buffers placed again on their line: [expr {[dict size $targets] - [llength $drop]}], taken out: $removed"
     }
     return $taken_back
+}
+
+# One legalization of the cells near `origins`, a dict of cells by name
+# with their place and orientation
+proc legalize_window {origins window_um} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set window [expr {$window_um * $micron}]
+    set near [dict create]
+    dict for {name origin} $origins {
+        lassign $origin x y
+        dict set near [expr {$x / $window}],[expr {$y / $window}] 1
+    }
+
+    # Clock tree cells, and cells outside every window, are held
+    set held {}
+    set free [dict create]
+    set mirrored [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[$inst getOrient] in {MY R180}} {
+            dict set mirrored [$inst getName] 1
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend held $inst
+            continue
+        }
+        if {[dict exists $origins [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $window}]
+        set row [expr {$y / $window}]
+        set inside 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                    set inside 1
+                }
+            }
+        }
+        if {$inside} {
+            dict set free [$inst getName] [list $x $y]
+        } else {
+            lappend held $inst
+        }
+    }
+
+    foreach inst $held {
+        $inst setPlacementStatus LOCKED
+    }
+    set failed [catch {detailed_placement -report_file_name $::env(BUILD_DIR)/reports/legalize_failures.json} message]
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # setOrient keeps the origin, so the cell's corner is set again
+    dict for {name value} $mirrored {
+        set inst [$block findInst $name]
+        set orient [$inst getOrient]
+        if {$orient in {R0 MX}} {
+            lassign [$inst getLocation] x y
+            $inst setOrient [dict get {R0 MY MX R180} $orient]
+            $inst setLocation $x $y
+        }
+    }
+    if {$failed} {
+        error $message
+    }
+
+    set moved 0
+    set moved_distance 0
+    dict for {name location} $free {
+        lassign $location x y
+        lassign [[$block findInst $name] getLocation] new_x new_y
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {$distance > 0} {
+            incr moved
+            set moved_distance [expr {$moved_distance + $distance}]
+        }
+    }
+    puts [format "legalized %d cells with %d beside them free to move: %d moved, %.0f um in all" \
+        [dict size $origins] [dict size $free] $moved [expr {$moved_distance / double($micron)}]]
+}
+
+# Cells of `origins` that landed more than `limit` database units away
+proc cells_moved_over {origins limit} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set names {}
+    dict for {name origin} $origins {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        lassign $origin x y
+        lassign [$inst getLocation] new_x new_y
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {$distance > $limit} {
+            puts [format "legalized %.1f um away: %s (%s)" [expr {$distance / double($micron)}] \
+                $name [[$inst getMaster] getName]]
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# A place for a buffer on the line from its driver to the centre of its
+# loads, clear of the macros and their halos. An SRAM output buffer looks
+# from the pin outwards, an input buffer from the pin back, and a repeater
+# from the middle of the line.
+proc line_place {inst} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set margin [expr {25 * $micron}]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] x y
+    set driver_x $x
+    set driver_y $y
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        return [list $x $y]
+    }
+    set load_x [expr {$sum_x / $loads}]
+    set load_y [expr {$sum_y / $loads}]
+    set name [$inst getName]
+    if {[string match sram_out_* $name]} {
+        set steps {0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0}
+    } elseif {[string match sram_in_* $name]} {
+        set steps {1.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1 0.0}
+    } else {
+        set steps {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 0.0 1.0}
+    }
+    set boxes {}
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} {
+            set box [$other getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    foreach step $steps {
+        set point_x [expr {round($driver_x + $step * ($load_x - $driver_x))}]
+        set point_y [expr {round($driver_y + $step * ($load_y - $driver_y))}]
+        set clear 1
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$point_x > $x0 && $point_x < $x1 && $point_y > $y0 && $point_y < $y1} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            return [list $point_x $point_y]
+        }
+    }
+    return [list $load_x $load_y]
+}
+
+# A new buffer out again: its loads go back to its input net
+proc remove_new_buffer {inst} {
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    $inst setDoNotTouch 0
+    $output setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "taken out: $name"
 }
 
 # A step with every placed cell locked
