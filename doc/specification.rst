@@ -225,9 +225,12 @@ pass 17 and sits in ``u_coef_bank_6`` at word 33, field 1. When the RTL is built
 lanes, lane ``L`` owns bank ``L`` alone at word ``p*32 + j/4``, with lanes 0 to 3 in the
 north channel.
 
-Every macro output goes straight into a flop. The 512x64 needs 6.4 to 6.6 ns from clock to
-data at the slow corner (Liberty), which leaves about 1.5 ns of the 8.333 ns period for the
-route to that flop, its setup and the 3% uncertainty.
+Every macro output goes straight into a flop, through at most a two-way bank select whose
+inputs sit at the same place on the two macros' pin edges. The 512x64 needs 6.4 to 6.6 ns
+from clock to data at the slow corner (Liberty), which leaves about 1.5 ns of the 8.333 ns
+period for the route to that flop, its setup and the 3% uncertainty. A lane's coefficient
+access therefore registers the whole 64-bit bank word and picks the 16-bit field a cycle
+later, because the bits of one field lie up to 400 um apart along the macro edge.
 
 Clocks and modes
 ----------------
@@ -704,11 +707,14 @@ from this (on round nine's tree database it took the links from 103 to 81 mm and
 scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may move back
 in its row's orientation, so each stage before routing mirrors again after it legalizes.
 The tree balancing inside an open global routing moves only the stages that it added. After
-a repair in the global routing stage or the ECO, every cell but the clock tree's may move
-aside to make room, and each cell's mirroring is restored afterwards. A resized cell that
-still lands more than 50 um from its site then takes its old master back, because a cell
-placed far from the pins that it drives loads its driver with the wire instead of serving
-them. The antenna repairs and the SRAM pin pass run with every placed cell locked, because
+a repair in the global routing stage or the ECO, the cells within 30 um of a repaired cell,
+but not the clock tree's, may move aside to make room, and each cell's mirroring is restored
+afterwards. A resized cell that still lands more than 50 um from its site then takes its old
+master back, because a cell placed far from the pins that it drives loads its driver with
+the wire instead of serving them. A new buffer that lands that far is put again on the line
+from its driver to the centre of its loads, clear of the macros and their halos, and is
+taken out, its loads going back to its input net, if it still lands more than 50 um from
+there. The antenna repairs and the SRAM pin pass run with every placed cell locked, because
 each of them puts every movable cell back in its row's orientation.
 
 Wherever a chain passes from one clock domain to another, the script inserts an
@@ -1001,11 +1007,11 @@ board fixes the pad. We build the tree in four parts, each from a query on the d
   values read long branches up to 0.76 ns later than the extraction of the same routing)
   and Metal4 and Metal5 capacitances fitted to the extraction.
 * The SRAM read data leaves a macro 6.8 ns after its clock at the slow corner, so each
-  SRAM leaf is then hung on the tree net whose arrival brings the macro nearest 0.30 ns
-  ahead of the latest register, and never more than 0.42 ns ahead. The registers alone
-  spread over about 0.56 ns on the extraction, and a leaf lands up to 0.2 ns either side
-  of its estimate, so the macros are kept inside the registers' spread to hold the skew
-  within its 0.6 ns.
+  SRAM leaf is then hung on the tree net whose arrival brings the macro nearest 0.10 ns
+  ahead of the earliest register that takes its read data, within 0.30 to 0.42 ns ahead
+  of the latest register. The registers alone spread over about 0.56 ns on the
+  extraction, and a leaf lands up to 0.2 ns either side of its estimate, so the macros
+  are kept inside the registers' spread to hold the skew within its 0.6 ns.
 
 The delay budget is set from the Liberty at the slow corner. The measured column comes
 from the placed tree of the trial build on the RTL-freeze netlist (placement parasitics,
