@@ -466,6 +466,8 @@ module bobbinet_core #(
     logic [63:0] bank_din  [8];
     logic [63:0] bank_bm   [8];
     logic [63:0] bank_dout [8];
+    logic        bank_capture  [8];
+    logic [63:0] bank_captured [8];
 
     logic [LANES*40-1:0] results;
     logic [LANES-1:0]    lane_result_valid;
@@ -482,6 +484,8 @@ module bobbinet_core #(
         logic [63:0]                  mem_din;
         logic [63:0]                  mem_bm;
         logic [64*BANKS_PER_LANE-1:0] mem_dout;
+        logic [BANKS_PER_LANE-1:0]    mem_capture;
+        logic [64*BANKS_PER_LANE-1:0] mem_captured;
 
         mac_lane #(
             .LANES (LANES)
@@ -518,6 +522,8 @@ module bobbinet_core #(
             .mem_din        (mem_din),
             .mem_bm         (mem_bm),
             .mem_dout       (mem_dout),
+            .mem_capture    (mem_capture),
+            .mem_captured   (mem_captured),
             .result         (results[40*lane +: 40]),
             .result_valid   (lane_result_valid[lane]),
             .result_pass    (lane_result_pass[lane]),
@@ -534,6 +540,8 @@ module bobbinet_core #(
             assign bank_din[BANK]  = mem_din;
             assign bank_bm[BANK]   = mem_bm;
             assign mem_dout[64*part +: 64] = bank_dout[BANK];
+            assign bank_capture[BANK]          = mem_capture[part];
+            assign mem_captured[64*part +: 64] = bank_captured[BANK];
         end
     end
 
@@ -542,6 +550,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[0]), .wen (bank_wen[0]), .ren (bank_ren[0]), .addr (bank_addr[0]),
         .din (bank_din[0]), .bm (bank_bm[0]), .dout (bank_dout[0]),
+        .capture (bank_capture[0]), .captured (bank_captured[0]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[0]), .bist_clear (bist_clear), .bist_fail (bist_fail[0])
@@ -551,6 +560,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[1]), .wen (bank_wen[1]), .ren (bank_ren[1]), .addr (bank_addr[1]),
         .din (bank_din[1]), .bm (bank_bm[1]), .dout (bank_dout[1]),
+        .capture (bank_capture[1]), .captured (bank_captured[1]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[1]), .bist_clear (bist_clear), .bist_fail (bist_fail[1])
@@ -560,6 +570,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[2]), .wen (bank_wen[2]), .ren (bank_ren[2]), .addr (bank_addr[2]),
         .din (bank_din[2]), .bm (bank_bm[2]), .dout (bank_dout[2]),
+        .capture (bank_capture[2]), .captured (bank_captured[2]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[2]), .bist_clear (bist_clear), .bist_fail (bist_fail[2])
@@ -569,6 +580,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[3]), .wen (bank_wen[3]), .ren (bank_ren[3]), .addr (bank_addr[3]),
         .din (bank_din[3]), .bm (bank_bm[3]), .dout (bank_dout[3]),
+        .capture (bank_capture[3]), .captured (bank_captured[3]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[3]), .bist_clear (bist_clear), .bist_fail (bist_fail[3])
@@ -578,6 +590,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[4]), .wen (bank_wen[4]), .ren (bank_ren[4]), .addr (bank_addr[4]),
         .din (bank_din[4]), .bm (bank_bm[4]), .dout (bank_dout[4]),
+        .capture (bank_capture[4]), .captured (bank_captured[4]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[4]), .bist_clear (bist_clear), .bist_fail (bist_fail[4])
@@ -587,6 +600,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[5]), .wen (bank_wen[5]), .ren (bank_ren[5]), .addr (bank_addr[5]),
         .din (bank_din[5]), .bm (bank_bm[5]), .dout (bank_dout[5]),
+        .capture (bank_capture[5]), .captured (bank_captured[5]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[5]), .bist_clear (bist_clear), .bist_fail (bist_fail[5])
@@ -596,6 +610,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[6]), .wen (bank_wen[6]), .ren (bank_ren[6]), .addr (bank_addr[6]),
         .din (bank_din[6]), .bm (bank_bm[6]), .dout (bank_dout[6]),
+        .capture (bank_capture[6]), .captured (bank_captured[6]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[6]), .bist_clear (bist_clear), .bist_fail (bist_fail[6])
@@ -605,6 +620,7 @@ module bobbinet_core #(
         .clk (clk), .rst_n (core_rst_n), .block (block),
         .men (bank_men[7]), .wen (bank_wen[7]), .ren (bank_ren[7]), .addr (bank_addr[7]),
         .din (bank_din[7]), .bm (bank_bm[7]), .dout (bank_dout[7]),
+        .capture (bank_capture[7]), .captured (bank_captured[7]),
         .bist_en (bist_en), .bist_op_valid (bist_op_valid), .bist_op_write (bist_op_write),
         .bist_op_read (bist_op_read), .bist_op_data (bist_op_data), .bist_op_addr (bist_op_addr),
         .bist_select (bist_select[7]), .bist_clear (bist_clear), .bist_fail (bist_fail[7])
@@ -726,6 +742,8 @@ module bobbinet_core #(
         .din           (weight_din),
         .bm            (weight_bm),
         .dout          (weight_dout),
+        .capture       (1'b0),
+        .captured      (),
         .bist_en       (bist_en),
         .bist_op_valid (bist_op_valid),
         .bist_op_write (bist_op_write),

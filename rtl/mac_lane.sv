@@ -44,6 +44,8 @@ module mac_lane #(
     output logic [63:0]               mem_din,
     output logic [63:0]               mem_bm,
     input  logic [64*(8/LANES)-1:0]   mem_dout,
+    output logic [8/LANES-1:0]        mem_capture,
+    input  logic [64*(8/LANES)-1:0]   mem_captured,
 
     output logic [39:0]               result,
     output logic                      result_valid,
@@ -76,7 +78,6 @@ module mac_lane #(
     logic               access_sent_read;
     logic               access_back;
     logic               access_back_read;
-    logic [63:0]        access_word;
 
     logic               capture;
     logic               capture_bank;
@@ -125,6 +126,10 @@ module mac_lane #(
         assign mem_men[b] = (bank_rd & (read_bank == 1'(b))) | clear_write | (access_issue & (access_bank == 1'(b)));
     end
 
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank_capture
+        assign mem_capture[b] = access_sent_read & (access_bank == 1'(b));
+    end
+
     assign mem_wen      = clear_write | (access_issue & access_write);
     assign mem_ren      = bank_rd | (access_issue & ~access_write);
     assign mem_addr     = bank_rd ? bank_addr : (clear_active ? clear_addr : access_addr);
@@ -167,16 +172,15 @@ module mac_lane #(
     end
 
     // Access completion. A request caught by a clear or BIST is finished without touching the
-    // bank, a write is lost and a read returns 0. The word register loads the whole bank word on
-    // every edge and the field is picked a cycle later. Bits of one field lie up to 400 um apart
-    // along the macro edge, and the SRAM read leaves no time for a mux across them.
+    // bank, a write is lost and a read returns 0. The read word lands in the bank's own read
+    // register beside its pins, and we pick the field from there the cycle after. A mux on the
+    // macro data would span up to 400 um of pin edge, which the SRAM read leaves no time for.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             access_sent      <= 1'b0;
             access_sent_read <= 1'b0;
             access_back      <= 1'b0;
             access_back_read <= 1'b0;
-            access_word      <= '0;
             coef_acc_done    <= 1'b0;
             coef_acc_rdata   <= '0;
         end else begin
@@ -184,11 +188,10 @@ module mac_lane #(
             access_sent_read <= access_issue & ~access_write;
             access_back      <= access_sent;
             access_back_read <= access_sent_read;
-            access_word      <= mem_dout[64 * access_bank +: 64];
             coef_acc_done    <= access_back;
 
             if (access_back) begin
-                coef_acc_rdata <= access_back_read ? access_word[16 * access_field +: 16] : 16'd0;
+                coef_acc_rdata <= access_back_read ? mem_captured[64 * access_bank + 16 * access_field +: 16] : 16'd0;
             end
         end
     end

@@ -12,6 +12,8 @@ module sram_1p_512x64 (
     input  logic [63:0] din,
     input  logic [63:0] bm,
     output logic [63:0] dout,
+    input  logic        capture,
+    output logic [63:0] captured,
 
     input  logic        bist_en,
     input  logic        bist_op_valid,
@@ -34,9 +36,11 @@ module sram_1p_512x64 (
     logic [8:0]       macro_bist_addr;
     logic             macro_bist_data;
     logic [WIDTH-1:0] macro_dout;
+    logic [WIDTH-1:0] read_data;
 
     assign macro_men = men & ~block;
     assign dout      = macro_dout;
+    assign captured  = read_data;
 
     // Macro
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
@@ -75,7 +79,6 @@ module sram_1p_512x64 (
     logic expect_issue;
     logic expect_access;
     logic expect_compare;
-    logic [WIDTH-1:0] read_data;
 
     assign op_hit = bist_op_valid & bist_select;
 
@@ -100,6 +103,10 @@ module sram_1p_512x64 (
     end
 
     // Read capture and compare
+    // The read register also takes the owner's functional reads (capture), so
+    // that the macro data meets no mux on its way to a flop beside the pins. A
+    // capture cannot upset a BIST compare, which reads the register in the
+    // cycle after the BIST read has loaded it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_access   <= 1'b0;
@@ -114,7 +121,7 @@ module sram_1p_512x64 (
             expect_access  <= expect_issue;
             expect_compare <= expect_access;
 
-            if (check_access) begin
+            if (check_access || capture) begin
                 read_data <= macro_dout;
             end
 
