@@ -86,10 +86,16 @@ set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
 
-# clk_rx and clk_spi share no functional path. Their flops meet only where a
-# scan chain passes from the clk_rx flops to the clk_spi flops through a
-# lockup latch into a scan data pin, which the scan modes time at the tester
-# clock. Here that link gets the same bound as the other crossings, and no
-# hold check. No chain passes the other way.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_rx] -to [get_clocks clk_spi]
-set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_spi]
+# Scan links through lockup latches
+# A lockup latch only passes a scan chain from one domain's flops into the
+# scan data pin of the next domain's first flop, which the scan modes time at
+# the tester clock. In these modes each such link gets the bound of the other
+# crossings and no hold check, whichever two domains the chain order joins
+# (placement decides it, and a chain from the clk_rx flops into the clk_spi
+# flops has no functional crossing to take a bound from). The latches exist
+# once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_chain*_lockup*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay -ignore_clock_latency 8.333 -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
