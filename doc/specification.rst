@@ -229,8 +229,9 @@ Every macro output goes straight into a flop, through at most a two-way bank sel
 inputs sit at the same place on the two macros' pin edges. The 512x64 needs 6.4 to 6.6 ns
 from clock to data at the slow corner (Liberty), which leaves about 1.5 ns of the 8.333 ns
 period for the route to that flop, its setup and the 3% uncertainty. A lane's coefficient
-access therefore registers the whole 64-bit bank word and picks the 16-bit field a cycle
-later, because the bits of one field lie up to 400 um apart along the macro edge.
+read therefore lands in the bank collar's own read register, which BIST uses too, and the
+lane picks the 16-bit field from it a cycle later, because the bits of one field lie up to
+400 um apart along the macro edge.
 
 Clocks and modes
 ----------------
@@ -604,7 +605,10 @@ The ``mbist_controller`` broadcasts one operation a cycle (address, read or writ
 polarity, port swap and a select bit per wrapper) on a registered bus. The collar in each
 wrapper registers it, drives the macro's ``*_BIST_*`` pins with ``*_BIST_CLK`` on
 ``clk_core``, registers the read data one cycle after the read, compares it with the expected
-background the cycle after and keeps a sticky fail bit.
+background the cycle after and keeps a sticky fail bit. In a coefficient bank the same read
+register also takes the lane's coefficient reads, when the lane asserts ``capture`` in the
+cycle after the read. A capture never falls between a BIST read and its compare, because
+BIST blocks the lanes' accesses.
 
 March C- is ``up(w0)``, ``up(r0,w1)``, ``up(r1,w0)``, ``down(r0,w1)``, ``down(r1,w0)``,
 ``up(r0)``, ten operations a word, so one pass over 512 addresses takes 5,120 cycles. The
