@@ -58,6 +58,63 @@ proc clear_of_macros {block x y margin} {
     }
     return [list $x $y]
 }
+
+# Clock gate clones beside their registers
+# A clone that stands far from the registers that it clocks drives their wire
+# itself. One slgcp_1 clone drove 0.41 pF to its one register with 2.5 ns of
+# slew on the global routes, which made that register the latest core clock
+# sink by 0.86 ns, and balancing every branch to it took the insertion delay
+# to 4.8 ns. Each clone whose gated clock spans more than 60 um (half
+# perimeter of its pins) moves to the centre of its registers, clear of the
+# macros, and is legalized there with every other cell held.
+set clone_moves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$span <= 60} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+    }
+    lassign [clear_of_macros $block [expr {$sum_x / $loads}] [expr {$sum_y / $loads}] [expr {8 * $micron}]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    lappend clone_moves $inst
+    puts [format "clock gate %s: gated clock over %.0f um, moved to its %d registers" [$inst getName] $span $loads]
+}
+if {[llength $clone_moves] > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clone_moves} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "clock gates moved beside their registers: [llength $clone_moves]"
+
 set margin [expr {25 * $micron}]
 lassign [clear_of_macros $block $centre_x $centre_y $margin] centre_x centre_y
 puts [format "clock distribution point (%.1f, %.1f) um, %d sinks" \
@@ -564,13 +621,13 @@ proc leaf_pins_late {net} {
 # A tree net whose loads lie on both sides of a macro routes around it. In
 # one build clkbuf_6_15 stood above hyst_state_0 and fed three leaves below
 # it, 266 um away across the macro, whose wires took 0.3 ns more than their
-# siblings' on the global routes. Those registers were the latest sinks by
-# 0.1 ns, and balancing to them took the insertion delay to 4.8 ns. So each
-# leaf buffer whose input arrives more than 0.15 ns after its parent's output
+# siblings' on the global routes, and balancing then brings every other
+# branch up to such late leaves. So each leaf buffer whose input arrives more than 0.15 ns after its parent's output
 # is hung on the tree net within 300 um, with room under the fanout limit and
-# for the added wire, that the estimate puts earliest, when that gains at least
-# 0.1 ns. The wire is taken at 0.3 ns a millimetre, as for the SRAM leaves
-# below, and a move that leaves the leaf's sinks later is taken back.
+# for the added wire, whose estimate comes nearest 0.05 ns after that parent's
+# output and gains at least 0.1 ns. The wire is taken at 0.3 ns a millimetre,
+# as for the SRAM leaves below, and a move that leaves the leaf's sinks later
+# is taken back.
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
 puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 set wire_ns_per_dbu [expr {0.0003 / $micron}]
@@ -595,8 +652,10 @@ foreach net $core_nets {
         continue
     }
     lassign [$input getAvgXY] found leaf_x leaf_y
+    set aim [expr {[pin_late $parent_driver] + 0.05}]
     set best ""
-    set best_estimate [expr {$input_late - 0.1}]
+    set best_estimate $input_late
+    set best_error 1e30
     foreach candidate $core_nets {
         if {$candidate eq $parent || $candidate eq $net || [net_loads $candidate] >= 8} {
             continue
@@ -619,9 +678,10 @@ foreach net $core_nets {
             continue
         }
         set estimate [expr {[pin_late $candidate_driver] + $wire_ns_per_dbu * $distance}]
-        if {$estimate < $best_estimate} {
+        if {$estimate < $input_late - 0.1 && abs($estimate - $aim) < $best_error} {
             set best $candidate
             set best_estimate $estimate
+            set best_error [expr {abs($estimate - $aim)}]
         }
     }
     if {$best ne ""} {
