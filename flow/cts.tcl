@@ -634,7 +634,6 @@ set wire_ns_per_dbu [expr {0.0003 / $micron}]
 set core_nets [tree_nets_below [$block findNet $distribution_net]]
 set late_reach [expr {300 * $micron}]
 set moved {}
-global_route -start_incremental -allow_congestion
 foreach net $core_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
@@ -685,30 +684,42 @@ foreach net $core_nets {
         }
     }
     if {$best ne ""} {
-        lappend moved [list $leaf $parent [leaf_pins_late $net] $input_late $best_estimate]
-        $input disconnect
-        $input connect $best
+        lappend moved [list $leaf $parent $best [leaf_pins_late $net] $input_late $best_estimate]
     }
+}
+
+# The timer is read only outside the incremental routings, which hold the
+# netlist edits
+global_route -start_incremental -allow_congestion
+foreach entry $moved {
+    lassign $entry leaf parent best
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $best
 }
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
+set back {}
 foreach entry $moved {
-    lassign $entry leaf parent old_late input_late estimate
-    set input [$leaf findITerm A]
-    set new_parent [$input getNet]
+    lassign $entry leaf parent best old_late input_late estimate
     set new_late [leaf_pins_late [[$leaf findITerm X] getNet]]
     set kept "moved"
     if {$new_late >= $old_late} {
-        $input disconnect
-        $input connect $parent
+        lappend back [list $leaf $parent]
         set kept "taken back"
     }
     puts [format "late leaf %s: input %.3f ns on %s, estimate %.3f, sinks %.3f then %.3f ns on %s, %s" [$leaf getName] \
-        $input_late [$parent getName] $estimate $old_late $new_late [$new_parent getName] $kept]
+        $input_late [$parent getName] $estimate $old_late $new_late [$best getName] $kept]
 }
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+if {[llength $back] > 0} {
+    global_route -start_incremental -allow_congestion
+    foreach entry $back {
+        lassign $entry leaf parent
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $parent
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
 set target [expr {[lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end] - 0.15}]
 puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
