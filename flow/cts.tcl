@@ -688,15 +688,15 @@ foreach net $core_nets {
     }
 }
 
-# The timer is read only outside the incremental routings, which hold the
-# netlist edits
-global_route -start_incremental -allow_congestion
+# The moves are judged on a new global routing. Made inside an incremental
+# routing, they left the parasitics in a state that stopped the balancing's
+# first buffer (EST-0104).
 foreach entry $moved {
     lassign $entry leaf parent best
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $best
 }
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 set back {}
 foreach entry $moved {
@@ -711,13 +711,12 @@ foreach entry $moved {
         $input_late [$parent getName] $estimate $old_late $new_late [$best getName] $kept]
 }
 if {[llength $back] > 0} {
-    global_route -start_incremental -allow_congestion
     foreach entry $back {
         lassign $entry leaf parent
         [$leaf findITerm A] disconnect
         [$leaf findITerm A] connect $parent
     }
-    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 30 -allow_congestion
     estimate_parasitics -global_routing
 }
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
