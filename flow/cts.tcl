@@ -604,121 +604,6 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
-proc pin_late {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-proc leaf_pins_late {net} {
-    set late -1e30
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set late [expr {max($late, [pin_late $iterm])}]
-        }
-    }
-    return $late
-}
-
-# Leaves behind long wires
-# A tree net whose loads lie on both sides of a macro routes around it. In
-# one build clkbuf_6_15 stood above hyst_state_0 and fed three leaves below
-# it, 266 um away across the macro, whose wires took 0.3 ns more than their
-# siblings' on the global routes, and balancing then brings every other
-# branch up to such late leaves. So each leaf buffer whose input arrives more than 0.15 ns after its parent's output
-# is hung on the tree net within 300 um, with room under the fanout limit and
-# for the added wire, whose estimate comes nearest 0.05 ns after that parent's
-# output and gains at least 0.1 ns. The wire is taken at 0.3 ns a millimetre,
-# as for the SRAM leaves below, and a move that leaves the leaf's sinks later
-# is taken back.
-set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
-puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
-set wire_ns_per_dbu [expr {0.0003 / $micron}]
-set core_nets [tree_nets_below [$block findNet $distribution_net]]
-set late_reach [expr {300 * $micron}]
-set moved {}
-foreach net $core_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
-        continue
-    }
-    set leaf [$driver getInst]
-    set input [$leaf findITerm A]
-    set parent [$input getNet]
-    set parent_driver [$parent getFirstOutput]
-    if {$parent_driver eq "NULL"} {
-        continue
-    }
-    set input_late [pin_late $input]
-    if {$input_late - [pin_late $parent_driver] <= 0.15} {
-        continue
-    }
-    lassign [$input getAvgXY] found leaf_x leaf_y
-    set aim [expr {[pin_late $parent_driver] + 0.05}]
-    set best ""
-    set best_estimate $input_late
-    set best_error 1e30
-    foreach candidate $core_nets {
-        if {$candidate eq $parent || $candidate eq $net || [net_loads $candidate] >= 8} {
-            continue
-        }
-        set candidate_driver [$candidate getFirstOutput]
-        if {$candidate_driver eq "NULL"
-                || [[[$candidate_driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-                || [string match sram_clock_leaf_* [[$candidate_driver getInst] getName]]} {
-            continue
-        }
-        lassign [$candidate_driver getAvgXY] found x y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$distance > $late_reach} {
-            continue
-        }
-        regexp {_([0-9]+)$} [[[$candidate_driver getInst] getMaster] getName] -> drive
-        set load [expr {[[get_nets [$candidate getName]] capacitance [sta::cmd_scene] max] \
-            + $distance / double($micron) * 0.19e-15 + 10e-15}]
-        if {$load > $drive * 20e-15} {
-            continue
-        }
-        set estimate [expr {[pin_late $candidate_driver] + $wire_ns_per_dbu * $distance}]
-        if {$estimate < $input_late - 0.1 && abs($estimate - $aim) < $best_error} {
-            set best $candidate
-            set best_estimate $estimate
-            set best_error [expr {abs($estimate - $aim)}]
-        }
-    }
-    if {$best ne ""} {
-        lappend moved [list $leaf $parent $best [leaf_pins_late $net] $input_late $best_estimate]
-    }
-}
-
-# The moves are judged on a new global routing. Made inside an incremental
-# routing, they left the parasitics in a state that stopped the balancing's
-# first buffer (EST-0104).
-foreach entry $moved {
-    lassign $entry leaf parent best
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $best
-}
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-set back {}
-foreach entry $moved {
-    lassign $entry leaf parent best old_late input_late estimate
-    set new_late [leaf_pins_late [[$leaf findITerm X] getNet]]
-    set kept "moved"
-    if {$new_late >= $old_late} {
-        lappend back [list $leaf $parent]
-        set kept "taken back"
-    }
-    puts [format "late leaf %s: input %.3f ns on %s, estimate %.3f, sinks %.3f then %.3f ns on %s, %s" [$leaf getName] \
-        $input_late [$parent getName] $estimate $old_late $new_late [$best getName] $kept]
-}
-if {[llength $back] > 0} {
-    foreach entry $back {
-        lassign $entry leaf parent
-        [$leaf findITerm A] disconnect
-        [$leaf findITerm A] connect $parent
-    }
-    global_route -congestion_iterations 30 -allow_congestion
-    estimate_parasitics -global_routing
-}
 set arrivals [clock_sink_arrivals [$block findNet $distribution_net]]
 set target [expr {[lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end] - 0.15}]
 puts [format "core clock sinks, routed estimate: %d from %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
@@ -756,6 +641,18 @@ report_clock_skew
 # A move is taken back when it leaves the macro further from its target than
 # before. Taking back every move that made a macro later kept the creep
 # memory 0.6 ns ahead of the registers.
+proc pin_late {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc leaf_pins_late {net} {
+    set late -1e30
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set late [expr {max($late, [pin_late $iterm])}]
+        }
+    }
+    return $late
+}
 set latest [lindex [clock_sink_arrivals [$block findNet $distribution_net] 1] end]
 set sram_ceiling [expr {$latest - 0.30}]
 set sram_floor [expr {$latest - 0.42}]
@@ -791,6 +688,7 @@ foreach leaf [$block getInsts] {
     puts [format "%s: %d registers take the read data, earliest %.3f ns, target %.3f ns" [$leaf getName] \
         [llength [lsort -unique $capture_pins]] [expr {$earliest < 1e29 ? $earliest : 0}] $target]
 }
+set wire_ns_per_dbu [expr {0.0003 / $micron}]
 set reach [expr {700 * $micron}]
 set core_nets [tree_nets_below [$block findNet $distribution_net]]
 puts [format "SRAM leaves: targets from %.3f to %.3f ns" $sram_floor $sram_ceiling]
