@@ -346,10 +346,17 @@ proc remove_new_buffer {inst} {
     set name [$inst getName]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
+    set input_touch [$input isDoNotTouch]
+    $input setDoNotTouch 0
     foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
+        set load [$iterm getInst]
+        if {$load ne $inst} {
+            # The SRAM pin buffers are dont_touch, and their pins with them
+            set touch [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $input
+            $load setDoNotTouch $touch
         }
     }
     foreach bterm [$output getBTerms] {
@@ -360,6 +367,7 @@ proc remove_new_buffer {inst} {
     $output setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
+    $input setDoNotTouch $input_touch
     puts "taken out: $name"
 }
 
