@@ -22,8 +22,10 @@ adds about 1% of cell area, so the floorplan holds the die at 2,600 um and leave
 between core and pads to keep the 54% core: 1,848.00 x 1,848.42 um from (375.84, 374.22)
 um. A later RTL change needs a reason from a report, a review or a failing test.
 
-Five changes came after the freeze, each with a bench case that failed before it and
-passes after it (runs/bench.rst):
+Six changes came after the freeze. The first five each have a bench case that failed
+before it and passes after it (runs/bench.rst). The sixth comes from the setup report: the
+SRAM read paths into the lanes could not close through a mux across the macro's pin edge
+(runs/closure.rst, round fourteen), and the bench passes before and after it.
 
 | commit | change | failing case |
 |---|---|---|
@@ -32,6 +34,7 @@ passes after it (runs/bench.rst):
 | e3c73c1 | `ROW_SHIFT` registered once per pass in the hysteresis inverter | `row_shift_write`: a write between operator groups gives one actuator two `x` |
 | 40560b2 | no reset on the SPI holding register, `rst_n` on its toggle only | `reset_skew_tb`: `rst_n` skew lets a copy write 0xBEEF to coefficient 0x0000 |
 | d643667 | lane clock gate held open by the registered sweep | `sweep_cut`: a clear or BIST start in a sweep's first cycle gates a busy lane |
+| 03fff56 | a lane's coefficient read lands in its bank collar's read register | setup: `coef_bank_0` into lane 0 `access_half[8]` at -0.613 ns on the tree stage's global routes |
 
 ## Targets and results
 
@@ -39,17 +42,12 @@ Figures come from round twelve's sign-off run `runY`: `make signoff` at `THREADS
 clean clone of c28b4b6, which stopped twice on a legalization failure (global routing and
 the ECO) and went on each time from the stage that changed, in the same checkout moved to
 a4c1856 and then a649d90. The stages before each restart had the same inputs, so the
-figures are those of a clean checkout of a649d90 (runs/closure.rst, round twelve). The RTL
-is the head's. The head's flow and functional constraints differ from a649d90's: the repair
-stages keep their cells near their loads, the SRAM clock leaves aim later, the ECO repairs
-setup twice and buffers the gates that a diode round leaves over the antenna ratio, and the
-scan link from `clk_rx` to `clk_spi` has a bound in the functional modes. Their layout run,
-`runZ`, stopped in the ECO, so **no sign-off run of the head exists, and the design is not
-signed off**. `runY`'s verdict was
+figures are those of a clean checkout of a649d90 (runs/closure.rst, round twelve). The head
+differs from a649d90 in the RTL (the lanes' coefficient reads), the tree stage, the repair
+legalization, the ECO and the functional constraints (runs/closure.rst, rounds thirteen and
+fourteen). **No sign-off run of the head has finished, and the design is not signed off.**
+`runY`'s verdict was
 `SIGNOFF FAIL bobbinet (not signed off): 23 passed; failed: crossings, antenna, clocks, electrical, rebuilt; open: slack`.
-The crossings failure is mended in the tree (the crossing list names the register that
-synthesis now keeps, and `signoff run --only crossings` on `runY`'s build passes), and so is
-the rebuilt one (`runY`'s views are committed).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -91,26 +89,31 @@ Open, each in signoff/pending with its figure and cause: setup slack, the SRAM p
 Against the figures listed before round eleven's RTL changes, skew (0.612 ns) is better
 than 0.962 ns and setup (-0.820 ns) is still worse than -0.435 ns.
 
-Round thirteen traced the last four misses to the flow and mended each in it, but its run
-`runZ` stopped in the ECO (DPL-0036 in the second routed antenna round, since mended and
-tried on `runY`'s database only), so none of these is shown closed by a sign-off run:
+Rounds thirteen and fourteen traced these misses and mended each in the flow or the RTL
+(runs/closure.rst), but none is yet shown closed by a sign-off run:
 
-- The SRAM pin limits, the clock slew misses and part of the worst setup path came from the
-  ECO's wide fallback legalization, which moved sized-up cells up to 1 mm. The repair
-  stages now let neighbours move aside, restore every cell's mirroring, and give a resized
-  cell its old master back when it still lands more than 50 um away.
-- The skew's earliest sink was an SRAM clock pin: the SRAM leaves now aim 0.30 ns rather than
-  0.40 ns ahead of the latest register. On the routed database before the ECO, `runZ` read
-  0.489 ns of skew and 3.513 ns of insertion where `runY` read 0.620 ns and 3.591 ns.
+- The SRAM read paths into the lanes went through a mux whose inputs lay up to 414 um
+  apart on the macro's pin edge. A lane's coefficient read now lands in its bank collar's
+  read register, and each SRAM clock leaf aims 0.10 ns ahead of the earliest register that
+  takes its macro's data, within the skew limit. On the global routing stage's estimate,
+  setup went from -0.62 ns (`runZ`) to -0.08 ns.
+- The SRAM pin limits, the clock slew misses and part of the worst setup path came from
+  repaired cells that the ECO's wide fallback legalization had moved up to 1 mm. Repaired
+  cells are now legalized with their neighbours within 30 um free to move; a resized cell
+  that still lands more than 50 um away gets its old master back, and a new buffer that
+  does is put on its driver's line again or taken out.
+- The skew's earliest sink was an SRAM clock pin, and one clock gate clone far from its
+  register made the whole tree late (4.8 ns of insertion on an estimate). The SRAM leaves
+  stay inside the registers' spread, and clones move to their registers before the tree is
+  built.
 - The antenna net was a 330 um Metal2 run whose diodes the router joined through Metal3:
   later routed rounds now put a `buf_8` beside such a gate.
-- The -0.173 ns at typical was a scan-only link between `clk_rx` and `clk_spi` with no
-  exception in the functional modes. With the head's constraints, sign-off on `runY`'s build
-  passes every mode at typical and the exceptions check.
+- Scan links through lockup latches have a bound in the functional modes, whichever two
+  domains the chain order joins.
 
-Setup itself is not mended: on the ECO's extraction `runZ` read -0.86 ns before the ECO's
-repair and -0.769 ns after it (`runY`: -0.823 and -0.674 ns), on SRAM read paths into the
-lanes. No run with `--release` was made, since the design is not signed off; release 1.1
+Their layout and sign-off run, `runB`, was started on 28bee35 and continued at 13de0dc
+from the global routing stage; it had not finished when this was written. No run with
+`--release` was made, since the design is not signed off; release 1.1
 (runs/release_1.1.rst) is the last release. No ECO script or metal patch outside the make
 flow exists, so none is in the tree.
 
@@ -124,8 +127,9 @@ The runs of rounds nine to thirteen (runs/closure.rst):
 | `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 | `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
 
-`make test` passed through `.ci/run` on a fresh clone of 4dde8fa with an empty home folder
-(6 of 6, about 11 minutes); the later commits change documents only.
+`make test` passed through `.ci/run` on a fresh clone of 28bee35 with an empty home folder
+(6 of 6, about 10 minutes); the later commits change the repair legalization, which CI does
+not reach, and documents.
 
 ## Layout of the repository
 
