@@ -8,7 +8,7 @@ link-out bus. Memory BIST runs March C- on all 14 SRAM macros at core speed with
 side. The TAP itself is not scanned, so scan cannot disturb it, and its logic is covered by
 the JTAG bench run instead. Everything here refers to the final netlist ``bobbinet.v`` and
 the chain order view ``bobbinet_scan_chains.txt`` described in the hand-off document. The
-views in the tree come from round twelve's sign-off run (``runY``, commit a649d90), which is
+views in the tree come from round fourteen's sign-off run (``runB``, commit 13de0dc), which is
 not a release, and the chain table below is generated from them. The figures under Results
 are those of release 1.1, from the closing run of round six (a ``make signoff`` on a clean
 clone at commit 13d3c6e in build folder ``runJ``).
@@ -66,7 +66,7 @@ rising edge of its own clock pin.
 While ``rx_valid`` is high, every clock gate (``sg13g2_slgcp_1``, scan enable on ``SCE``)
 is open, so the gated lane and unit clocks shift with the rest. The TAP's clock-gate
 override stays cleared because ``trst_n`` is low. A load or unload takes as many shift
-cycles as the longest chain has flops (608 in the table below), because a lockup latch adds
+cycles as the longest chain has flops (592 in the table below), because a lockup latch adds
 no shift cycle.
 
 Capture
@@ -120,9 +120,9 @@ Scan chains
 
 The table below is generated from the chain order view ``handoff/bobbinet_scan_chains.txt``.
 ``make handoff`` (``scripts/chain_order.py``) wrote that view from the final database of
-round twelve's sign-off run (build folder ``runY``). Whenever the view is built again,
+round fourteen's sign-off run (build folder ``runB``). Whenever the view is built again,
 ``python3 scripts/chain_table.py`` regenerates the table from it. Positions count every
-element from the scan input, starting at 0, so a lockup latch at position 66 follows the 66
+element from the scan input, starting at 0, so a lockup latch at position 69 follows the 69
 flops of its domain.
 
 .. include:: scan_chains.inc

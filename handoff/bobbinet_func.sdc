@@ -104,6 +104,20 @@ set_false_path -hold -from [get_clocks clk_tck] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tck]
 
+# Scan links through lockup latches
+# A lockup latch only passes a scan chain from one domain's flops into the
+# scan data pin of the next domain's first flop, which the scan modes time at
+# the tester clock. In these modes each such link gets the bound of the other
+# crossings and no hold check, whichever two domains the chain order joins
+# (placement decides it, and a chain from the clk_rx flops into the clk_spi
+# flops has no functional crossing to take a bound from). The latches exist
+# once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_chain*_lockup*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay -ignore_clock_latency 8.333 -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
+
 # From constraints/func.sdc, continued
 # Test pins
 # test_mode is strapped low on the board, which takes the scan enable, the scan

@@ -320,5 +320,26 @@ named in the run's record.
      - 0
      - 0 after detailed routing; 55 antenna nets after the ECO's routing
      - not read
+   * - round fourteen: ``runA``, a clean clone of c218403 (10 threads)
+     - tree stage, stopped
+     - 35,530 after synthesis
+     - -0.61 on the coefficient banks' read paths (tree stage's netlist, global-route
+       estimate)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - round fourteen: ``make signoff`` in one checkout from synthesis at 28bee35 and from
+       the global routing stage at 13de0dc (``runB``, 10 threads; its earlier starts are in
+       closure.rst)
+     - GDS, full sign-off run
+     - 35,679 after synthesis
+     - -0.361 (sign-off, func, slow, extracted); -0.08 at global routing (estimate)
+     - -0.81 (sign-off, func, slow)
+     - -0.038 at fast on 3 endpoints (sign-off)
+     - 0
+     - DRC and LVS clean, no antenna net (sign-off)
+     - 791,930 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -11,7 +11,7 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of round twelve's run (`runY`, commit a649d90): the 14 SRAM macros in
+The routed die of round fourteen's run (`runB`, commit 13de0dc): the 14 SRAM macros in
 three two-row groups, cells coloured by unit, and the ring of 72 pads.
 
 ## RTL freeze
@@ -38,86 +38,82 @@ SRAM read paths into the lanes could not close through a mux across the macro's 
 
 ## Targets and results
 
-Figures come from round twelve's sign-off run `runY`: `make signoff` at `THREADS=10` on a
-clean clone of c28b4b6, which stopped twice on a legalization failure (global routing and
-the ECO) and went on each time from the stage that changed, in the same checkout moved to
-a4c1856 and then a649d90. The stages before each restart had the same inputs, so the
-figures are those of a clean checkout of a649d90 (runs/closure.rst, round twelve). The head
-differs from a649d90 in the RTL (the lanes' coefficient reads), the tree stage, the repair
-legalization, the ECO and the functional constraints (runs/closure.rst, rounds thirteen and
-fourteen). **No sign-off run of the head has finished, and the design is not signed off.**
-`runY`'s verdict was
-`SIGNOFF FAIL bobbinet (not signed off): 23 passed; failed: crossings, antenna, clocks, electrical, rebuilt; open: slack`.
+Figures come from round fourteen's sign-off run `runB`: `make signoff` at `THREADS=10` in one
+checkout, from synthesis at 28bee35 and from the global routing stage at 13de0dc, which
+changes only a proc that the tree stage does not call (runs/closure.rst, round fourteen).
+The head differs from 13de0dc in documents, hand-off views and the pending list only.
+**The design is not signed off.** The verdict was
+`SIGNOFF FAIL bobbinet (not signed off): 24 passed; failed: antenna, clocks, rebuilt; open: slack, electrical`.
+The three failures were the pending rows of two checks that now pass and the views of the
+previous run; with this commit's pending list and views, `signoff run --only
+antenna,clocks,rebuilt,electrical,slack` on `runB`'s build gives the result in Status.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | frame period x lanes (core cycles) | 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | latency beyond one frame (core cycles) | 250 | 59 | bench `workload` |
 | BIST start to done (core cycles) | 20,000 | 15,423 | bench `bist` |
-| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 35,530 | sign-off `size` |
-| lines / branches covered | 90% / 90% | 98.5% / 95.8% | sign-off `coverage` |
+| cells, without buffers and ties | locked setting 64,000 (size check allows 1.5 times) | 35,679 | sign-off `size` |
+| lines / branches covered | 90% / 90% | 98.2% / 95.4% by the bench alone | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | 86.7% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -0.820 ns (func, jtag and mbist at slow, 116 endpoints, -18.48 ns; -0.173 ns at typical on one scan path) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | passes (+0.050 ns) | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.494 / 0.612 ns | `scripts/clock_tree_check.tcl` |
-| clock slew (typical) | 150 ps | 156.9 ps, 4 pins over | sign-off `clocks` |
-| SRAM pin load / slew | 64 fF / Liberty | 168.3 fF at `coef_bank_6` `A_DOUT[18]` (7 pins over), `A_WEN` 0.620 ns (2 pins over) | sign-off `electrical` |
-| hold buffers | 10% of cell area | 3.52% | `scripts/hold_buffer_area.py` |
-| scan chains | 8, within 1% | 607 to 608 flops (0.16%) | `scripts/check_chains.py` |
+| setup, every mode and corner | 0 ns | -0.361 ns (func, jtag and mbist at slow, 12 endpoints, -0.81 ns; the overrun counter, hysteresis partial products and one lane 1 `coef_word` bit) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | -0.038 ns at fast in every mode (3 endpoints, worst a scan link) | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.497 / 0.666 ns | `scripts/clock_tree_check.tcl` |
+| clock slew (typical) | 150 ps | passes | sign-off `clocks` |
+| SRAM pin load / slew | 64 fF / Liberty | 86.08 fF at `rx_buffer` `B_DOUT[14]` (4 pins over); slew passes | sign-off `electrical` |
+| hold buffers | 10% of cell area | 3.04% | `scripts/hold_buffer_area.py` |
+| scan chains | 8, within 1% | 591 to 592 flops (0.17%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 5.00% (180.9 of 3,618.5 mm) | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.851% / 1.235% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.14% / 0.13% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 39.69 mW | sign-off `power` |
-| antennas | none | 1 net (ratio 296.6 against 200 on Metal2) | sign-off `antenna` |
+| scan nets share of wire | 5% | 4.99% (178.5 of 3,578.7 mm) | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.930% / 1.308% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.139% / 0.136% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 38.65 mW | sign-off `power` |
+| antennas | none | none | sign-off `antenna` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in `runY`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
-RTL match, structure, placement, macros, grid, routing, power, IR, LVS, DRC, corners,
-parasitics, SDC, constraint and exception checks, hold in every mode and corner, and the
-own checks for the four-state reset checks, the scan shift simulation, the chains and
-their share of wire, clock insertion, hold-buffer area, IR in scan shift and MBIST, and the
-floorplan.
+Closed in `runB`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
+RTL match, structure, crossings, placement, macros, grid, routing, antennas, power, IR,
+LVS, DRC, corners, parasitics, clocks (clock slew and port skew), SDC, constraint and
+exception checks, the views (rebuilt), and the own checks for the four-state reset
+checks, the scan shift simulation, the chains and their share of wire, clock insertion,
+hold-buffer area, IR in scan shift and MBIST, and the floorplan.
 
-Open, each in signoff/pending with its figure and cause: setup slack, the SRAM pin limits
-(electrical), one antenna net, clock slew on 4 pins, and the own check for clock skew.
-Against the figures listed before round eleven's RTL changes, skew (0.612 ns) is better
-than 0.962 ns and setup (-0.820 ns) is still worse than -0.435 ns.
+Open, each in signoff/pending with its figure and cause:
 
-Rounds thirteen and fourteen traced these misses and mended each in the flow or the RTL
-(runs/closure.rst), but none is yet shown closed by a sign-off run:
+- Setup, -0.361 ns on 12 endpoints. The overrun counter's path carries three hold delay
+  cells (2.2 ns) that the hold sessions put on segments it shares with short paths, and
+  the ECO's setup repair only sizes cells; the hysteresis partial products miss by up to
+  0.137 ns and one lane 1 coefficient read by 0.033 ns. This is better than the -0.435 ns
+  listed before round eleven's RTL changes and than `runY`'s -0.820 ns.
+- Hold, -0.038 ns at the fast corner on 3 endpoints (a scan link and two `hyst_state_1`
+  inputs), which passed in `runY`. The ECO's setup sizing and its routing of every net
+  come after the hold sessions, and no hold check follows them.
+- SRAM output load on the two-port buffers by the pad strips, 86.08 fF against 64 fF on
+  4 pins (`runY`: 168.3 fF on 7 pins), where the pin buffers find sites only 70 to 150 um
+  away.
+- The own check for clock skew, 0.666 ns against 0.6 ns (`runY` 0.612 ns; 0.962 ns before
+  round eleven's RTL changes): the earliest sink is an SRAM clock pin, which the leaves now
+  place at the earliest the skew guard allows.
 
-- The SRAM read paths into the lanes went through a mux whose inputs lay up to 414 um
-  apart on the macro's pin edge. A lane's coefficient read now lands in its bank collar's
-  read register, and each SRAM clock leaf aims 0.10 ns ahead of the earliest register that
-  takes its macro's data, within the skew limit. On the global routing stage's estimate,
-  setup went from -0.62 ns (`runZ`) to -0.08 ns.
-- The SRAM pin limits, the clock slew misses and part of the worst setup path came from
-  repaired cells that the ECO's wide fallback legalization had moved up to 1 mm. Repaired
-  cells are now legalized with their neighbours within 30 um free to move; a resized cell
-  that still lands more than 50 um away gets its old master back, and a new buffer that
-  does is put on its driver's line again or taken out.
-- The skew's earliest sink was an SRAM clock pin, and one clock gate clone far from its
-  register made the whole tree late (4.8 ns of insertion on an estimate). The SRAM leaves
-  stay inside the registers' spread, and clones move to their registers before the tree is
-  built.
-- The antenna net was a 330 um Metal2 run whose diodes the router joined through Metal3:
-  later routed rounds now put a `buf_8` beside such a gate.
-- Scan links through lockup latches have a bound in the functional modes, whichever two
-  domains the chain order joins.
+The misses of `runY` that round fourteen closed: the SRAM read paths into the lanes (a
+mux across the macro pin edge, now the bank collar's read register, with per-macro SRAM
+clock targets), the SRAM pin loads of the coefficient banks, the clock slew misses and the
+antenna net. The mends are listed in runs/closure.rst, rounds thirteen and fourteen. No
+ECO of the remaining misses was tried.
 
-Their layout and sign-off run, `runB`, was started on 28bee35 and continued at 13de0dc
-from the global routing stage; it had not finished when this was written. No run with
+With this commit's pending list and views, `signoff run signoff/bobbinet.toml -D
+build=BUILD --only antenna,clocks,rebuilt,electrical,slack` on `runB`'s build passes
+antenna, clocks and rebuilt and leaves electrical and slack open on their rows. No run with
 `--release` was made, since the design is not signed off; release 1.1
 (runs/release_1.1.rst) is the last release. No ECO script or metal patch outside the make
 flow exists, so none is in the tree.
 
-The runs of rounds nine to thirteen (runs/closure.rst):
+The runs of rounds nine to fourteen (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | skew / scan share | verdict |
 |---|---|---|---|---|---|
@@ -126,6 +122,7 @@ The runs of rounds nine to thirteen (runs/closure.rst):
 | `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
 | `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 | `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
+| `runB`, 28bee35 and 13de0dc (see above) | -0.361 ns, 12 endpoints | -0.038 ns fast | passes | 0.666 ns / 4.99% | FAIL: antenna, clocks (rows to remove), rebuilt (views) |
 
 `make test` passed through `.ci/run` on a fresh clone of 28bee35 with an empty home folder
 (6 of 6, about 10 minutes); the later commits change the repair legalization, which CI does
