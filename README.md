@@ -124,9 +124,8 @@ The runs of rounds nine to fourteen (runs/closure.rst):
 | `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
 | `runB`, 28bee35 and 13de0dc (see above) | -0.361 ns, 12 endpoints | -0.038 ns fast | passes | 0.666 ns / 4.99% | FAIL: antenna, clocks (rows to remove), rebuilt (views) |
 
-`make test` passed through `.ci/run` on a fresh clone of 28bee35 with an empty home folder
-(6 of 6, about 10 minutes); the later commits change the repair legalization, which CI does
-not reach, and documents.
+`make test` passed through `.ci/run` on a fresh clone of 37038c8 with an empty home folder
+(6 of 6, about 11 minutes); the later commits change documents only.
 
 ## Layout of the repository
 
