@@ -206,6 +206,11 @@ if {[llength $taken_back] > 0} {
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
+
+# SRAM pin diodes again
+# The hold sessions and the SRAM pin pass put new cells in front of some
+# SRAM inputs and behind some outputs, and those gates get their diodes here.
+macro_pin_diodes
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -57,6 +57,7 @@ set before [placed_masters]
 repair_timing -setup -setup_margin 0.0
 global_route -start_incremental -allow_congestion
 legalize_repair $before
+macro_pin_diodes
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
 
 # Antennas

@@ -24,7 +24,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 24 um wide. That takes no signal track and covers 63% of the core on each
 # top metal, under the 70% of TM1.d and TM2.d.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.5
+# The two rings stand 5 um apart, the TM2.bR space beside lines wider than
+# 5 um that run side by side for more than 50 um.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 37.8 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 24.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring

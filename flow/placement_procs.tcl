@@ -392,3 +392,123 @@ proc with_placed_cells_locked {body} {
     }
     return -options $options $result
 }
+
+# Antenna diodes at the SRAM pins
+# The GDS antenna check counts the macros' own wires and gates, which
+# check_antennas cannot see from the abstract: a macro's wire takes up to 41%
+# of an input's ratio, and a read data output protects its net only from the
+# metal that joins it inside the macro. So every SRAM input, and every gate
+# that an SRAM output drives, gets a diode beside it unless one stands within
+# reach already. The halo keeps a macro pin's diode about 20 um away, which
+# its longer reach allows. Only the new diodes move in the legalization, and
+# one that finds no site is taken out again and reported.
+proc macro_pin_diodes {{gate_reach_um 15} {macro_reach_um 40}} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+    # Gates to protect
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            switch [[$iterm getMTerm] getIoType] {
+                INPUT {
+                    lappend gates [list $net $iterm $macro_reach_um]
+                }
+                OUTPUT {
+                    foreach load [$net getITerms] {
+                        set master [[$load getInst] getMaster]
+                        if {[[$load getMTerm] getIoType] eq "INPUT" && ![$master isBlock]
+                                && $master ne $diode_master} {
+                            lappend gates [list $net $load $gate_reach_um]
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    # New diodes where none stands within reach
+    set index 0
+    set added [dict create]
+    foreach entry $gates {
+        lassign $entry net iterm reach_um
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set reach [expr {$reach_um * $micron}]
+        set near 0
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getMaster] eq $diode_master} {
+                lassign [[$other getInst] getLocation] diode_x diode_y
+                if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} {
+            continue
+        }
+        while {[$block findInst macro_antenna_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $diode_master macro_antenna_$index]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
+        $diode setPlacementStatus PLACED
+        dict set added [$diode getName] [list $diode $x $y]
+    }
+
+    # Legalization of the new diodes alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set removed 0
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set code [catch {detailed_placement -report_file_name $::env(BUILD_DIR)/reports/legalize_failures.json} message]
+        if {$code == 0} {
+            break
+        }
+        set undone 0
+        foreach name [legalize_failures] {
+            if {[dict exists $added $name]} {
+                odb::dbInst_destroy [lindex [dict get $added $name] 0]
+                dict unset added $name
+                incr undone
+                incr removed
+            }
+        }
+        if {$undone == 0 || $attempt == 3} {
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            error "legalization of the SRAM pin diodes failed: $message"
+        }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set farthest 0.0
+    dict for {name entry} $added {
+        lassign $entry diode x y
+        lassign [$diode getLocation] diode_x diode_y
+        set farthest [expr {max($farthest, (abs($diode_x + [$diode_master getWidth] / 2 - $x) + abs($diode_y - $y)) / double($micron))}]
+    }
+    puts [format "SRAM pin diodes: %d gates, %d added, %d without a site taken out, farthest %.1f um from its gate" \
+        [llength $gates] [dict size $added] $removed $farthest]
+    return [dict size $added]
+}
