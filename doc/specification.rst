@@ -917,7 +917,7 @@ platform places 70 um bond pads and keeps a 70 um seal-ring offset, so the pads 
 in from the die edge.
 
 Around the core we need 140 um for the bond pads and seal-ring offset, 180 um of pad cells
-and at least 55 um between the pads and the core, of which the core ring takes 23.5 um. The
+and at least 55 um between the pads and the core, of which the core ring takes 25.5 um. The
 die is held at 2,600 um square, the outline of RTL freeze, and the core is the largest
 square within it on both grids that the 54% rule allows: the 54% rule asks for a side of
 1,848.4 um with the BIST collars' own registers, and the core is 1,848.00 x 1,848.42 um, so
@@ -1095,8 +1095,10 @@ times what the technology LEF's current density asks even if one pad carried it 
 Straps run on TopMetal1 (vertical) and TopMetal2 (horizontal), as the technology LEF orients
 them, and Metal1 follows the rows. Horizontal Metal5 straps cross each macro's vertical
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), since the macros use metal up to
-Metal4. Signals use Metal1 to Metal5. The ring is a pair of 8 um wide rings with 3 um
-between them, 4.5 um outside the core. Most of the MBIST drop of the first grid lay in the
+Metal4. Signals use Metal1 to Metal5. The ring is a pair of 8 um wide rings with 5 um
+between them, 4.5 um outside the core. The kit's recommended rule TM2.bR asks for 5 um
+beside a TopMetal2 line wider than 5 um over a run of more than 50 um, and the north and
+south ring segments run side by side across the whole core. Most of the MBIST drop of the first grid lay in the
 top-metal mesh across the core rather than in the stacks down to Metal1, so the top straps
 are wide. They take no signal track, and they cover about 60% of each top metal, under the
 70% density limit (TM1.d, TM2.d). Each stack down to Metal1 is held to five via columns.
@@ -1151,3 +1153,33 @@ workload run gives the activity. It loads a dense random coefficient matrix, the
 weights and the creep coefficients over SPI bursts (about 10.5 ms of simulated time for the
 matrix) and then sends back-to-back frames, and its power window starts after loading, so
 the activity is that of full frames rather than of a cleared matrix.
+
+Antennas
+--------
+
+The SRAM abstracts give each pin its gate area and the macro's own wire, but the GDS holds
+more than ``check_antennas`` sees. The antenna rule counts the metal that joins a gate
+before a diode or a driver does, and a read data output joins its net only through the
+macro's own metal, so a gate that it drives is unprotected below that layer. An input's own
+wire inside the macro takes up to 41% of the ratio. The router's repair works on the
+abstract and leaves such nets over the limit (227 to 250 on Metal3 and Metal4 at four SRAM
+address inputs in round fourteen's layout).
+
+Every SRAM input therefore gets an ``sg13g2_antennanp`` of its own, and so does every gate
+that an SRAM output drives, about 5,000 diodes in all. They are placed in the global
+routing stage, after its repairs, with every other cell locked, and a diode keeps the name of
+its gate in a property. The ECO places diodes again only where its hold sessions or its
+SRAM pin pass put a new gate on such a net. A macro's halo keeps the diode of a pin at least
+20 um away, and where a macro faces another across the 40 um between their halos (the
+receive and output buffers over the hysteresis states), the nearest sites lie up to about
+210 um away. A diode joins its net at the lowest layer that the route between them uses, so
+even a far diode protects every layer from that one up. The repairs after routing then work
+on the rest as before.
+
+The project's own check ``scripts/gds_rules.py antenna`` runs the kit's antenna deck on the
+final GDS with the macros' metal and gates counted and with each diode or driver counted
+only from the layer that joins it, against the kit's limit of 200. ``scripts/gds_rules.py
+recommended`` runs the kit's recommended rules (TM2.bR among them), which the sign-off DRC
+leaves out. Note that the kit's TM2.bR measures the layer against its own lines wider than
+5 um, and it reported nothing for two plain 8 um rectangles 3 um apart. It found them once
+one of them ran on as a narrower line.

@@ -398,11 +398,12 @@ proc with_placed_cells_locked {body} {
 # check_antennas cannot see from the abstract: a macro's wire takes up to 41%
 # of an input's ratio, and a read data output protects its net only from the
 # metal that joins it inside the macro. So every SRAM input, and every gate
-# that an SRAM output drives, gets a diode beside it unless one stands within
-# reach already. The halo keeps a macro pin's diode about 20 um away, which
-# its longer reach allows. Only the new diodes move in the legalization, and
-# one that finds no site is taken out again and reported.
-proc macro_pin_diodes {{gate_reach_um 15} {macro_reach_um 40}} {
+# that an SRAM output drives, gets a diode of its own on its net. Each diode
+# names its gate in a property, so a later call adds diodes only where a
+# repair has put a new gate on such a net or a new cell between a gate and
+# its diode. Only the new diodes move in the legalization, and one that finds
+# no site is taken out again and reported.
+proc macro_pin_diodes {} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -420,14 +421,14 @@ proc macro_pin_diodes {{gate_reach_um 15} {macro_reach_um 40}} {
             }
             switch [[$iterm getMTerm] getIoType] {
                 INPUT {
-                    lappend gates [list $net $iterm $macro_reach_um]
+                    lappend gates [list $net $iterm]
                 }
                 OUTPUT {
                     foreach load [$net getITerms] {
                         set master [[$load getInst] getMaster]
                         if {[[$load getMTerm] getIoType] eq "INPUT" && ![$master isBlock]
                                 && $master ne $diode_master} {
-                            lappend gates [list $net $load $gate_reach_um]
+                            lappend gates [list $net $load]
                         }
                     }
                 }
@@ -435,34 +436,38 @@ proc macro_pin_diodes {{gate_reach_um 15} {macro_reach_um 40}} {
         }
     }
 
-    # New diodes where none stands within reach
+    # Gates that have their diode on their net already
+    set protected [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $diode_master} {
+            continue
+        }
+        set property [odb::dbStringProperty_find $inst protects]
+        set net [[$inst findITerm A] getNet]
+        if {$property ne "NULL" && $net ne "NULL"} {
+            dict set protected [list [$net getName] [$property getValue]] 1
+        }
+    }
+
+    # A new diode for every other gate
     set index 0
     set added [dict create]
     foreach entry $gates {
-        lassign $entry net iterm reach_um
+        lassign $entry net iterm
+        set gate_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $protected [list [$net getName] $gate_name]]} {
+            continue
+        }
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             lassign [[$iterm getInst] getLocation] x y
-        }
-        set reach [expr {$reach_um * $micron}]
-        set near 0
-        foreach other [$net getITerms] {
-            if {[[$other getInst] getMaster] eq $diode_master} {
-                lassign [[$other getInst] getLocation] diode_x diode_y
-                if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-                    set near 1
-                    break
-                }
-            }
-        }
-        if {$near} {
-            continue
         }
         while {[$block findInst macro_antenna_$index] ne "NULL"} {
             incr index
         }
         set diode [odb::dbInst_create $block $diode_master macro_antenna_$index]
         [$diode findITerm A] connect $net
+        odb::dbStringProperty_create $diode protects $gate_name
         $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
         $diode setPlacementStatus PLACED
         dict set added [$diode getName] [list $diode $x $y]
@@ -502,13 +507,21 @@ proc macro_pin_diodes {{gate_reach_um 15} {macro_reach_um 40}} {
         $inst setPlacementStatus PLACED
     }
 
-    set farthest 0.0
+    # Distance from each new diode to its gate
+    set distances {}
     dict for {name entry} $added {
         lassign $entry diode x y
         lassign [$diode getLocation] diode_x diode_y
-        set farthest [expr {max($farthest, (abs($diode_x + [$diode_master getWidth] / 2 - $x) + abs($diode_y - $y)) / double($micron))}]
+        lappend distances [expr {(abs($diode_x + [$diode_master getWidth] / 2 - $x) + abs($diode_y - $y)) / double($micron)}]
     }
-    puts [format "SRAM pin diodes: %d gates, %d added, %d without a site taken out, farthest %.1f um from its gate" \
-        [llength $gates] [dict size $added] $removed $farthest]
-    return [dict size $added]
+    set distances [lsort -real $distances]
+    set count [llength $distances]
+    if {$count > 0} {
+        puts [format "SRAM pin diodes: %d gates, %d added, %d without a site taken out, distance to the gate median %.1f um, 90th percentile %.1f um, farthest %.1f um" \
+            [llength $gates] $count $removed [lindex $distances [expr {$count / 2}]] \
+            [lindex $distances [expr {$count * 9 / 10}]] [lindex $distances end]]
+    } else {
+        puts "SRAM pin diodes: [llength $gates] gates, none added, $removed without a site taken out"
+    }
+    return $count
 }

@@ -88,3 +88,13 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``scripts/pad_table.py``
      - a database path that does not exist
      - exit 1
+   * - ``scripts/gds_rules.py antenna``
+     - the GDS of ``tests/cases/bad_layout.py``: a 0.5 um2 gate whose only connection is a
+       5 x 30 um Metal2 plate
+     - "Ant.b_Metal2 ratio 300", ``gds_antenna_gates 1 MISS``, exit 1
+   * - ``scripts/gds_rules.py recommended``
+     - the same GDS: two 8 um TopMetal2 lines 3 um apart over 100 um, one going on 4 um wide
+     - "TM2.bR", ``gds_recommended_rules 1 MISS``, exit 1
+   * - ``scripts/gds_rules.py antenna``
+     - a GDS path that does not exist
+     - "could not run: no GDS", exit 2

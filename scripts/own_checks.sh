@@ -30,6 +30,10 @@ run_check clock_tree env DATABASE="$database" SPEF="$spef" openroad -no_init -ex
 run_check hold_buffers openroad -python -exit scripts/hold_buffer_area.py "$database"
 run_check ir_scan_shift env MODE=scan_shift DATABASE="$database" SPEF="$spef" openroad -no_init -exit -threads "$threads" scripts/ir_modes.tcl
 run_check ir_mbist env MODE=mbist DATABASE="$database" SPEF="$spef" openroad -no_init -exit -threads "$threads" scripts/ir_modes.tcl
+# Kit rules outside the sign-off DRC: antennas with the macros' own metal and
+# gates, and the recommended rules
+run_check gds_antenna python3 scripts/gds_rules.py antenna "$build/10_final.gds" --out "$logs/gds_antenna" --threads "$threads"
+run_check gds_recommended python3 scripts/gds_rules.py recommended "$build/10_final.gds" --out "$logs/gds_recommended"
 # The starting utilization is the floorplan's target, so it is read where the
 # placement repairs are still tagged, before the tree and routing add cells.
 run_check floorplan openroad -python -exit scripts/check_floorplan.py "$build/6_detail_place.odb"

@@ -134,7 +134,7 @@ The runs of rounds nine to fourteen (runs/closure.rst):
 | rtl/ | SystemVerilog RTL, one module per file; top `bobbinet` (pads), core `bobbinet_core` |
 | tb/ | self-checking top-level testbench (`bobbinet_tb`) and the BIST fault bench (`bist_fault_tb`) |
 | model/ | bit-exact reference model in Python and the vector generator |
-| tests/cases/ | vectors written by `python3 model/make_vectors.py`, the four-state and scan shift testbenches |
+| tests/cases/ | vectors written by `python3 model/make_vectors.py`, the four-state and scan shift testbenches, and the generator of a bad layout for the GDS rule checks |
 | constraints/ | SDC for each mode (func, scan_shift, scan_capture, scan_transition, mbist, jtag) and the flow's own SDC |
 | flow/ | our OpenROAD and Yosys stages, run by the Makefile |
 | scripts/ | the project's own checks and the test command |
