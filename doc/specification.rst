@@ -1166,7 +1166,8 @@ abstract and leaves such nets over the limit (227 to 250 on Metal3 and Metal4 at
 address inputs in round fourteen's layout).
 
 Every SRAM input therefore gets an ``sg13g2_antennanp`` of its own, and so does every gate
-that an SRAM output drives, about 5,000 diodes in all. They are placed in the global
+that an SRAM output drives, about 5,000 diodes in all. The pads' abstracts carry no antenna
+values at all, so their inputs and the gates that their outputs drive get diodes too. They are placed in the global
 routing stage, after its repairs, with every other cell locked, and a diode keeps the name of
 its gate in a property. The ECO places diodes again only where its hold sessions or its
 SRAM pin pass put a new gate on such a net. A macro's halo keeps the diode of a pin at least

@@ -393,12 +393,13 @@ proc with_placed_cells_locked {body} {
     return -options $options $result
 }
 
-# Antenna diodes at the SRAM pins
+# Antenna diodes at the SRAM and pad pins
 # The GDS antenna check counts the macros' own wires and gates, which
 # check_antennas cannot see from the abstract: a macro's wire takes up to 41%
 # of an input's ratio, and a read data output protects its net only from the
-# metal that joins it inside the macro. So every SRAM input, and every gate
-# that an SRAM output drives, gets a diode of its own on its net. Each diode
+# metal that joins it inside the macro. The pads' abstracts carry no antenna
+# values at all. So every SRAM and pad input, and every gate that an SRAM or
+# pad output drives, gets a diode of its own on its net. Each diode
 # names its gate in a property, so a later call adds diodes only where a
 # repair has put a new gate on such a net or a new cell between a gate and
 # its diode. Only the new diodes move in the legalization, and one that finds
@@ -411,7 +412,7 @@ proc macro_pin_diodes {} {
     # Gates to protect
     set gates {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+        if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -427,7 +428,7 @@ proc macro_pin_diodes {} {
                     foreach load [$net getITerms] {
                         set master [[$load getInst] getMaster]
                         if {[[$load getMTerm] getIoType] eq "INPUT" && ![$master isBlock]
-                                && $master ne $diode_master} {
+                                && ![$master isPad] && $master ne $diode_master} {
                             lappend gates [list $net $load]
                         }
                     }
@@ -517,11 +518,11 @@ proc macro_pin_diodes {} {
     set distances [lsort -real $distances]
     set count [llength $distances]
     if {$count > 0} {
-        puts [format "SRAM pin diodes: %d gates, %d added, %d without a site taken out, distance to the gate median %.1f um, 90th percentile %.1f um, farthest %.1f um" \
+        puts [format "SRAM and pad pin diodes: %d gates, %d added, %d without a site taken out, distance to the gate median %.1f um, 90th percentile %.1f um, farthest %.1f um" \
             [llength $gates] $count $removed [lindex $distances [expr {$count / 2}]] \
             [lindex $distances [expr {$count * 9 / 10}]] [lindex $distances end]]
     } else {
-        puts "SRAM pin diodes: [llength $gates] gates, none added, $removed without a site taken out"
+        puts "SRAM and pad pin diodes: [llength $gates] gates, none added, $removed without a site taken out"
     }
     return $count
 }
