@@ -206,22 +206,53 @@ if {[llength $taken_back] > 0} {
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
-
-# SRAM pin diodes again
-# The hold sessions and the SRAM pin pass put new cells in front of some
-# SRAM inputs and behind some outputs, and those gates get their diodes here.
-macro_pin_diodes
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
+# Antenna repair that keeps going where a diode finds no site
+# The SRAM and pad pin diodes of the global routing stage take many of the
+# free sites by the macros, and the repair's legalization can then fail on a
+# few of its diodes (DPL-0036 on two of them). Those diodes are taken out,
+# and their nets are left to the routed check below.
+proc repair_antennas_placed {iterations margin} {
+    if {![catch {repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin $margin} message]} {
+        return
+    }
+    puts "antenna repair stopped: $message"
+    set block [ord::get_db_block]
+    set removed 0
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_placement -report_file_name $::env(BUILD_DIR)/reports/legalize_failures.json}]} {
+            if {$removed == 0} {
+                error $message
+            }
+            puts "antenna repair diodes without a site, taken out: $removed"
+            return
+        }
+        set undone 0
+        foreach name [legalize_failures] {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                odb::dbInst_destroy $inst
+                incr undone
+                incr removed
+            }
+        }
+        if {$undone == 0} {
+            break
+        }
+    }
+    error "legalization after the antenna repair failed on cells other than its diodes"
+}
+
 # Antennas of the new routing
 # A margin of 20% left 25 nets over the ratio after detailed routing (worst
 # 223 on Metal3), so the estimate keeps a margin of 40%.
 with_placed_cells_locked {
-    repair_antennas sg13g2_antennanp -iterations 8 -ratio_margin 40
+    repair_antennas_placed 8 40
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
@@ -303,7 +334,7 @@ for {set round 1} {$round <= 3} {incr round} {
     remove_fillers
     if {$round == 1} {
         with_placed_cells_locked {
-            repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+            repair_antennas_placed 3 10
         }
     } else {
         set clock_gates 0
@@ -314,7 +345,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         if {$clock_gates > 0} {
             with_placed_cells_locked {
-                repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+                repair_antennas_placed 1 10
             }
         }
         global_route -start_incremental -allow_congestion
