@@ -1169,8 +1169,12 @@ Every SRAM input therefore gets an ``sg13g2_antennanp`` of its own, and so does 
 that an SRAM output drives, about 5,000 diodes in all. The pads' abstracts carry no antenna
 values at all, so their inputs and the gates that their outputs drive get diodes too. They are placed in the global
 routing stage, after its repairs, with every other cell locked, and a diode keeps the name of
-its gate in a property. The ECO places diodes again only where its hold sessions or its
-SRAM pin pass put a new gate on such a net. A macro's halo keeps the diode of a pin at least
+its gate in a property, so that a second call adds only what is missing. The ECO does not
+call it again. Its hold sessions and SRAM pin pass left 907 gates on these nets without a
+diode of their own in round fifteen's run, and the diodes that a second pass gave them found
+sites only at a median of 51 um and left the antenna repair after it without room
+(DPL-0036). An antenna repair diode that finds no site is taken out,
+and its net is left to the routed antenna check. A macro's halo keeps the diode of a pin at least
 20 um away, and where a macro faces another across the 40 um between their halos (the
 receive and output buffers over the hysteresis states), the nearest sites lie up to about
 210 um away. A diode joins its net at the lowest layer that the route between them uses, so
