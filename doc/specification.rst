@@ -1171,7 +1171,7 @@ values at all, so their inputs and the gates that their outputs drive get diodes
 routing stage, after its repairs, with every other cell locked, and a diode keeps the name of
 its gate in a property, so that a second call adds only what is missing. The ECO does not
 call it again. Its hold sessions and SRAM pin pass left 907 gates on these nets without a
-diode of their own in round fifteen's run, and the diodes that a second pass gave them found
+diode of their own in round fifteen's run (``runT``), and the diodes that a second pass gave them found
 sites only at a median of 51 um and left the antenna repair after it without room
 (DPL-0036). An antenna repair diode that finds no site is taken out,
 and its net is left to the routed antenna check. A macro's halo keeps the diode of a pin at least

@@ -119,7 +119,7 @@ set side [expr {sqrt($macro_area + $placed_area / $utilization)}]
 # The outline is fixed at 2,600 um, the die of RTL freeze (specification, Die and
 # pad ring). A netlist that has grown since then gets a core of the largest
 # side that fits that die, on both the row and the site grid, rather than a
-# larger die. Between the core and the pads lie the 24 um core ring and the
+# larger die. Between the core and the pads lie the 25.5 um core ring and the
 # supply links; 55 um of room there (60 um before) lets the core of the netlist
 # with the collars' own registers keep its 54% inside the 2,600 um die, where
 # 60 um held it at 56.1%.
@@ -167,7 +167,7 @@ foreach {channel area width} [list north $lane_logic $bank_row south $lane_logic
 set stack_height [expr {$fixed_height + $channel_width(north) + $channel_width(south) + $channel_width(hyst)}]
 
 # Die and core
-# Between the core and the pads lie the 24 um core ring and room for its
+# Between the core and the pads lie the 25.5 um core ring and room for its
 # connections to the supply pads.
 set core_width [expr {ceil($side / 0.48) * 0.48}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]

@@ -41,8 +41,10 @@ SRAM read paths into the lanes could not close through a mux across the macro's 
 Figures come from round fourteen's sign-off run `runB`: `make signoff` at `THREADS=10` in one
 checkout, from synthesis at 28bee35 and from the global routing stage at 13de0dc, which
 changes only a proc that the tree stage does not call (runs/closure.rst, round fourteen).
-The head differs from 13de0dc in documents, hand-off views and the pending list only.
-**The design is not signed off.** The verdict was
+The head's flow is newer than `runB`'s: round fifteen widened the gap between the supply
+rings, puts antenna diodes at the SRAM and pad pins and changed the ECO's antenna repair
+(runs/closure.rst, round fifteen), and its run `runT` stopped in the ECO's routing, so no
+figure below comes from the head's flow. **The design is not signed off.** The verdict was
 `SIGNOFF FAIL bobbinet (not signed off): 24 passed; failed: antenna, clocks, rebuilt; open: slack, electrical`.
 The three failures were the pending rows of two checks that now pass and the views of the
 previous run; with this commit's pending list and views, `signoff run --only
@@ -71,6 +73,8 @@ antenna,clocks,rebuilt,electrical,slack` on `runB`'s build gives the result in S
 | IR at the workload (VDD / VSS) | 1.6% | 0.139% / 0.136% | sign-off `ir` |
 | power at the workload (typical, estimate) | - | 38.65 mW | sign-off `power` |
 | antennas | none | none | sign-off `antenna` |
+| antennas with the macros' metal and gates (GDS) | ratio 200 | 4 SRAM inputs at 227 to 250 (GDS of 33e7c87, the flow of `runB`); not run on `runB` | `scripts/gds_rules.py antenna` |
+| the kit's recommended rules (GDS) | none | TM2.bR at 2 places (GDS of 33e7c87); not run on `runB` | `scripts/gds_rules.py recommended` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
@@ -113,7 +117,20 @@ antenna, clocks and rebuilt and leaves electrical and slack open on their rows. 
 (runs/release_1.1.rst) is the last release. No ECO script or metal patch outside the make
 flow exists, so none is in the tree.
 
-The runs of rounds nine to fourteen (runs/closure.rst):
+Round fifteen took up two faults that the sign-off command does not show, found on the GDS
+of 33e7c87 built from a clean checkout: four SRAM address inputs over the antenna ratio once
+the macros' own wires and gates are counted, and TM2.bR between the north and south supply
+rings, which stood 3 um apart. The rings now stand 5 um apart, every SRAM and pad input and
+every gate that an SRAM or pad output drives gets its own diode in the global routing stage,
+and `scripts/gds_rules.py` checks both on the final GDS among the own checks. Its run `runT`
+routed cleanly up to the ECO, but the ECO's routing had 765 violations after nine
+iterations and two hours and was stopped, so the head has no final database and both faults
+stay open under Known issues. On `runT`'s main routing, streamed before the ECO, the recommended rules
+found no TM2.bR, and the antenna check found no SRAM pin over the ratio, one gate inside
+`u_creep_memory` at 201 and otherwise only the nets that `check_antennas` names there and the
+ECO repairs.
+
+The runs of rounds nine to fifteen (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | skew / scan share | verdict |
 |---|---|---|---|---|---|
@@ -123,9 +140,21 @@ The runs of rounds nine to fourteen (runs/closure.rst):
 | `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 | `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
 | `runB`, 28bee35 and 13de0dc (see above) | -0.361 ns, 12 endpoints | -0.038 ns fast | passes | 0.666 ns / 4.99% | FAIL: antenna, clocks (rows to remove), rebuilt (views) |
+| `runT`, ba69f95 to 8a78159 | -0.51 ns on the global-route estimate | -0.27 ns on the global-route estimate | not read | not read | none: stopped in the ECO's routing |
 
 `make test` passed through `.ci/run` on a fresh clone of 37038c8 with an empty home folder
 (6 of 6, about 11 minutes); the later commits change documents only.
+
+## Known issues
+
+Faults that `signoff` does not show, found on the GDS by the kit's decks. They stand until a
+run of the head's flow reaches a final GDS and `scripts/gds_rules.py` passes on it.
+
+| name | figure | state |
+|---|---|---|
+| `bobbinet:drc:rule/TM2.bR` | 2 markers, the north and south supply rings 3 um apart (GDS of 33e7c87, the flow of `runB`) | rings 5 um apart in the head's flow; none on `runT`'s main routing |
+| antenna with the macros' metal and gates | `u_rx_buffer` `B_ADDR[5]` 250 on Metal4, `u_rx_buffer` `A_ADDR[4]` 235 on Metal3, `u_hyst_state_0` `B_ADDR[6]` 233 on Metal4, `u_hyst_weights` `A_ADDR[0]` 227 on Metal4 (GDS of 33e7c87) | a diode at every SRAM and pad pin in the head's flow; on `runT`'s main routing one gate inside `u_creep_memory` beside `A_DIN[31]` at 201 on Metal3 |
+| recommended rule Pad.fR (metal exit length at the bond pads, 7 um) | 617 markers on Metal2, Metal3 and TopMetal2 at the bond pads (`runT`'s main routing) | found by the project's own check; not mended |
 
 ## Layout of the repository
 
