@@ -1166,20 +1166,22 @@ abstract and leaves such nets over the limit (227 to 250 on Metal3 and Metal4 at
 address inputs in round fourteen's layout).
 
 Every SRAM input therefore gets an ``sg13g2_antennanp`` of its own, and so does every gate
-that an SRAM output drives, about 5,000 diodes in all. The pads' abstracts carry no antenna
-values at all, so their inputs and the gates that their outputs drive get diodes too. They are placed in the global
-routing stage, after its repairs, with every other cell locked, and a diode keeps the name of
-its gate in a property, so that a second call adds only what is missing. The ECO does not
-call it again. Its hold sessions and SRAM pin pass left 907 gates on these nets without a
-diode of their own in round fifteen's run (``runT``), and the diodes that a second pass gave them found
-sites only at a median of 51 um and left the antenna repair after it without room
-(DPL-0036). An antenna repair diode that finds no site is taken out,
-and its net is left to the routed antenna check. A macro's halo keeps the diode of a pin at least
-20 um away, and where a macro faces another across the 40 um between their halos (the
-receive and output buffers over the hysteresis states), the nearest sites lie up to about
-210 um away. A diode joins its net at the lowest layer that the route between them uses, so
-even a far diode protects every layer from that one up. The repairs after routing then work
-on the rest as before.
+that an SRAM output drives. The pads' abstracts carry no antenna values at all, so their
+inputs and the gates that their outputs drive get diodes too, about 5,000 diodes in all. They
+are placed in the global routing stage, after its repairs, with every other cell locked. A
+diode keeps the name of its gate in a property, so that a second call adds only what is
+missing. A macro's halo keeps the diode of a pin at least 20 um away, and where a macro faces
+another across the 40 um between their halos (the receive and output buffers over the
+hysteresis states) the nearest free sites lie a few hundred microns away (in ``runT`` the
+median was 36 um and the farthest 329 um). A diode protects its gate from the highest layer
+that the route between them climbs to, so even a far diode covers the upper layers, where the
+long wires run.
+
+The ECO does not place these diodes again. Its hold sessions and SRAM pin pass left 907
+gates on these nets without a diode of their own in ``runT``, and the diodes that a second
+pass gave them found sites only at a median of 51 um, and left the antenna repair after it
+without room (DPL-0036). An antenna repair diode that finds no site is taken out, and its
+net is left to the routed antenna rounds.
 
 The project's own check ``scripts/gds_rules.py antenna`` runs the kit's antenna deck on the
 final GDS with the macros' metal and gates counted and with each diode or driver counted

@@ -343,13 +343,13 @@ named in the run's record.
      - 791,930 cell area (sign-off)
    * - round fifteen: ``make signoff`` in one checkout, from synthesis at ba69f95 and from the
        global routing stage at 94df976, the ECO again at 8a78159 (``runT``, 10 threads)
-     - ECO's detailed routing, stopped at 765 violations after nine iterations
+     - ECO's detailed routing, stopped at 616 violations after ten iterations
      - not read
      - -0.51 at global routing (estimate)
      - -10.53 at global routing (estimate)
      - -0.27 at global routing (estimate)
      - 0
-     - main routing 0; ECO's routing 765, stopped
+     - main routing 0; ECO's routing 616, stopped
      - not read
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -123,8 +123,8 @@ the macros' own wires and gates are counted, and TM2.bR between the north and so
 rings, which stood 3 um apart. The rings now stand 5 um apart, every SRAM and pad input and
 every gate that an SRAM or pad output drives gets its own diode in the global routing stage,
 and `scripts/gds_rules.py` checks both on the final GDS among the own checks. Its run `runT`
-routed cleanly up to the ECO, but the ECO's routing had 765 violations after nine
-iterations and two hours and was stopped, so the head has no final database and both faults
+routed cleanly up to the ECO, but the ECO's routing still had 616 violations after
+ten iterations and 2 h 15 min and was stopped, so the head has no final database and both faults
 stay open under Known issues. On `runT`'s main routing, streamed before the ECO, the recommended rules
 found no TM2.bR, and the antenna check found no SRAM pin over the ratio, one gate inside
 `u_creep_memory` at 201 and otherwise only the nets that `check_antennas` names there and the
