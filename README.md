@@ -142,8 +142,8 @@ The runs of rounds nine to fifteen (runs/closure.rst):
 | `runB`, 28bee35 and 13de0dc (see above) | -0.361 ns, 12 endpoints | -0.038 ns fast | passes | 0.666 ns / 4.99% | FAIL: antenna, clocks (rows to remove), rebuilt (views) |
 | `runT`, ba69f95 to 8a78159 | -0.51 ns on the global-route estimate | -0.27 ns on the global-route estimate | not read | not read | none: stopped in the ECO's routing |
 
-`make test` passed through `.ci/run` on a fresh clone of 37038c8 with an empty home folder
-(6 of 6, about 11 minutes); the later commits change documents only.
+`make test` passed through `.ci/run` on a fresh clone of 57e69cb with an empty home folder
+(6 of 6, about 10 minutes); the later commits change documents only.
 
 ## Known issues
 
