@@ -77,7 +77,7 @@ $(STAGES)/scan_stitch: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_stitch.tcl $(COMMON),)
 
 $(STAGES)/detail_place: FORCE
-	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/gate_enables.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/gate_enables.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
 
 $(STAGES)/scan_order: FORCE
 	$(call stamp,$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -92,9 +92,12 @@ HOLD_STEPS := func:slow func:fast scan_shift:fast scan_shift:slow scan_capture:f
 # hold misses there (-0.053 ns) on paths that passed at fast, since the clock
 # wires' share of the skew changes with the corner.
 ECO_HOLD_STEPS := $(HOLD_STEPS) func:typ
+# The second round's margin only covers the difference between the flow's
+# extraction and sign-off's
+ECO_HOLD_MARGIN_2 := 0.03
 
 $(STAGES)/hold: FORCE
-	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES),$(HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES),$(HOLD_STEPS))
 
 $(STAGES)/global_route: FORCE
 	$(call stamp,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -103,7 +106,7 @@ $(STAGES)/detail_route: FORCE
 	$(call stamp,$(FLOW_DIR)/detail_route.tcl $(COMMON),)
 
 $(STAGES)/eco: FORCE
-	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(ECO_HOLD_STEPS))
+	$(call stamp,$(FLOW_DIR)/eco_prepare.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/sram_pins.tcl $(FLOW_DIR)/placement_procs.tcl $(FLOW_DIR)/hold_mode.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(ECO_HOLD_STEPS) $(ECO_HOLD_MARGIN_2))
 
 $(STAGES)/final: FORCE
 	$(call stamp,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/timing_setup.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES) $(COMMON),$(FLOW_SDC))
@@ -165,11 +168,12 @@ $(BUILD_DIR)/7_hold.odb: $(BUILD_DIR)/7_cts.odb $(STAGES)/hold
 	done
 	@mv $(BUILD_DIR)/7_hold_work.odb $@
 
-# One hold session; ECO=1 runs it on the routed database
-HOLD_LOG = $(if $(ECO),9_1_eco_hold,7_hold)_$(MODE)_$(CORNER)
+# One hold session; ECO=1 runs it on the routed database, ROUND=2 after the
+# ECO's routing with the smaller margin HOLD_MARGIN
+HOLD_LOG = $(if $(ECO),9_$(or $(ROUND),1)_eco_hold,7_hold)_$(MODE)_$(CORNER)
 
 hold-step:
-	$(call run_stage,$(if $(ECO),ECO=1) MODE=$(MODE) CORNER=$(CORNER) $(OPENROAD) $(FLOW_DIR)/hold_mode.tcl,$(HOLD_LOG))
+	$(call run_stage,$(if $(ECO),ECO=1) $(if $(HOLD_MARGIN),HOLD_MARGIN=$(HOLD_MARGIN)) MODE=$(MODE) CORNER=$(CORNER) $(OPENROAD) $(FLOW_DIR)/hold_mode.tcl,$(HOLD_LOG))
 	@grep -A1 "^after repair" $(LOGS)/$(HOLD_LOG).log | tail -1
 
 $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_hold.odb $(STAGES)/global_route
@@ -180,19 +184,32 @@ $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_hold.odb $(STAGES)/global_route
 $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAGES)/detail_route
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl,9_detail_route)
 
-# Hold and clock antenna ECO on the routed database: one hold session for each
-# mode and corner, each inside an incremental global routing, then the diodes
-# and the detailed routing of every net inside its guides
+# ECO on the routed database: SRAM pin and setup repair, then one hold session
+# for each mode and corner, each inside an incremental global routing, then
+# the diodes and the detailed routing of every net inside its guides
 $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_1_eco_prepare)
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_setup.tcl,9_1_eco_setup)
 	@for step in $(ECO_HOLD_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		$(MAKE) --no-print-directory hold-step ECO=1 MODE=$$mode CORNER=$$corner || exit 1; \
 	done
-	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco.tcl,9_1_eco)
+	$(call run_stage,ECO_OUTPUT=9_1_eco.odb $(OPENROAD) $(FLOW_DIR)/eco.tcl,9_1_eco)
 	@grep -E "^(nets changed by the ECO|nets routed again|antenna diodes|antenna nets after)" $(LOGS)/9_1_eco.log
 
-$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/final
+# Second hold round, on the extraction of the ECO's routing: the setup
+# repair, the diodes and the new routing all come after the first round's
+# hold sessions. The routing runs again only if this round changes a net.
+$(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/eco
+	$(call run_stage,ECO_INPUT=9_1_eco.odb $(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_2_eco_prepare)
+	@for step in $(ECO_HOLD_STEPS); do \
+		mode=$${step%:*}; corner=$${step#*:}; \
+		$(MAKE) --no-print-directory hold-step ECO=1 ROUND=2 HOLD_MARGIN=$(ECO_HOLD_MARGIN_2) MODE=$$mode CORNER=$$corner || exit 1; \
+	done
+	$(call run_stage,ECO_OUTPUT=9_2_eco.odb $(OPENROAD) $(FLOW_DIR)/eco.tcl,9_2_eco)
+	@grep -E "^(nets changed by the ECO|nets routed again|routing kept|antenna diodes|antenna nets after)" $(LOGS)/9_2_eco.log
+
+$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_2_eco.odb $(STAGES)/final
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/final.tcl,10_final)
 
 $(STAGES)/gds: FORCE

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/5_1_scan_stitch.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
+source $::env(FLOW_DIR)/placement_procs.tcl
 
 # Netlist cells
 # Buffers that the repairs add are tagged afterwards, so that the floorplan

@@ -4,9 +4,6 @@ read_db $build/9_1_eco_work.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
 
 # Clocks as built
-# With ideal clocks the setup repair would see neither the tree's skew nor
-# the port budgets that follow the tree (-1.25 ns at tx_data[0] where
-# sign-off reads +4.5 ns).
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -94,6 +91,9 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental -allow_congestion
 puts "antenna diodes on other nets: [place_diodes 0]"
+
+# Pin diodes of the gates that the hold sessions put on SRAM and pad nets
+macro_pin_diodes
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion.rpt
 
@@ -141,77 +141,6 @@ foreach net [$block getNets] {
 puts "nets changed by the ECO: $changed"
 puts "pins of changed nets outside their guides: $outside"
 
-# Setup repair on the routed extraction
-# The resizer cannot work on a detailed-routed database here (it crashes in
-# the global router's net callback), but it can inside this session's
-# incremental global routing, as in the global routing stage. Buffer removal
-# stays off, so the hold buffers of the sessions before stay in.
-#
-# The global-route estimate reads a routed database up to 0.3 ns away from
-# its extraction (-0.70 ns with the platform's layer values and -1.24 ns
-# with the fitted ones, where the extraction reads -1.04 ns). The repair
-# therefore reads the extraction of the routed database, scaled to the slow
-# corner, and only the nets that it changes take the estimate.
-#
-# Rebuffering stops here on nets whose kept guides miss a pin (RSZ-0074), so
-# the repair sizes gates and swaps pins only.
-estimate_parasitics -global_routing
-report_worst_slack -max
-global_route -start_incremental -allow_congestion
-
-# SRAM pins again
-# The pass of the global routing stage works on estimates, and the routed
-# wires of some SRAM nets come out longer (94.6 fF on a coef_bank_1 A_DOUT
-# pin against 64 fF, 0.60 ns of slew on a coef_bank_4 A_MEN). The same pass
-# therefore runs again on the routed extraction of the slow corner, which
-# the setup repair below reads too. Only the nets that they change take the
-# estimate.
-set before [placed_masters]
-read_spef $build/9_1_eco_routed_slow.spef
-with_placed_cells_locked {
-    source $::env(FLOW_DIR)/sram_pins.tcl
-}
-legalize_repair $before
-report_worst_slack -max
-report_tns
-
-# The SRAM pin buffers may be sized up here, since buffer removal is off: a
-# buf_2 after a coef_bank_0 read data pin drove 121 fF with 0.39 ns of slew on
-# the worst read path into lane 0.
-set kept {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend kept $inst
-        $inst setDoNotTouch 0
-    }
-}
-set before [placed_masters]
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-set taken_back [legalize_repair $before]
-
-# Second repair
-# The cells whose sizing was taken back for want of room stay as they are,
-# and the repair works on the other cells of the same paths.
-if {[llength $taken_back] > 0} {
-    foreach name $taken_back {
-        [$block findInst $name] setDoNotTouch 1
-    }
-    set before [placed_masters]
-    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-    legalize_repair $before
-    foreach name $taken_back {
-        [$block findInst $name] setDoNotTouch 0
-    }
-}
-foreach inst $kept {
-    $inst setDoNotTouch 1
-}
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/eco_congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-
 # Antenna repair that keeps going where a diode finds no site
 # The SRAM and pad pin diodes of the global routing stage take many of the
 # free sites by the macros, and the repair's legalization can then fail on a
@@ -254,6 +183,26 @@ proc repair_antennas_placed {iterations margin} {
 with_placed_cells_locked {
     repair_antennas_placed 8 40
 }
+
+# Cells added, taken out, sized or moved since the routing
+set cells [dict create]
+set channel [open $build/9_1_eco_cells.txt]
+while {[gets $channel line] >= 0} {
+    dict set cells [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
+set cells_changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]
+            || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        incr cells_changed
+    }
+    dict unset cells $name
+}
+incr cells_changed [dict size $cells]
+puts "cells changed since the routing: $cells_changed"
+
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 
@@ -261,18 +210,23 @@ check_placement
 # its own routing again here: it stops on the off-grid access wires of the
 # SRAM and pad pins (DRT-1010), and with those nets cleared it spent over half
 # an hour in its pin query without routing a net. So every signal wire is
-# cleared and every net is routed again inside its guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
+# cleared and every net is routed again inside its guides, unless the ECO
+# has changed no cell and no net.
+if {$changed == 0 && $cells_changed == 0} {
+    puts "routing kept: the ECO changed no cell and no net"
+} else {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    puts "nets routed again: every signal net, inside its guides"
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
-puts "nets routed again: every signal net, inside its guides"
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 # Antennas of the detailed routing
 # The margin at global routing does not reach every net that detailed routing
@@ -426,4 +380,4 @@ check_antennas -report_file $build/reports/eco_antenna_after.rpt
 
 source $::env(FLOW_DIR)/supplies.tcl
 connect_supplies
-write_db $build/9_1_eco.odb
+write_db $build/$::env(ECO_OUTPUT)

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/9_detail_route.odb
+# The first ECO round starts from the detailed routing, the second from the
+# first round's result
+read_db $build/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "9_detail_route.odb"}]
 source $::env(FLOW_DIR)/timing_setup.tcl
 set block [ord::get_db_block]
 
@@ -42,5 +44,12 @@ check_antennas -report_file $build/reports/eco_antenna_before.rpt
 
 # Fillers come out, so the new buffers find room beside their loads
 remove_fillers
+
+# Cells before the repair, with their masters and places
+set channel [open $build/9_1_eco_cells.txt w]
+foreach inst [$block getInsts] {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+close $channel
 
 write_db $build/9_1_eco_work.odb

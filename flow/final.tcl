@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/9_1_eco.odb
+read_db $build/9_2_eco.odb
 source $::env(FLOW_DIR)/timing_setup.tcl
 set_propagated_clock [all_clocks]
 

@@ -19,6 +19,7 @@ foreach macro $::env(SRAM_MACROS) {
 set work $build/[expr {[info exists ::env(ECO)] ? "9_1_eco_work.odb" : "7_hold_work.odb"}]
 read_db $work
 source $::env(FLOW_DIR)/wire_rc.tcl
+source $::env(FLOW_DIR)/placement_procs.tcl
 source_wire_rc $corner
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
@@ -60,10 +61,11 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-# The routed database gets a wider margin, since the ECO routes every net again
-# after this repair. A new global routing took up to 0.33 ns of hold margin,
-# and inside the kept guides it should take far less.
-set hold_margin [expr {[info exists ::env(ECO)] ? 0.12 : 0.05}]
+# The routed database gets a wider margin in the ECO's first round, since the
+# ECO routes every net again after this repair. A new global routing took up
+# to 0.33 ns of hold margin, and inside the kept guides it should take far
+# less. The second round gives its own margin (HOLD_MARGIN).
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : ([info exists ::env(ECO)] ? 0.12 : 0.05)}]
 # On the routed database the repair runs inside an incremental global routing,
 # so that the nets it changes get new guides and the rest keep theirs.
 if {[info exists ::env(ECO)]} {
@@ -73,17 +75,23 @@ if {[info exists ::env(ECO)]} {
     set_global_routing_layer_adjustment Metal5 0.1
     global_route -start_incremental -allow_congestion
 }
+set before [placed_masters]
 repair_timing -hold -hold_margin $hold_margin
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
-detailed_placement
+
+# Hold buffers are legalized against the pins that they serve, and one that
+# lands far is placed again near them. It stays even if it lands far again,
+# since its delay is what the path needs.
 if {[info exists ::env(ECO)]} {
+    legalize_repair $before 50 0 .
     global_route -end_incremental -allow_congestion
     foreach inst $existing {
         $inst setPlacementStatus PLACED
     }
 } else {
+    legalize_repair $before 50 30 .
     optimize_mirroring
 }
 check_placement -verbose

@@ -53,18 +53,22 @@ proc legalize_failures {} {
 # So the cells within `window_um` of a repaired cell, but not the clock
 # tree's, are legalized with it, and each gets its mirroring back afterwards,
 # since the legalizer puts every cell that it may move in its row's
-# orientation. The rest of the placement, and the nets that the routing has
-# already laid to it, stay as they are.
+# orientation. A window of 0 moves the repaired cells alone, which the routed
+# database needs: a routed cell that moves leaves its pins off the routing
+# that the ECO keeps.
 #
 # A resized cell that still lands more than `limit_um` from its place, or
 # that the legalizer cannot place, gets its old master back at its old
 # place. The default of 50 um adds about 9 fF of wire, the input load of one
-# buf_8. A new buffer that lands that far has mostly been put over a macro,
-# on the straight line between its driver and its loads, and the legalizer
-# then found room for it up to 240 um away, with up to 900 um of detour. It
-# is put again on that line clear of the macros and legalized once more, and
-# taken out if it still lands far. Returns the cells that were taken back.
-proc legalize_repair {before {limit_um 50} {window_um 30}} {
+# buf_8. A new cell is judged against the pins that it serves (see
+# served_distance), not against the point where the repair put it, since
+# that point can lie over a macro. One that lands farther than `limit_um`
+# from them is put again at the nearest open point to them and legalized
+# once more. A new buffer that still lands far is taken out, unless its name
+# matches `keep_far`: an SRAM pin buffer stays, since the pin would otherwise
+# drive the whole net, and so does a hold buffer, since its delay is wanted.
+# Those are reported. Returns the cells that were taken back.
+proc legalize_repair {before {limit_um 50} {window_um 30} {keep_far {^sram_(in|out)_}}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set limit [expr {$limit_um * $micron}]
@@ -89,7 +93,9 @@ proc legalize_repair {before {limit_um 50} {window_um 30}} {
             set drop [legalize_failures]
             puts "legalization attempt $attempt failed ($message) on [llength $drop] cells"
         } else {
-            set drop [cells_moved_over $origins $limit]
+            set resized [dict filter $origins script {name origin} {dict exists $before $name}]
+            set drop [concat [cells_moved_over $resized $limit] \
+                [far_new_cells [dict keys [dict filter $origins script {name origin} {expr {![dict exists $before $name]}}]] $limit_um]]
         }
         set reverted 0
         foreach name $drop {
@@ -120,48 +126,50 @@ proc legalize_repair {before {limit_um 50} {window_um 30}} {
     }
     puts "repair legalized: [llength $taken_back] resized cells taken back"
 
-    # New cells that landed far, put on their driver's line
+    # New cells far from their pins, put again at the nearest open point
     set removed 0
+    set kept_far 0
     if {[llength $far] > 0} {
-        puts "new cells more than $limit_um um from where the repair put them: [llength $far]"
+        puts "new cells more than $limit_um um from the pins that they serve: [llength $far]"
         set targets [dict create]
-        foreach name $far {
+        foreach name [lsort -unique $far] {
             set inst [$block findInst $name]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                puts "new cell [[$inst getMaster] getName] $name left where it landed"
-                continue
-            }
-            lassign [line_place $inst] x y
-            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+            lassign [open_point {*}[served_point $inst]] x y
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] \
+                [expr {$y - [[$inst getMaster] getHeight] / 2}]
             $inst setPlacementStatus PLACED
             dict set targets $name [list {*}[$inst getLocation] [$inst getOrient]]
         }
-        set drop {}
         for {set attempt 1} {$attempt <= 3} {incr attempt} {
             if {![catch {legalize_window $targets $window_um} message]} {
-                set drop [concat $drop [cells_moved_over $targets $limit]]
                 break
             }
             set failures [legalize_failures]
             set undone 0
             foreach name $failures {
                 if {[dict exists $targets $name]} {
-                    remove_new_buffer [$block findInst $name]
+                    remove_new_cell [$block findInst $name]
                     dict unset targets $name
                     incr undone
                     incr removed
                 }
             }
-            puts "new cells without a site on their line, taken out: $undone"
+            puts "new cells without a site near their pins, taken out: $undone"
             if {$undone == 0 || $attempt == 3} {
                 error "legalization of the new cells failed: $message"
             }
         }
-        foreach name $drop {
-            remove_new_buffer [$block findInst $name]
+        foreach name [far_new_cells [dict keys $targets] $limit_um] {
+            set inst [$block findInst $name]
+            if {[regexp $keep_far $name]} {
+                puts [format "new cell kept %.1f um from the pins that it serves: %s" [served_distance $inst] $name]
+                incr kept_far
+                continue
+            }
+            remove_new_cell $inst
             incr removed
         }
-        puts "new buffers placed again on their line: [expr {[dict size $targets] - [llength $drop]}], taken out: $removed"
+        puts "new cells placed again near their pins: [expr {[dict size $targets] - $removed}], taken out: $removed, kept far: $kept_far"
     }
     return $taken_back
 }
@@ -171,11 +179,13 @@ proc legalize_repair {before {limit_um 50} {window_um 30}} {
 proc legalize_window {origins window_um} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    set window [expr {$window_um * $micron}]
+    set window [expr {max($window_um, 1) * $micron}]
     set near [dict create]
-    dict for {name origin} $origins {
-        lassign $origin x y
-        dict set near [expr {$x / $window}],[expr {$y / $window}] 1
+    if {$window_um > 0} {
+        dict for {name origin} $origins {
+            lassign $origin x y
+            dict set near [expr {$x / $window}],[expr {$y / $window}] 1
+        }
     }
 
     # Clock tree cells, and cells outside every window, are held
@@ -274,76 +284,15 @@ proc cells_moved_over {origins limit} {
     return $names
 }
 
-# A place for a buffer on the line from its driver to the centre of its
-# loads, clear of the macros and their halos. An SRAM output buffer looks
-# from the pin outwards, an input buffer from the pin back, and a repeater
-# from the middle of the line.
-proc line_place {inst} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set margin [expr {25 * $micron}]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    lassign [$inst getLocation] x y
-    set driver_x $x
-    set driver_y $y
-    set driver [$input getFirstOutput]
-    if {$driver ne "NULL"} {
-        lassign [$driver getAvgXY] found driver_x driver_y
-    }
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found load_x load_y
-            set sum_x [expr {$sum_x + $load_x}]
-            set sum_y [expr {$sum_y + $load_y}]
-            incr loads
-        }
-    }
-    if {$loads == 0} {
-        return [list $x $y]
-    }
-    set load_x [expr {$sum_x / $loads}]
-    set load_y [expr {$sum_y / $loads}]
+# A new cell out again: a buffer's or delay cell's loads go back to its
+# input net, and a diode simply goes
+proc remove_new_cell {inst} {
     set name [$inst getName]
-    if {[string match sram_out_* $name]} {
-        set steps {0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0}
-    } elseif {[string match sram_in_* $name]} {
-        set steps {1.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1 0.0}
-    } else {
-        set steps {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 0.0 1.0}
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        puts "taken out: $name"
+        return
     }
-    set boxes {}
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock]} {
-            set box [$other getBBox]
-            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-    }
-    foreach step $steps {
-        set point_x [expr {round($driver_x + $step * ($load_x - $driver_x))}]
-        set point_y [expr {round($driver_y + $step * ($load_y - $driver_y))}]
-        set clear 1
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {$point_x > $x0 && $point_x < $x1 && $point_y > $y0 && $point_y < $y1} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            return [list $point_x $point_y]
-        }
-    }
-    return [list $load_x $load_y]
-}
-
-# A new buffer out again: its loads go back to its input net
-proc remove_new_buffer {inst} {
-    set name [$inst getName]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     set input_touch [$input isDoNotTouch]
@@ -369,6 +318,193 @@ proc remove_new_buffer {inst} {
     odb::dbNet_destroy $output
     $input setDoNotTouch $input_touch
     puts "taken out: $name"
+}
+
+# The pins that a new cell serves
+# An SRAM output buffer serves the macro pin in front of it, an SRAM input
+# buffer the nearest macro pin behind it, and a diode the gate named in its
+# property. Any other cell serves the pins on its nets: its driver and its
+# loads, with the box around them as its place. served_point gives the point
+# to aim for, served_distance the Manhattan distance in microns from the
+# cell's centre to that pin or box.
+proc served_pins {inst} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        set property [odb::dbStringProperty_find $inst protects]
+        if {$property ne "NULL"} {
+            set gate [gate_iterm [$property getValue]]
+            if {$gate ne "NULL"} {
+                return [list $gate]
+            }
+        }
+        return {}
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {[$other getInst] eq $inst || [$master getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            if {[string match sram_out_* $name] && !([$master isBlock] && [$other isOutputSignal])} {
+                continue
+            }
+            if {[string match sram_in_* $name] && !([$master isBlock] && [$other isInputSignal])} {
+                continue
+            }
+            lappend pins $other
+        }
+    }
+    return $pins
+}
+proc served_box {inst} {
+    set pins [served_pins $inst]
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set centre [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    # An SRAM input buffer aims at its nearest macro pin
+    if {[string match sram_in_* [$inst getName]]} {
+        set best ""
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found px py
+            set distance [expr {abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1])}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set box [list $px $py $px $py]
+            }
+        }
+        return $box
+    }
+    set x0 ""
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] px py
+        }
+        if {$x0 eq ""} {
+            lassign [list $px $py $px $py] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, $px)}]
+        set y0 [expr {min($y0, $py)}]
+        set x1 [expr {max($x1, $px)}]
+        set y1 [expr {max($y1, $py)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+proc served_point {inst} {
+    set box [served_box $inst]
+    lassign [$inst getLocation] x y
+    if {$box eq ""} {
+        return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set master [$inst getMaster]
+    set x [expr {min(max($x + [$master getWidth] / 2, $x0), $x1)}]
+    set y [expr {min(max($y + [$master getHeight] / 2, $y0), $y1)}]
+    return [list $x $y]
+}
+proc served_distance {inst} {
+    set box [served_box $inst]
+    if {$box eq ""} {
+        return 0.0
+    }
+    lassign $box x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+    set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+    return [expr {($dx + $dy) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc far_new_cells {names limit_um} {
+    set block [ord::get_db_block]
+    set far {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set distance [served_distance $inst]
+        if {$distance > $limit_um} {
+            puts [format "new cell %.1f um from the pins that it serves: %s (%s)" $distance \
+                $name [[$inst getMaster] getName]]
+            lappend far $name
+        }
+    }
+    return $far
+}
+
+# An instance pin by its full name; the instance name may hold a slash
+proc gate_iterm {full_name} {
+    set split [string last / $full_name]
+    set inst [[ord::get_db_block] findInst [string range $full_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $full_name [expr {$split + 1}] end]]
+}
+
+# The nearest point to x y outside every macro and its halo, inside the core
+# A point inside a keep-out is moved to each of its four edges, and a point
+# that lands in the next keep-out is moved on from there, up to three times.
+proc open_point {x y} {
+    set block [ord::get_db_block]
+    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        set grow [expr {($halo eq "NULL" ? 0 : [$halo xMin]) + $margin}]
+        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    set core [$block getCoreArea]
+    set best ""
+    set points [list [list $x $y]]
+    for {set pass 0} {$pass < 4 && [llength $points] > 0} {incr pass} {
+        set next {}
+        foreach point $points {
+            lassign $point px py
+            if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+                continue
+            }
+            set inside ""
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                    set inside $box
+                    break
+                }
+            }
+            set cost [expr {abs($px - $x) + abs($py - $y)}]
+            if {$inside eq ""} {
+                if {$best eq "" || $cost < $best} {
+                    set best $cost
+                    set found $point
+                }
+                continue
+            }
+            lassign $inside x0 y0 x1 y1
+            lappend next [list $x0 $py] [list $x1 $py] [list $px $y0] [list $px $y1]
+        }
+        set points $next
+    }
+    if {$best eq ""} {
+        return [list $x $y]
+    }
+    return $found
 }
 
 # A step with every placed cell locked
@@ -399,17 +535,25 @@ proc with_placed_cells_locked {body} {
 # of an input's ratio, and a read data output protects its net only from the
 # metal that joins it inside the macro. The pads' abstracts carry no antenna
 # values at all. So every SRAM and pad input, and every gate that an SRAM or
-# pad output drives, gets a diode of its own on its net. Each diode
-# names its gate in a property, so a later call adds diodes only where a
-# repair has put a new gate on such a net or a new cell between a gate and
-# its diode. Only the new diodes move in the legalization, and one that finds
-# no site is taken out again and reported.
-proc macro_pin_diodes {} {
+# pad output drives, gets a diode of its own on its net. Each diode names its
+# gate in a property. A later call first moves a diode onto its gate's net
+# where a repair has put a buffer between them, and then adds diodes only for
+# new gates. Only the new diodes move in the legalization.
+#
+# A diode that lands far from its gate hangs a long stub on the net: beside
+# the receive and output buffers, whose pins face the hysteresis states
+# across the two halos, diodes found sites up to 330 um away, and the read
+# data nets there carried up to 109 fF against 64 fF. So a diode that finds
+# no site within `input_limit_um` of a macro or pad input (whose halo alone
+# keeps it 20 um away), or within `output_limit_um` of a gate that a macro or
+# pad output drives, is taken out again, and the count is reported.
+proc macro_pin_diodes {{input_limit_um 100} {output_limit_um 30}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    reattach_pin_diodes
 
-    # Gates to protect
+    # Gates to protect, with the farthest place for their diode
     set gates {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
@@ -422,14 +566,14 @@ proc macro_pin_diodes {} {
             }
             switch [[$iterm getMTerm] getIoType] {
                 INPUT {
-                    lappend gates [list $net $iterm]
+                    lappend gates [list $net $iterm $input_limit_um]
                 }
                 OUTPUT {
                     foreach load [$net getITerms] {
                         set master [[$load getInst] getMaster]
                         if {[[$load getMTerm] getIoType] eq "INPUT" && ![$master isBlock]
                                 && ![$master isPad] && $master ne $diode_master} {
-                            lappend gates [list $net $load]
+                            lappend gates [list $net $load $output_limit_um]
                         }
                     }
                 }
@@ -454,7 +598,7 @@ proc macro_pin_diodes {} {
     set index 0
     set added [dict create]
     foreach entry $gates {
-        lassign $entry net iterm
+        lassign $entry net iterm limit_um
         set gate_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         if {[dict exists $protected [list [$net getName] $gate_name]]} {
             continue
@@ -471,7 +615,7 @@ proc macro_pin_diodes {} {
         odb::dbStringProperty_create $diode protects $gate_name
         $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
         $diode setPlacementStatus PLACED
-        dict set added [$diode getName] [list $diode $x $y]
+        dict set added [$diode getName] [list $diode $x $y $limit_um]
     }
 
     # Legalization of the new diodes alone
@@ -508,21 +652,61 @@ proc macro_pin_diodes {} {
         $inst setPlacementStatus PLACED
     }
 
-    # Distance from each new diode to its gate
+    # Diodes too far from their gates
     set distances {}
+    set far 0
     dict for {name entry} $added {
-        lassign $entry diode x y
+        lassign $entry diode x y limit_um
         lassign [$diode getLocation] diode_x diode_y
-        lappend distances [expr {(abs($diode_x + [$diode_master getWidth] / 2 - $x) + abs($diode_y - $y)) / double($micron)}]
+        set distance [expr {(abs($diode_x + [$diode_master getWidth] / 2 - $x) + abs($diode_y - $y)) / double($micron)}]
+        if {$distance > $limit_um} {
+            odb::dbInst_destroy $diode
+            incr far
+            continue
+        }
+        lappend distances $distance
     }
     set distances [lsort -real $distances]
     set count [llength $distances]
     if {$count > 0} {
-        puts [format "SRAM and pad pin diodes: %d gates, %d added, %d without a site taken out, distance to the gate median %.1f um, 90th percentile %.1f um, farthest %.1f um" \
-            [llength $gates] $count $removed [lindex $distances [expr {$count / 2}]] \
+        puts [format "SRAM and pad pin diodes: %d gates, %d added, %d without a site and %d too far taken out, distance to the gate median %.1f um, 90th percentile %.1f um, farthest %.1f um" \
+            [llength $gates] $count $removed $far [lindex $distances [expr {$count / 2}]] \
             [lindex $distances [expr {$count * 9 / 10}]] [lindex $distances end]]
     } else {
-        puts "SRAM and pad pin diodes: [llength $gates] gates, none added, $removed without a site taken out"
+        puts "SRAM and pad pin diodes: [llength $gates] gates, none added, $removed without a site and $far too far taken out"
     }
     return $count
+}
+
+# Each pin diode back on its gate's net
+# A buffer that a repair puts in front of a gate moves the gate to a new net
+# and leaves the diode on the old one. The diode stays where it is placed, so
+# its gate keeps it. A diode whose gate has gone is taken out.
+proc reattach_pin_diodes {} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set moved 0
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $diode_master} {
+            continue
+        }
+        set property [odb::dbStringProperty_find $inst protects]
+        if {$property eq "NULL"} {
+            continue
+        }
+        set gate [gate_iterm [$property getValue]]
+        if {$gate eq "NULL" || [$gate getNet] eq "NULL"} {
+            odb::dbInst_destroy $inst
+            incr removed
+            continue
+        }
+        set pin [$inst findITerm A]
+        if {[$pin getNet] ne [$gate getNet]} {
+            $pin disconnect
+            $pin connect [$gate getNet]
+            incr moved
+        }
+    }
+    puts "SRAM and pad pin diodes moved onto their gate's new net: $moved, taken out with their gate: $removed"
 }

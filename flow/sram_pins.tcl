@@ -247,43 +247,67 @@ if {!$tree_exists} {
 }
 
 # Macro data outputs
-# Each output whose load passes the target drives one buffer at the macro
-# edge, which takes over the whole load. The buffers are dont_touch so that the
-# later setup repair does not take them out again for the sake of delay.
+# Each output whose load passes the target, or whose farthest load lies more
+# than `output_reach` beyond the nearest open point to the pin, drives one
+# buffer there, which takes over the whole load. Without the second rule the
+# read data pins of the output buffer, which face the hysteresis states
+# across the two halos, drove the electrical repair's buffers 300 um away by
+# the loads, and carried up to 109 fF against 64 fF once routed. The buffers
+# are dont_touch so that the later setup repair does not take them out again
+# for the sake of delay.
+set output_reach 100000
 set output_buffers {}
 set outputs_kept 0
+set outputs_moved 0
 foreach macro $macros {
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isOutputSignal]} {
             continue
         }
+        set pin_point [location $iterm]
+        set open [open_point {*}$pin_point]
+        set open_distance [distance $pin_point $open]
         set load [[get_nets -of_objects [pin_of $iterm]] capacitance $scene max]
-        if {$load <= $load_target} {
+        set farthest 0
+        set buffer NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] || [[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            set farthest [expr {max($farthest, [distance $pin_point [location $other]])}]
+            if {[[$other getInst] isDoNotTouch] && [string match sram_out_* [[$other getInst] getName]]} {
+                set buffer [$other getInst]
+            }
+        }
+        if {$load <= $load_target && $farthest <= $open_distance + $output_reach} {
             continue
         }
-        # An output that drives one of these buffers already keeps it: a
-        # buffer cannot go in front of a dont_touch pin (RSZ-3017)
+        # An output that drives one of these buffers already keeps it if it
+        # stands near the pin, since a buffer cannot go in front of a
+        # dont_touch pin (RSZ-3017). One that stands far is taken out, and
+        # the pin is buffered again.
+        if {$buffer ne "NULL"} {
+            if {[distance $pin_point [location [$buffer findITerm A]]] <= $open_distance + 30000} {
+                incr outputs_kept
+                continue
+            }
+            remove_new_cell $buffer
+            incr outputs_moved
+            set load [[get_nets -of_objects [pin_of $iterm]] capacitance $scene max]
+        }
         set loads {}
-        set buffered 0
         foreach other [$net getITerms] {
             if {![$other isOutputSignal]} {
                 lappend loads [pin_of $other]
-                if {[[$other getInst] isDoNotTouch]} {
-                    set buffered 1
-                }
             }
-        }
-        if {$buffered} {
-            incr outputs_kept
-            continue
         }
         foreach bterm [$net getBTerms] {
             lappend loads [get_ports [$bterm getName]]
         }
         set name [pin_buffer_name sram_out $iterm]
         lappend output_buffers [insert_buffer -buffer_cell [buffer_for $load] -load_pins $loads \
-            -location [lmap value [location $iterm] {expr {$value / 1000.0}}] -buffer_name $name]
+            -location [lmap value $open {expr {$value / 1000.0}}] -buffer_name $name]
     }
 }
 if {[llength $output_buffers] > 0} {
@@ -340,4 +364,5 @@ foreach inst [$block getInsts] {
 }
 puts [format "sram pins: %d BIST tree buffers, %d output buffers, %d input buffers; %.0f um^2 of SRAM pin buffers in the design" \
     $added_buffers [llength $output_buffers] [llength $input_buffers] $area]
-puts "sram outputs over the target that already drive a pin buffer, left as they are: $outputs_kept"
+puts "sram outputs over the target that already drive a pin buffer near the pin, left as they are: $outputs_kept"
+puts "sram output buffers far from their pin, taken out and placed again: $outputs_moved"
