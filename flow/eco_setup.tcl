@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
 }
 set before [placed_masters]
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-set taken_back [legalize_repair $before 20 0]
+set taken_back [legalize_repair $before 50 0]
 
 # Second repair
 # The cells whose sizing was taken back for want of room stay as they are,
@@ -88,7 +88,7 @@ if {[llength $taken_back] > 0} {
     }
     set before [placed_masters]
     repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-    legalize_repair $before 20 0
+    legalize_repair $before 50 0
     foreach name $taken_back {
         [$block findInst $name] setDoNotTouch 0
     }

@@ -97,10 +97,15 @@ proc legalize_repair {before {limit_um 50} {window_um 30} {keep_far {^sram_(in|o
             set drop [concat [cells_moved_over $resized $limit] \
                 [far_new_cells [dict keys [dict filter $origins script {name origin} {expr {![dict exists $before $name]}}]] $limit_um]]
         }
+        # A cell taken back leaves the repaired set, so that the next
+        # legalization holds it at its old place like any unchanged cell
         set reverted 0
         foreach name $drop {
-            if {![dict exists $before $name] || $name in $taken_back} {
+            if {![dict exists $before $name]} {
                 lappend far $name
+                continue
+            }
+            if {$name in $taken_back} {
                 continue
             }
             set inst [$block findInst $name]
@@ -111,6 +116,7 @@ proc legalize_repair {before {limit_um 50} {window_um 30} {keep_far {^sram_(in|o
             lassign [dict get $origins $name] x y orient
             $inst setOrient $orient
             $inst setLocation $x $y
+            dict unset origins $name
             lappend taken_back $name
             incr reverted
         }
@@ -123,6 +129,11 @@ proc legalize_repair {before {limit_um 50} {window_um 30} {keep_far {^sram_(in|o
         if {$failed && ($reverted == 0 || $attempt == 3)} {
             error "legalization of the repaired cells failed: $message"
         }
+    }
+    # The cells taken back in the last attempt stand at their old places,
+    # which a repaired neighbour may overlap now
+    if {$reverted > 0} {
+        legalize_window $origins $window_um
     }
     puts "repair legalized: [llength $taken_back] resized cells taken back"
 
