@@ -1,9 +1,15 @@
 # Masters of the placed cells, by instance name
+# Their places go to ::placed_sites, where legalize_repair finds the place
+# to which a resized cell returns: the resizer moves a cell that it sizes
+# so that its centre stays, and a cell given its old master back at that
+# point overlaps its neighbour.
 proc placed_masters {} {
     set masters [dict create]
+    set ::placed_sites [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             dict set masters [$inst getName] [[$inst getMaster] getName]
+            dict set ::placed_sites [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
         }
     }
     return $masters
@@ -113,7 +119,7 @@ proc legalize_repair {before {limit_um 50} {window_um 30} {keep_far {^sram_(in|o
             $inst setDoNotTouch 0
             $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
             $inst setDoNotTouch $touch
-            lassign [dict get $origins $name] x y orient
+            lassign [dict get $::placed_sites $name] x y orient
             $inst setOrient $orient
             $inst setLocation $x $y
             dict unset origins $name
