@@ -59,9 +59,9 @@ proc legalize_failures {} {
 # So the cells within `window_um` of a repaired cell, but not the clock
 # tree's, are legalized with it, and each gets its mirroring back afterwards,
 # since the legalizer puts every cell that it may move in its row's
-# orientation. A window of 0 moves the repaired cells alone, which the routed
-# database needs: a routed cell that moves leaves its pins off the routing
-# that the ECO keeps.
+# orientation. A window of 0 moves the repaired cells and the diodes beside
+# them alone, which the routed database needs: a routed cell that moves
+# leaves its pins off the routing that the ECO keeps.
 #
 # A resized cell that still lands more than `limit_um` from its place, or
 # that the legalizer cannot place, gets its old master back at its old
@@ -196,13 +196,14 @@ proc legalize_repair {before {limit_um 50} {window_um 30} {keep_far {^sram_(in|o
 proc legalize_window {origins window_um} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    set window [expr {max($window_um, 1) * $micron}]
+    # A window of 0 frees only the diodes within 20 um of a repaired cell,
+    # which have one pin each and take many of the free sites by the macros
+    set diodes_only [expr {$window_um <= 0}]
+    set window [expr {($diodes_only ? 20 : $window_um) * $micron}]
     set near [dict create]
-    if {$window_um > 0} {
-        dict for {name origin} $origins {
-            lassign $origin x y
-            dict set near [expr {$x / $window}],[expr {$y / $window}] 1
-        }
+    dict for {name origin} $origins {
+        lassign $origin x y
+        dict set near [expr {$x / $window}],[expr {$y / $window}] 1
     }
 
     # Clock tree cells, and cells outside every window, are held
@@ -222,6 +223,10 @@ proc legalize_window {origins window_um} {
             continue
         }
         if {[dict exists $origins [$inst getName]]} {
+            continue
+        }
+        if {$diodes_only && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend held $inst
             continue
         }
         lassign [$inst getLocation] x y
@@ -475,18 +480,23 @@ proc gate_iterm {full_name} {
 # that lands in the next keep-out is moved on from there, up to three times.
 proc open_point {x y} {
     set block [ord::get_db_block]
-    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    # The macros stand still after the floorplan, so their keep-outs are
+    # collected once in a session
+    if {![info exists ::keep_out_boxes]} {
+        set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+        set ::keep_out_boxes {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set halo [$inst getHalo]
+            set grow [expr {($halo eq "NULL" ? 0 : [$halo xMin]) + $margin}]
+            lappend ::keep_out_boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
         }
-        set box [$inst getBBox]
-        set halo [$inst getHalo]
-        set grow [expr {($halo eq "NULL" ? 0 : [$halo xMin]) + $margin}]
-        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
+    set boxes $::keep_out_boxes
     set core [$block getCoreArea]
     set best ""
     set points [list [list $x $y]]
