@@ -99,6 +99,23 @@ foreach inst $kept {
 
 # Pin diodes of the new SRAM pin buffers
 macro_pin_diodes
+
+# Diodes off the old places of the cells taken back
+# A diode that moved aside for a sized cell can stand where that cell returns
+# when its sizing is taken back (wire9338 over macro_antenna_1499 in runW), so
+# the diodes are legalized once more with every other cell locked.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing
