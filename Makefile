@@ -197,11 +197,16 @@ $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
 	$(call run_stage,ECO_OUTPUT=9_1_eco.odb $(OPENROAD) $(FLOW_DIR)/eco.tcl,9_1_eco)
 	@grep -E "^(nets changed by the ECO|nets routed again|antenna diodes|antenna nets after)" $(LOGS)/9_1_eco.log
 
-# Second hold round, on the extraction of the ECO's routing: the setup
-# repair, the diodes and the new routing all come after the first round's
-# hold sessions. The routing runs again only if this round changes a net.
+# Second round, on the extraction of the ECO's routing: the diodes and the new
+# routing come after the first round's hold sessions, and the hold sessions
+# see one corner at a time, so their delay cells can take a slow-corner setup
+# path past its limit (-0.898 ns in runW, two delay cells on a hysteresis
+# partial product). Setup sizing and the SRAM pin pass run again, then the
+# hold sessions with a smaller margin. The routing runs again only if this
+# round changes a cell or a net.
 $(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/eco
 	$(call run_stage,ECO_INPUT=9_1_eco.odb $(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_2_eco_prepare)
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_setup.tcl,9_2_eco_setup)
 	@for step in $(ECO_HOLD_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		$(MAKE) --no-print-directory hold-step ECO=1 ROUND=2 HOLD_MARGIN=$(ECO_HOLD_MARGIN_2) MODE=$$mode CORNER=$$corner || exit 1; \
