@@ -201,12 +201,15 @@ $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAGES)/eco
 # routing come after the first round's hold sessions, and the hold sessions
 # see one corner at a time, so their delay cells can take a slow-corner setup
 # path past its limit (-0.898 ns in runW, two delay cells on a hysteresis
-# partial product). Setup sizing and the SRAM pin pass run again, then the
-# hold sessions with a smaller margin. The routing runs again only if this
-# round changes a cell or a net.
-$(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/eco
+# partial product). Setup sizing runs again, then the hold sessions with a
+# smaller margin. The routing runs again only if this round changes a cell or
+# a net.
+$(STAGES)/eco_2: FORCE
+	$(call stamp,$(FLOW_DIR)/eco_resize.tcl,)
+
+$(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb $(STAGES)/eco $(STAGES)/eco_2
 	$(call run_stage,ECO_INPUT=9_1_eco.odb $(OPENROAD) $(FLOW_DIR)/eco_prepare.tcl,9_2_eco_prepare)
-	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_setup.tcl,9_2_eco_setup)
+	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/eco_resize.tcl,9_2_eco_resize)
 	@for step in $(ECO_HOLD_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		$(MAKE) --no-print-directory hold-step ECO=1 ROUND=2 HOLD_MARGIN=$(ECO_HOLD_MARGIN_2) MODE=$$mode CORNER=$$corner || exit 1; \
