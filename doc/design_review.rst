@@ -97,13 +97,9 @@ the routed database.
      - moderate
      - The flow's own constraints give the scan pins a zero minimum delay against
        ``clk_core`` and ``clk_spi`` as well, so the hold repair sees those paths.
-     - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In the closing
-       run of round six (``runJ``) both modes passed hold at every corner. In round nine's
-       clean run (``runP``) they miss hold at fast by up to 0.100 ns, like every mode, on
-       paths whose capture clock the ECO's antenna diodes moved after the hold repair;
-       among them are the scan input ``rx_data[1]`` into lane 2 (-0.091 ns) and the scan
-       enable into lane 2 and a hysteresis clock gate (-0.030 ns, ``scan_transition``).
-       Open, in signoff/pending (runs/closure.rst, round nine).
+     - Sign-off ``scan_shift`` and ``scan_transition`` at the fast corner. In round
+       sixteen's run (``runW``) every mode passes hold at every corner, after a second hold
+       round on the extraction of the ECO's routing (runs/closure.rst, round sixteen).
    * - R8
      - Link-out words launched between ``tx_clk`` rises miss setup by 0.47 ns, and launched
        on the same edge miss hold by 0.4 to 0.7 ns at fast. The pad needs 4.1 to 4.4 ns

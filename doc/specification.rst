@@ -711,14 +711,20 @@ from this (on round nine's tree database it took the links from 103 to 81 mm and
 scan-enable leaves from 74 to 68 mm). The legalizer puts every cell that it may move back
 in its row's orientation, so each stage before routing mirrors again after it legalizes.
 The tree balancing inside an open global routing moves only the stages that it added. After
-a repair in the global routing stage or the ECO, the cells within 30 um of a repaired cell,
-but not the clock tree's, may move aside to make room, and each cell's mirroring is restored
-afterwards. A resized cell that still lands more than 50 um from its site then takes its old
-master back, because a cell placed far from the pins that it drives loads its driver with
-the wire instead of serving them. A new buffer that lands that far is put again on the line
-from its driver to the centre of its loads, clear of the macros and their halos, and is
-taken out, its loads going back to its input net, if it still lands more than 50 um from
-there. The antenna repairs and the SRAM pin pass run with every placed cell locked, because
+a repair in the global routing stage, the cells within 30 um of a repaired cell, but not
+the clock tree's, may move aside to make room, and each cell's mirroring is restored
+afterwards. The ECO moves no routed cell: each cell that it sizes or adds is legalized with
+every other cell locked, because a routed cell that moves takes its pins off the wires and
+guides that the ECO keeps. A resized cell that lands more than 50 um from its site takes
+its old master back at its old place. A new cell is measured against the pins that it
+serves: an SRAM output buffer against the macro pin in front of it, an SRAM input buffer
+against the nearest macro pin behind it, a diode against its gate, and any other cell
+against the box around its driver and loads. One that lands more than 50 um from them is
+placed again at the nearest point to them outside the macros and their halos, and is taken
+out, its loads going back to its input net, if it still lands that far. SRAM pin buffers
+and hold buffers stay where they land and are reported, since without them the pin drives
+the whole net or the path misses hold. The antenna repairs and the SRAM pin pass run with
+every placed cell locked, because
 each of them puts every movable cell back in its row's orientation.
 
 Wherever a chain passes from one clock domain to another, the script inserts an
@@ -1067,15 +1073,23 @@ for routing and for the difference between placed and extracted wires.
    * - Hold buffer area
      - under 10% of cell area
 
-Hold in every mode is repaired twice: on the placed tree, one session for each mode and
-corner, and again on the routed database with extracted wires, where only the new buffers
-may move. The routed sessions read the extraction with its capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast one, and a func session at the typical corner follows
-them. Each routed session repairs inside an incremental global routing, so that only
-the nets it changes get new guides, and the detailed router then routes every net again
-inside its guides (``flow/eco_prepare.tcl``, ``flow/hold_mode.tcl``, ``flow/eco.tcl``).
-Before that routing the SRAM pin pass runs once more on the slow corner's extraction, so
-that the macro pins meet their load and slew limits on the routed wires.
+Hold in every mode is repaired three times: on the placed tree, one session for each mode
+and corner; on the routed database with extracted wires, after the ECO's SRAM pin pass and
+setup sizing; and once more on the extraction of the ECO's routing, after the same pass and
+sizing have run again on it. A hold session sees one corner, so its delay cells can take a
+path past its setup limit at the slow corner, and the second sizing works on those paths
+(in ``runW`` two delay cells had put a hysteresis partial product at -0.898 ns on the first
+round's routing). The routed sessions read
+the extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one, and a func session at the typical corner follows them. Each routed session repairs
+inside an incremental global routing, so that only the nets it changes get new guides, and
+only the new buffers may move. The first routed round keeps a margin of 0.12 ns, since the
+detailed router then routes every net again inside its guides. The second round keeps
+0.03 ns, for the difference between the flow's extraction and sign-off's, and routes again
+only if it has changed a cell or a net (``flow/eco_prepare.tcl``, ``flow/eco_setup.tcl``,
+``flow/hold_mode.tcl``, ``flow/eco.tcl``). The SRAM pin pass runs before the first round on
+the slow corner's extraction, so that the macro pins meet their load and slew limits on the
+routed wires.
 
 ``tx_clk`` leaves from a flop in the output stage next to the east pads.
 
@@ -1167,21 +1181,32 @@ address inputs in round fourteen's layout).
 
 Every SRAM input therefore gets an ``sg13g2_antennanp`` of its own, and so does every gate
 that an SRAM output drives. The pads' abstracts carry no antenna values at all, so their
-inputs and the gates that their outputs drive get diodes too, about 5,000 diodes in all. They
-are placed in the global routing stage, after its repairs, with every other cell locked. A
-diode keeps the name of its gate in a property, so that a second call adds only what is
-missing. A macro's halo keeps the diode of a pin at least 20 um away, and where a macro faces
-another across the 40 um between their halos (the receive and output buffers over the
-hysteresis states) the nearest free sites lie a few hundred microns away (in ``runT`` the
-median was 36 um and the farthest 329 um). A diode protects its gate from the highest layer
-that the route between them climbs to, so even a far diode covers the upper layers, where the
-long wires run.
+inputs and the gates that their outputs drive get diodes too. The diodes are placed in the
+global routing stage, after its repairs, with every other cell locked, and each keeps the
+name of its gate in a property. A diode that lands more than 100 um from a macro or pad
+input, or more than 30 um from a gate that such an output drives, is taken out again,
+because a far diode hangs a long stub on the net. A macro's halo keeps every diode at least
+20 um from a macro pin, and where a macro faces another across the 40 um between their
+halos (the receive and output buffers over the hysteresis states) the nearest free sites
+lie a few hundred microns away. Before this limit the diodes of ``runT`` stood up to
+329 um from their gates, and the read data nets of the output buffer carried up to 109 fF
+against 64 fF on its main routing. In ``runW`` the stage gave 4,430 of 4,982 gates a diode,
+at a median of 34.6 um from the gate and 100 um at most, and took out 552. Those gates go
+without, and on the final GDS of ``runW`` one of them is over the ratio: 272 on Metal3 inside
+``u_rx_buffer`` by ``B_ADDR[5]``, whose pins face ``hyst_state_0`` across the halos.
 
-The ECO does not place these diodes again. Its hold sessions and SRAM pin pass left 907
-gates on these nets without a diode of their own in ``runT``, and the diodes that a second
-pass gave them found sites only at a median of 51 um, and left the antenna repair after it
-without room (DPL-0036). An antenna repair diode that finds no site is taken out, and its
-net is left to the routed antenna rounds.
+The ECO keeps each diode with its gate. When a repair puts a buffer in front of a gate,
+the diode moves onto the gate's new net where it stands, and only the gates that the ECO
+adds to these nets (the input of a new SRAM output buffer or of a hold buffer) get new
+diodes, under the same limits. In ``runW`` the ECO moved 820 diodes onto their gates' new
+nets in its SRAM pin and setup pass and 9 after its hold sessions, and added 28 and 4
+diodes; the 538 gates that had found no site within the limit in the global routing stage
+found none again. The first ECO of ``runT`` had a second diode pass instead, which gave a new diode to every gate on these nets that had none on its own net.
+The SRAM input buffers had moved 907 macro pins onto new nets and left their diodes on the
+driver's side, so the pass placed 907 diodes, at a median of 51 um from their gates, and the
+antenna repair after it found no site for its own diodes (DPL-0036). That pass was dropped.
+An antenna repair diode that finds no site is taken out, and its net is left to the routed
+antenna rounds.
 
 The project's own check ``scripts/gds_rules.py antenna`` runs the kit's antenna deck on the
 final GDS with the macros' metal and gates counted and with each diode or driver counted

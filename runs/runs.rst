@@ -351,5 +351,16 @@ named in the run's record.
      - 0
      - main routing 0; ECO's routing 616, stopped
      - not read
+   * - round sixteen: ``make signoff`` from a clean clone into an empty build, through the
+       detailed routing at 696da8f, the ECO at bd2ebbf and its second round on at b622d9f
+       (``runW``, 10 threads)
+     - GDS, full sign-off run
+     - 35,679 after synthesis
+     - -0.506 (sign-off, func, slow, extracted); -0.18 at global routing (estimate)
+     - -2.37 (sign-off, func, slow)
+     - passes in every mode and corner (sign-off)
+     - 0
+     - DRC and LVS clean, no antenna net (sign-off)
+     - 815,869 cell area (sign-off)
 
 The records are ``synth_lanes.rst``, ``placement.rst``, ``routing.rst``, ``signoff.rst`` and ``closure.rst``.

@@ -11,7 +11,7 @@ TAP and the test-mode pin.
 
 ![routed design](runs/routed.png)
 
-The routed die of round fourteen's run (`runB`, commit 13de0dc): the 14 SRAM macros in
+The routed die of round sixteen's run (`runW`, the flow of b622d9f): the 14 SRAM macros in
 three two-row groups, cells coloured by unit, and the ring of 72 pads.
 
 ## RTL freeze
@@ -38,17 +38,19 @@ SRAM read paths into the lanes could not close through a mux across the macro's 
 
 ## Targets and results
 
-Figures come from round fourteen's sign-off run `runB`: `make signoff` at `THREADS=10` in one
-checkout, from synthesis at 28bee35 and from the global routing stage at 13de0dc, which
-changes only a proc that the tree stage does not call (runs/closure.rst, round fourteen).
-The head's flow is newer than `runB`'s: round fifteen widened the gap between the supply
-rings, puts antenna diodes at the SRAM and pad pins and changed the ECO's antenna repair
-(runs/closure.rst, round fifteen), and its run `runT` stopped in the ECO's routing, so no
-figure below comes from the head's flow. **The design is not signed off.** The verdict was
-`SIGNOFF FAIL bobbinet (not signed off): 24 passed; failed: antenna, clocks, rebuilt; open: slack, electrical`.
-The three failures were the pending rows of two checks that now pass and the views of the
-previous run; with this commit's pending list and views, `signoff run --only
-antenna,clocks,rebuilt,electrical,slack` on `runB`'s build gives the result in Status.
+Figures come from round sixteen's sign-off run `runW`: `make signoff` at `THREADS=10` from
+a clean clone into an empty build folder. The tree stage and the stages before it ran at
+696da8f, the ECO at bd2ebbf and its second round and everything after it at b622d9f. A
+fault of the new ECO stopped the run twice, and after each fix `make signoff` was started
+again in the same build; since the stages rerun when the content of their inputs changes,
+that rebuilt only the ECO and what follows it, and a clean make of b622d9f runs the same
+scripts on the same inputs (runs/closure.rst, round sixteen). The head's flow is that of
+b622d9f; later commits change documents, the pending list and the views only. **The design
+is not signed off.** The verdict was
+`SIGNOFF FAIL bobbinet (not signed off): 26 passed; failed: rebuilt; open: slack, electrical`.
+The failure was the views of `runB`, which this commit replaces with `runW`'s; with this
+commit's pending list and views, `signoff run --only rebuilt,slack,electrical` on `runW`'s
+build gives the result in Status.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -60,101 +62,82 @@ antenna,clocks,rebuilt,electrical,slack` on `runB`'s build gives the result in S
 | mutants caught, all / control | 85% / 70% | 86.7% / 100.0% (95.0% by the bench alone) | sign-off `mutants` |
 | die area | 6,760,000 um2 | 6,760,000 um2 | sign-off `goals` |
 | signal wire on TopMetal1 / TopMetal2 | 0 um | 0 / 0 um | sign-off `goals` |
-| setup, every mode and corner | 0 ns | -0.361 ns (func, jtag and mbist at slow, 12 endpoints, -0.81 ns; the overrun counter, hysteresis partial products and one lane 1 `coef_word` bit) | sign-off `slack` |
-| hold, every mode and corner | 0 ns | -0.038 ns at fast in every mode (3 endpoints, worst a scan link) | sign-off `slack` |
-| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.497 / 0.666 ns | `scripts/clock_tree_check.tcl` |
+| setup, every mode and corner | 0 ns | -0.506 ns (func, jtag and mbist at slow, 18 endpoints, -2.37 ns; hysteresis partial products of operator 1) | sign-off `slack` |
+| hold, every mode and corner | 0 ns | passes | sign-off `slack` |
+| clock insertion / skew (slow, extracted) | 3.5 / 0.6 ns | 3.250 / 0.549 ns | `scripts/clock_tree_check.tcl` |
 | clock slew (typical) | 150 ps | passes | sign-off `clocks` |
-| SRAM pin load / slew | 64 fF / Liberty | 86.08 fF at `rx_buffer` `B_DOUT[14]` (4 pins over); slew passes | sign-off `electrical` |
-| hold buffers | 10% of cell area | 3.04% | `scripts/hold_buffer_area.py` |
+| SRAM pin load / slew | 64 fF / 0.595 ns | load passes; 0.6125 ns at `coef_bank_1` `A_MEN` (1 pin over) | sign-off `electrical` |
+| hold buffers | 10% of cell area | 2.92% | `scripts/hold_buffer_area.py` |
 | scan chains | 8, within 1% | 591 to 592 flops (0.17%) | `scripts/check_chains.py` |
 | scan shift, final netlist | pass | 8 chains, 0 cells wrong | `scripts/scan_shift_sim.sh` |
-| scan nets share of wire | 5% | 4.99% (178.5 of 3,578.7 mm) | `scripts/check_chains.py` |
-| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.930% / 1.308% | `scripts/ir_modes.tcl` |
-| IR at the workload (VDD / VSS) | 1.6% | 0.139% / 0.136% | sign-off `ir` |
-| power at the workload (typical, estimate) | - | 38.65 mW | sign-off `power` |
+| scan nets share of wire | 5% | 4.83% (177.3 of 3,671.4 mm) | `scripts/check_chains.py` |
+| IR in scan shift / MBIST (VDD, typical, estimates) | 2% / 2% | 0.916% / 1.301% | `scripts/ir_modes.tcl` |
+| IR at the workload (VDD / VSS) | 1.6% | 0.097% / 0.113% | sign-off `ir` |
+| power at the workload (typical, estimate) | - | 38.33 mW | sign-off `power` |
 | antennas | none | none | sign-off `antenna` |
-| antennas with the macros' metal and gates (GDS) | ratio 200 | 4 SRAM inputs at 227 to 250 (GDS of 33e7c87, the flow of `runB`); not run on `runB` | `scripts/gds_rules.py antenna` |
-| the kit's recommended rules (GDS) | none | TM2.bR at 2 places (GDS of 33e7c87); not run on `runB` | `scripts/gds_rules.py recommended` |
+| antennas with the macros' metal and gates (GDS) | ratio 200 | 2 gate shapes at 272 on Metal3 inside `u_rx_buffer` by `B_ADDR[5]` (see Known issues) | `scripts/gds_rules.py antenna` |
+| the kit's recommended rules (GDS) | none | no TM2.bR; 617 Pad.fR markers at the bond pads (see Known issues) | `scripts/gds_rules.py recommended` |
 | DRC | clean | clean | sign-off `drc` |
 | LVS | clean | pass | sign-off `lvs` |
 
 ## Status
 
-Closed in `runB`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
+Closed in `runW`: design, bench, coverage, mutants, gate-level bench, size, equivalence,
 RTL match, structure, crossings, placement, macros, grid, routing, antennas, power, IR,
 LVS, DRC, corners, parasitics, clocks (clock slew and port skew), SDC, constraint and
-exception checks, the views (rebuilt), and the own checks for the four-state reset
-checks, the scan shift simulation, the chains and their share of wire, clock insertion,
+exception checks, hold in every mode and corner, the SRAM pin loads, the views (rebuilt,
+with this commit's views), and the own checks for the four-state reset checks, the scan
+shift simulation, the chains and their share of wire, clock insertion and skew,
 hold-buffer area, IR in scan shift and MBIST, and the floorplan.
 
 Open, each in signoff/pending with its figure and cause:
 
-- Setup, -0.361 ns on 12 endpoints. The overrun counter's path carries three hold delay
-  cells (2.2 ns) that the hold sessions put on segments it shares with short paths, and
-  the ECO's setup repair only sizes cells; the hysteresis partial products miss by up to
-  0.137 ns and one lane 1 coefficient read by 0.033 ns. This is better than the -0.435 ns
-  listed before round eleven's RTL changes and than `runY`'s -0.820 ns.
-- Hold, -0.038 ns at the fast corner on 3 endpoints (a scan link and two `hyst_state_1`
-  inputs), which passed in `runY`. The ECO's setup sizing and its routing of every net
-  come after the hold sessions, and no hold check follows them.
-- SRAM output load on the two-port buffers by the pad strips, 86.08 fF against 64 fF on
-  4 pins (`runY`: 168.3 fF on 7 pins), where the pin buffers find sites only 70 to 150 um
-  away.
-- The own check for clock skew, 0.666 ns against 0.6 ns (`runY` 0.612 ns; 0.962 ns before
-  round eleven's RTL changes): the earliest sink is an SRAM clock pin, which the leaves now
-  place at the earliest the skew guard allows.
+- Setup, -0.506 ns on 18 endpoints at the slow corner, all hysteresis partial products of
+  operator 1. The worst path starts at `play_state[1][10]` and passes three hold cells
+  (1.84 ns) at that register's output, which the ECO's fast-corner hold sessions put on
+  the segment that the long paths share, and its capture clock is 0.36 ns ahead of the
+  launch. A hold session sees one corner only. This is worse than `runB`'s -0.361 ns and
+  than the -0.435 ns listed before round eleven's RTL changes.
+- Input slew at `coef_bank_1` `A_MEN`, 0.6125 ns against 0.5952 ns at the slow corner on
+  that one pin. Its net, from a `nor2b_1`, carries a pin diode that the ECO placed 108.7 um
+  away after its SRAM pin pass had judged the slew.
 
-The misses of `runY` that round fourteen closed: the SRAM read paths into the lanes (a
-mux across the macro pin edge, now the bank collar's read register, with per-macro SRAM
-clock targets), the SRAM pin loads of the coefficient banks, the clock slew misses and the
-antenna net. The mends are listed in runs/closure.rst, rounds thirteen and fourteen. No
-ECO of the remaining misses was tried.
+Under Known issues, not in signoff/pending, since `signoff` does not show them: one SRAM
+address input over the antenna ratio with the macro's metal counted, and the Pad.fR markers
+at the bond pads. TM2.bR, which round fifteen's layout had, is not found on `runW`'s GDS.
 
-With this commit's pending list and views, `signoff run signoff/bobbinet.toml -D
-build=BUILD --only antenna,clocks,rebuilt,electrical,slack` on `runB`'s build passes
-antenna, clocks and rebuilt and leaves electrical and slack open on their rows. No run with
-`--release` was made, since the design is not signed off; release 1.1
-(runs/release_1.1.rst) is the last release. No ECO script or metal patch outside the make
-flow exists, so none is in the tree.
+Round sixteen made the head's flow reach a final database and mended hold and the SRAM pin
+loads: the ECO moves no routed cell (its routing had stopped at 616 violations in `runT`),
+its SRAM pin and setup repair runs before its hold sessions, a second hold round follows
+its routing, and every repair cell and pin diode is measured against the pins that it
+serves (runs/closure.rst, round sixteen). No run with `--release` was made, since the
+design is not signed off; release 1.1 (runs/release_1.1.rst) is the last release. No ECO
+script or metal patch outside the make flow exists, so none is in the tree.
 
-Round fifteen took up two faults that the sign-off command does not show, found on the GDS
-of 33e7c87 built from a clean checkout: four SRAM address inputs over the antenna ratio once
-the macros' own wires and gates are counted, and TM2.bR between the north and south supply
-rings, which stood 3 um apart. The rings now stand 5 um apart, every SRAM and pad input and
-every gate that an SRAM or pad output drives gets its own diode in the global routing stage,
-and `scripts/gds_rules.py` checks both on the final GDS among the own checks. Its run `runT`
-routed cleanly up to the ECO, but the ECO's routing still had 616 violations after
-ten iterations and 2 h 15 min and was stopped, so the head has no final database and both faults
-stay open under Known issues. On `runT`'s main routing, streamed before the ECO, the recommended rules
-found no TM2.bR, and the antenna check found no SRAM pin over the ratio, one gate inside
-`u_creep_memory` at 201 and otherwise only the nets that `check_antennas` names there and the
-ECO repairs.
-
-The runs of rounds nine to fifteen (runs/closure.rst):
+The runs of rounds nine to sixteen (runs/closure.rst):
 
 | run | setup (func, slow) | hold, worst | clock slew (typical) | skew / scan share | verdict |
 |---|---|---|---|---|---|
 | `runP`, 88cf7aa, clean | -0.429 ns, 95 endpoints | -0.100 ns fast | 247 ps, 5 pins | 0.958 ns / 5.78% | OPEN |
 | `runR`, 6969d6f from the ECO on | -0.435 ns, 104 endpoints | passes | 245 ps, 5 pins | 0.962 ns / 5.77% | FAIL: rebuilt (models) |
 | `runU`, e77308a, clean | -1.107 ns, 233 endpoints | passes | 128 ps, none over | 1.078 ns / 4.91% | FAIL: clocks (row to remove), rebuilt (views) |
-| `runY`, a649d90 (see above) | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
+| `runY`, a649d90 | -0.820 ns, 116 endpoints | passes | 156.9 ps, 4 pins | 0.612 ns / 5.00% | FAIL: crossings (name, mended), antenna, clocks, electrical, rebuilt (views) |
 | `runZ`, 8ba22d7 to 50415cc | -0.769 ns after the ECO's repair (its extraction, not sign-off) | not read | not read | 0.489 ns before the ECO / not read | none: stopped in the ECO |
-| `runB`, 28bee35 and 13de0dc (see above) | -0.361 ns, 12 endpoints | -0.038 ns fast | passes | 0.666 ns / 4.99% | FAIL: antenna, clocks (rows to remove), rebuilt (views) |
+| `runB`, 28bee35 and 13de0dc | -0.361 ns, 12 endpoints | -0.038 ns fast | passes | 0.666 ns / 4.99% | FAIL: antenna, clocks (rows to remove), rebuilt (views) |
 | `runT`, ba69f95 to 8a78159 | -0.51 ns on the global-route estimate | -0.27 ns on the global-route estimate | not read | not read | none: stopped in the ECO's routing |
+| `runW`, 696da8f to b622d9f (see above) | -0.506 ns, 18 endpoints | passes | passes | 0.549 ns / 4.83% | FAIL: rebuilt (views) |
 
-`make test` passed through `.ci/run` on a fresh clone of 57e69cb with an empty home folder
-(6 of 6, about 10 minutes); the later commits change documents only.
+`make test` through `.ci/run` on a fresh clone of this round's documentation commit is being run; its result is recorded in the next commit.
 
 ## Known issues
 
-Faults that `signoff` does not show, found on the GDS by the kit's decks. They stand until a
-run of the head's flow reaches a final GDS and `scripts/gds_rules.py` passes on it.
+Faults that `signoff` does not show, found on `runW`'s final GDS by the kit's decks through
+`scripts/gds_rules.py`.
 
 | name | figure | state |
 |---|---|---|
-| `bobbinet:drc:rule/TM2.bR` | 2 markers, the north and south supply rings 3 um apart (GDS of 33e7c87, the flow of `runB`) | rings 5 um apart in the head's flow; none on `runT`'s main routing |
-| antenna with the macros' metal and gates | `u_rx_buffer` `B_ADDR[5]` 250 on Metal4, `u_rx_buffer` `A_ADDR[4]` 235 on Metal3, `u_hyst_state_0` `B_ADDR[6]` 233 on Metal4, `u_hyst_weights` `A_ADDR[0]` 227 on Metal4 (GDS of 33e7c87) | a diode at every SRAM and pad pin in the head's flow; on `runT`'s main routing one gate inside `u_creep_memory` beside `A_DIN[31]` at 201 on Metal3 |
-| recommended rule Pad.fR (metal exit length at the bond pads, 7 um) | 617 markers on Metal2, Metal3 and TopMetal2 at the bond pads (`runT`'s main routing) | found by the project's own check; not mended |
+| antenna with the macros' metal and gates: `u_core.u_rx_buffer.u_macro/B_ADDR[5]` (net `net8887`) | 2 gate shapes inside `u_rx_buffer` at (602.6, 1601) um, ratio 272 on Metal3 against 200; the pins there are `B_ADDR[5]` and `B_BIST_ADDR[5]`, whose nets have no pin diode, since the global routing stage found no site within 100 um of them | open; every other SRAM and pad gate passes |
+| recommended rule Pad.fR (metal exit length at the bond pads, 7 um) | 617 markers, 505 on Metal2, 72 on Metal3 and 40 on TopMetal2, where each `bondpad_70x70` meets its I/O cell at the platform's offset (5, -70) um | not mended; the sign-off DRC notes the same rule where a bond pad meets its I/O cell and leaves those markers uncounted inside the pads (895 there) |
 
 ## Layout of the repository
 
