@@ -45,7 +45,9 @@ fault of the new ECO stopped the run twice, and after each fix `make signoff` wa
 again in the same build; since the stages rerun when the content of their inputs changes,
 that rebuilt only the ECO and what follows it, and a clean make of b622d9f runs the same
 scripts on the same inputs (runs/closure.rst, round sixteen). The head's flow is that of
-b622d9f; later commits change documents, the pending list and the views only. **The design
+b622d9f; later commits change documents, the pending list and the views only. The own
+checks ran on the same final files beside sign-off, since the make was stopped by mistake
+before it reached them. **The design
 is not signed off.** The verdict was
 `SIGNOFF FAIL bobbinet (not signed off): 26 passed; failed: rebuilt; open: slack, electrical`.
 The failure was the views of `runB`, which this commit replaces with `runW`'s; with this
