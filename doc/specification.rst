@@ -714,8 +714,8 @@ The tree balancing inside an open global routing moves only the stages that it a
 a repair in the global routing stage, the cells within 30 um of a repaired cell, but not
 the clock tree's, may move aside to make room, and each cell's mirroring is restored
 afterwards. The ECO moves no routed cell: each cell that it sizes or adds is legalized with
-every other cell locked, because a routed cell that moves takes its pins off the wires and
-guides that the ECO keeps. A resized cell that lands more than 50 um from its site takes
+every other cell locked but the diodes within 20 um of it, because a routed cell that moves
+takes its pins off the wires and guides that the ECO keeps, while a diode has one pin. A resized cell that lands more than 50 um from its site takes
 its old master back at its old place. A new cell is measured against the pins that it
 serves: an SRAM output buffer against the macro pin in front of it, an SRAM input buffer
 against the nearest macro pin behind it, a diode against its gate, and any other cell
