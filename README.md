@@ -98,8 +98,10 @@ Open, each in signoff/pending with its figure and cause:
   operator 1. The worst path starts at `play_state[1][10]` and passes three hold cells
   (1.84 ns) at that register's output, which the ECO's fast-corner hold sessions put on
   the segment that the long paths share, and its capture clock is 0.36 ns ahead of the
-  launch. A hold session sees one corner only. This is worse than `runB`'s -0.361 ns and
-  than the -0.435 ns listed before round eleven's RTL changes.
+  launch. The cells serve the hold of the branch into `hyst_state_0` `A_DIN[26]`, a write
+  data pin that asks 2.03 ns of hold at fast, and a hold session sees one corner only. This
+  is worse than `runB`'s -0.361 ns and than the -0.435 ns listed before round eleven's RTL
+  changes.
 - Input slew at `coef_bank_1` `A_MEN`, 0.6125 ns against 0.5952 ns at the slow corner on
   that one pin. Its net, from a `nor2b_1`, carries a pin diode that the ECO placed 108.7 um
   away after its SRAM pin pass had judged the slew.
