@@ -131,8 +131,8 @@ The runs of rounds nine to sixteen (runs/closure.rst):
 | `runT`, ba69f95 to 8a78159 | -0.51 ns on the global-route estimate | -0.27 ns on the global-route estimate | not read | not read | none: stopped in the ECO's routing |
 | `runW`, 696da8f to b622d9f (see above) | -0.506 ns, 18 endpoints | passes | passes | 0.549 ns / 4.83% | FAIL: rebuilt (views) |
 
-`make test` passed through `.ci/run` on a fresh clone of 7d4b8ec with an empty home folder
-(6 of 6, about 8 minutes); the later commits change documents only.
+`make test` passed through `.ci/run` on a fresh clone of 9ac6490 with an empty home folder
+(6 of 6, about 7 minutes); the later commits change documents only.
 
 ## Known issues
 
